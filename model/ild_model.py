@@ -1,0 +1,307 @@
+#!/usr/bin/env python3
+"""Shad-ILD reference model: instruction lengths, block marks, predictor and cycle count."""
+
+import argparse
+import collections
+import sys
+
+OK = "OK"
+LONG = "LONG"
+INCOMPLETE = "INCOMPLETE"
+
+WINDOW = 15
+BLOCK = 64
+TILE = 8
+LOOKAHEAD = 14
+CLUSTER = 32
+LATENCY = 7
+
+# imm_class bits
+IZ = 1
+IV = 2
+MOFFS = 4
+
+# predecode fields
+RELATIVE_BRANCH = 8
+MODRM_PRESENT = 4
+
+
+def byte_set(*items):
+    values = set()
+    for item in items:
+        if isinstance(item, tuple):
+            values.update(range(item[0], item[1] + 1))
+        else:
+            values.add(item)
+    return frozenset(values)
+
+
+# prefixes
+LEGACY_PREFIXES = byte_set(0xF0, 0xF2, 0xF3, 0x2E, 0x36, 0x3E, 0x26, 0x64, 0x65, 0x66, 0x67)
+REX_PREFIXES = byte_set((0x40, 0x4F))
+PREFIXES = LEGACY_PREFIXES | REX_PREFIXES
+
+# one-byte map
+ONE_BYTE_MODRM = byte_set(
+    (0x00, 0x03), (0x08, 0x0B), (0x10, 0x13), (0x18, 0x1B), (0x20, 0x23), (0x28, 0x2B),
+    (0x30, 0x33), (0x38, 0x3B), 0x63, 0x69, 0x6B, 0x80, 0x81, 0x83, (0x84, 0x8F), 0xC0, 0xC1,
+    0xC6, 0xC7, (0xD0, 0xD3), (0xD8, 0xDF), 0xF6, 0xF7, 0xFE, 0xFF)
+ONE_BYTE_INVALID = byte_set(
+    0x06, 0x07, 0x0E, 0x16, 0x17, 0x1E, 0x1F, 0x27, 0x2F, 0x37, 0x3F, 0x60, 0x61, 0x82, 0x9A,
+    0xCE, 0xD4, 0xD5, 0xD6, 0xEA)
+ONE_BYTE_IZ = byte_set(0x05, 0x0D, 0x15, 0x1D, 0x25, 0x2D, 0x35, 0x3D, 0x68, 0x69, 0x81, 0xA9)
+ONE_BYTE_IB = byte_set(
+    0x04, 0x0C, 0x14, 0x1C, 0x24, 0x2C, 0x34, 0x3C, 0x6A, 0x6B, (0x70, 0x7F), 0x80, 0x83, 0xA8,
+    (0xB0, 0xB7), 0xC0, 0xC1, 0xCD, (0xE0, 0xE7), 0xEB)
+ONE_BYTE_BRANCH = byte_set((0x70, 0x7F), (0xE0, 0xE3), 0xE8, 0xE9, 0xEB)
+
+# map 0F
+MAP1_NO_MODRM = byte_set(
+    0x05, 0x06, 0x07, 0x08, 0x09, 0x0B, 0x0E, (0x30, 0x37), 0x77, (0x80, 0x8F), 0xA0, 0xA1, 0xA2,
+    0xA8, 0xA9, 0xAA, (0xC8, 0xCF))
+MAP1_IB = byte_set((0x70, 0x73), 0xA4, 0xAC, 0xBA, 0xC2, 0xC4, 0xC5, 0xC6, 0x0F)
+MAP1_REL32 = byte_set((0x80, 0x8F))
+
+# VEX and EVEX map 0F
+VEX_MAP1_IB = byte_set((0x70, 0x73), 0xC2, 0xC4, 0xC5, 0xC6)
+
+Decode = collections.namedtuple(
+    "Decode", "status length need predecode imm_class map opcode invalid over_long")
+Shape = collections.namedtuple(
+    "Shape", "run any66 any67 rex_w vex map opcode modrm invalid relative need displacement immediate")
+
+
+class Missing(Exception):
+    """A deciding byte is not available."""
+
+    def __init__(self, index):
+        super().__init__(index)
+        self.index = index
+
+
+def instruction_shape(byte):
+    """Walk the deciding bytes of one instruction; byte(i) returns byte i or raises Missing."""
+
+    # prefix run
+    run = 0
+    any66 = any67 = False
+    rex_w = False
+    while byte(run) in PREFIXES:
+        value = byte(run)
+        any66 = any66 or value == 0x66
+        any67 = any67 or value == 0x67
+        rex_w = value in REX_PREFIXES and bool(value & 0x08)
+        run += 1
+
+    # escape, VEX and EVEX
+    index = run
+    lead = byte(index)
+    vex = None
+    if lead == 0xC5:
+        vex = "VEX2"
+        byte(index + 1)
+        space = 1
+        index += 2
+    elif lead == 0xC4:
+        vex = "VEX3"
+        space = byte(index + 1) & 0x03 or 1
+        byte(index + 2)
+        index += 3
+    elif lead == 0x62:
+        vex = "EVEX"
+        space = byte(index + 1) & 0x03 or 1
+        byte(index + 2)
+        byte(index + 3)
+        index += 4
+    elif lead == 0x0F:
+        second = byte(index + 1)
+        if second == 0x38:
+            space = 2
+            index += 2
+        elif second == 0x3A:
+            space = 3
+            index += 2
+        else:
+            space = 1
+            index += 1
+    else:
+        space = 0
+    opcode = byte(index)
+    index += 1
+
+    # ModRM presence
+    if vex:
+        has_modrm = not (space == 1 and opcode == 0x77)
+    elif space == 0:
+        has_modrm = opcode in ONE_BYTE_MODRM
+    elif space == 1:
+        has_modrm = opcode not in MAP1_NO_MODRM
+    else:
+        has_modrm = True
+
+    # ModRM, SIB and displacement
+    modrm = None
+    displacement = 0
+    if has_modrm:
+        modrm = byte(index)
+        index += 1
+        mod = modrm >> 6
+        rm = modrm & 7
+        if mod != 3 and rm == 4:
+            base = byte(index) & 7
+            index += 1
+            if mod == 0 and base == 5:
+                displacement = 4
+        if mod == 1:
+            displacement = 1
+        elif mod == 2:
+            displacement = 4
+        elif mod == 0 and rm == 5:
+            displacement = 4
+
+    # immediate
+    reg = (modrm >> 3) & 7 if modrm is not None else None
+    operand = 2 if any66 and not rex_w else 4
+    invalid = False
+    relative = False
+    if vex:
+        if space == 3:
+            immediate = 1
+        elif space == 1 and opcode in VEX_MAP1_IB:
+            immediate = 1
+        else:
+            immediate = 0
+    elif space == 0:
+        invalid = opcode in ONE_BYTE_INVALID
+        relative = opcode in ONE_BYTE_BRANCH
+        if opcode in ONE_BYTE_IZ:
+            immediate = operand
+        elif 0xB8 <= opcode <= 0xBF:
+            immediate = 8 if rex_w else operand
+        elif 0xA0 <= opcode <= 0xA3:
+            immediate = 4 if any67 else 8
+        elif opcode in ONE_BYTE_IB:
+            immediate = 1
+        elif opcode in (0xC2, 0xCA):
+            immediate = 2
+        elif opcode == 0xC8:
+            immediate = 3
+        elif opcode in (0xE8, 0xE9):
+            immediate = 4
+        elif opcode == 0xC6 and (reg == 0 or modrm == 0xF8):
+            immediate = 1
+        elif opcode == 0xC7 and (reg == 0 or modrm == 0xF8):
+            immediate = operand
+            relative = modrm == 0xF8
+        elif opcode == 0xF6 and reg in (0, 1):
+            immediate = 1
+        elif opcode == 0xF7 and reg in (0, 1):
+            immediate = operand
+        else:
+            immediate = 0
+    elif space == 1:
+        relative = opcode in MAP1_REL32
+        if opcode in MAP1_REL32:
+            immediate = 4
+        elif opcode in MAP1_IB:
+            immediate = 1
+        else:
+            immediate = 0
+    elif space == 3:
+        immediate = 1
+    else:
+        immediate = 0
+
+    return Shape(run, any66, any67, rex_w, vex, space, opcode, modrm, invalid, relative,
+                 index, displacement, immediate)
+
+
+def immediate_class(byte):
+    """{moffs, iv, iz} of the byte at position 0 taken as a one-byte opcode."""
+    try:
+        opcode = byte(0)
+        if 0xA0 <= opcode <= 0xA3:
+            return MOFFS
+        if 0xB8 <= opcode <= 0xBF:
+            return IV
+        if opcode in ONE_BYTE_IZ:
+            return IZ
+        if opcode == 0xC7:
+            modrm = byte(1)
+            return IZ if (modrm >> 3) & 7 == 0 or modrm == 0xF8 else 0
+        if opcode == 0xF7:
+            return IZ if (byte(1) >> 3) & 7 in (0, 1) else 0
+    except Missing:
+        pass
+    return 0
+
+
+def decode_instruction(window, valid_mask=None, width=WINDOW):
+    """Length function of one position: window bytes from the position, valid bit i = byte i."""
+    count = min(len(window), WINDOW)
+    if valid_mask is None:
+        valid_mask = (1 << count) - 1
+
+    def byte(index):
+        if index >= count or not (valid_mask >> index) & 1:
+            raise Missing(index)
+        return window[index]
+
+    imm_class = immediate_class(byte)
+    try:
+        shape = instruction_shape(byte)
+    except Missing as missing:
+        if missing.index < WINDOW:
+            return Decode(INCOMPLETE, 0, missing.index + 1, 0, imm_class, None, None, False, False)
+        # undecided within 15 bytes
+        status = LONG if width < WINDOW else OK
+        return Decode(status, WINDOW, WINDOW + 1, 0, imm_class, None, None, False, True)
+
+    length = shape.need + shape.displacement + shape.immediate
+    over_long = length > WINDOW
+    length = min(length, WINDOW)
+    predecode = 0
+    if not over_long:
+        predecode = shape.map
+        if shape.modrm is not None:
+            predecode |= MODRM_PRESENT
+        if shape.relative:
+            predecode |= RELATIVE_BRANCH
+    if min(shape.need, WINDOW) > width:
+        return Decode(LONG, length, shape.need, 0, imm_class, shape.map, shape.opcode,
+                      shape.invalid, over_long)
+    return Decode(OK, length, shape.need, predecode, imm_class, shape.map, shape.opcode,
+                  shape.invalid, over_long)
+
+
+def expected_status(need, valid_mask, width):
+    """Status of a decoder of window width from a vector's need and valid mask."""
+    deciding = min(need, WINDOW)
+    if valid_mask & ((1 << deciding) - 1) != (1 << deciding) - 1:
+        return INCOMPLETE
+    if deciding > width:
+        return LONG
+    return OK
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    decode = commands.add_parser("decode", help="decode one window")
+    decode.add_argument("window", help="up to 15 bytes in hex, byte 0 first")
+    decode.add_argument("--valid", type=lambda text: int(text, 16), default=None,
+                        help="valid mask in hex, bit i = byte i")
+    decode.add_argument("--width", type=int, default=WINDOW, help="decoder window (8..15)")
+
+    arguments = parser.parse_args(argv)
+    if arguments.command == "decode":
+        window = list(bytes.fromhex(arguments.window))
+        result = decode_instruction(window, arguments.valid, arguments.width)
+        print(f"status {result.status} length {result.length} need {result.need} "
+              f"predecode {result.predecode:x} imm_class {result.imm_class:x}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
