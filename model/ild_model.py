@@ -8,6 +8,7 @@ import sys
 OK = "OK"
 LONG = "LONG"
 INCOMPLETE = "INCOMPLETE"
+STOP = "STOP"
 
 WINDOW = 15
 BLOCK = 64
@@ -284,6 +285,209 @@ def expected_status(need, valid_mask, width):
     return OK
 
 
+# block processing
+
+Block = collections.namedtuple("Block", "address data start entry")
+BlockResult = collections.namedtuple(
+    "BlockResult",
+    "address entry continuing starts ends predecode exit crossing guess first_upper mismatch "
+    "stop long_count")
+
+
+def stream_window(data, following, position):
+    """Bytes from a position of a block, and their valid mask (next block's bytes if it continues)."""
+    window = list(data[position:position + WINDOW])
+    valid_mask = (1 << len(window)) - 1
+    if following is not None and len(window) < WINDOW:
+        extra = WINDOW - len(window)
+        window += list(following[:extra])
+        valid_mask = (1 << WINDOW) - 1
+    return window, valid_mask
+
+
+def prefix_run(window, valid_mask):
+    """Prefix run over the window: length, any 66, any 67, REX.W and whether it hit an invalid byte."""
+    run = 0
+    while run < WINDOW and (valid_mask >> run) & 1 and window[run] in PREFIXES:
+        run += 1
+    hit_invalid = run < WINDOW and not (valid_mask >> run) & 1
+    prefixes = window[:run]
+    rex_w = run > 0 and prefixes[-1] in REX_PREFIXES and bool(prefixes[-1] & 0x08)
+    return run, 0x66 in prefixes, 0x67 in prefixes, rex_w, hit_invalid
+
+
+def tile_position(data, following, position, fast_limit):
+    """A position as the tile sees it: (OK, LONG or STOP, length).
+
+    A tile's lookahead reaches 14 bytes past its last byte, so a 15-byte window from any of its
+    positions lies inside it. Bytes of the next block are valid when that block continues the stream.
+    """
+    window, valid_mask = stream_window(data, following, position)
+    result = decode_instruction(window, valid_mask, fast_limit)
+    if result.status == OK:
+        return OK, result.length
+    if result.status == INCOMPLETE:
+        return STOP, 0
+
+    # long resolution from the position after the prefix run
+    run, any66, any67, rex_w, hit_invalid = prefix_run(window, valid_mask)
+    if run == WINDOW:
+        return LONG, WINDOW
+    target = position + run
+    if hit_invalid or target >= BLOCK:
+        return STOP, 0
+    target_window, target_mask = stream_window(data, following, target)
+    resolved = decode_instruction(target_window, target_mask, fast_limit)
+    if resolved.status == INCOMPLETE:
+        return STOP, 0
+    assert resolved.status == OK
+    adjust = 0
+    if resolved.imm_class == IZ and any66 and not rex_w:
+        adjust = -2
+    elif resolved.imm_class == IV:
+        adjust = 4 if rex_w else -2 if any66 else 0
+    elif resolved.imm_class == MOFFS and any67:
+        adjust = -4
+    return LONG, min(WINDOW, run + resolved.length + adjust)
+
+
+def predictor_index(address):
+    """XOR fold of fetch_addr[63:6] into 8 bits."""
+    value = address >> 6
+    index = 0
+    while value:
+        index ^= value & 0xFF
+        value >>= 8
+    return index
+
+
+def chain_block(data, following, entry):
+    """Start positions from the entry, and the exit (None if the last length is undecided)."""
+    starts = []
+    position = entry
+    while position < BLOCK:
+        starts.append(position)
+        window, valid_mask = stream_window(data, following, position)
+        result = decode_instruction(window, valid_mask)
+        if result.status != OK:
+            return starts, None
+        position += result.length
+    return starts, position
+
+
+def process_stream(blocks, fast_limit=11, predictor_enable=True):
+    """Outputs of every block of a stream in a full pipeline, in order."""
+    table = [0] * 256
+    pending = None
+    results = []
+    carried = None
+    for number, block in enumerate(blocks):
+        continuing = number > 0 and not block.start
+        following = None
+        if number + 1 < len(blocks) and not blocks[number + 1].start:
+            following = blocks[number + 1].data
+
+        # entry
+        if continuing:
+            entry = carried[0]
+        else:
+            entry = block.entry
+
+        # marks and exit
+        starts, exit_position = chain_block(block.data, following, entry)
+        crossing = exit_position is None or exit_position > BLOCK
+        start_mask = 0
+        for position in starts:
+            start_mask |= 1 << position
+        end_mask = start_mask >> 1
+        if entry > 0 and not continuing:
+            end_mask &= ~(1 << (entry - 1))
+        if exit_position == BLOCK:
+            end_mask |= 1 << (BLOCK - 1)
+
+        # predecode
+        predecode = [0] * BLOCK
+        if continuing and entry > 0:
+            predecode[entry - 1] = carried[1]
+        crossing_predecode = 0
+        for position in starts:
+            window, valid_mask = stream_window(block.data, following, position)
+            value = decode_instruction(window, valid_mask).predecode
+            if crossing and position == starts[-1]:
+                crossing_predecode = value
+            else:
+                predecode[position] = value
+        carried = None
+        if exit_position is not None and exit_position >= BLOCK:
+            carried = (exit_position - BLOCK, crossing_predecode)
+
+        # predictor: this block's guess sees training up to two blocks back
+        index = predictor_index(block.address)
+        guess = CLUSTER + (table[index] if predictor_enable else 0)
+        if pending is not None:
+            table[pending[0]] = pending[1]
+            pending = None
+        first_upper = None
+        mismatch = False
+        if entry < CLUSTER:
+            first_upper = next(position for position in starts if position >= CLUSTER)
+            mismatch = first_upper != guess
+            if mismatch and predictor_enable:
+                pending = (index, first_upper - CLUSTER)
+
+        # slow path and crossing stop
+        long_count = 0
+        stop = False
+        for position in starts:
+            status, length = tile_position(block.data, following, position, fast_limit)
+            if status == STOP:
+                assert position == starts[-1] and crossing
+                stop = following is not None
+                continue
+            window, valid_mask = stream_window(block.data, following, position)
+            assert length == decode_instruction(window, valid_mask).length
+            if status == LONG:
+                long_count += 1
+
+        results.append(BlockResult(block.address, entry, continuing, start_mask, end_mask, predecode,
+                                   exit_position, crossing, guess, first_upper, mismatch, stop,
+                                   long_count))
+    return results
+
+
+def stream_figures(results):
+    """Blocks, mismatches, crossing stops, slow-path instructions and cycles of a full pipeline run."""
+    blocks = len(results)
+    mismatches = sum(result.mismatch for result in results)
+    stops = sum(result.stop for result in results)
+    long_count = sum(result.long_count for result in results)
+    cycles = blocks + mismatches + 2 * stops + LATENCY
+    return {"blocks": blocks, "mismatches": mismatches, "crossing_stops": stops,
+            "long": long_count, "cycles": cycles}
+
+
+# stream files
+
+def read_hex_stream(path, address=None):
+    """Blocks of a hex file (one 64-byte block per line, byte 0 leftmost) as one stream."""
+    rows = []
+    with open(path) as source:
+        for line in source:
+            text = line.strip()
+            if text.startswith("// address ") and address is None:
+                address = int(text.split()[2], 16)
+            if not text or text.startswith("//"):
+                continue
+            rows.append(bytes.fromhex(text))
+    if address is None:
+        address = 0
+    blocks = []
+    for number, row in enumerate(rows):
+        assert len(row) == BLOCK, "%s: block %d is not 64 bytes" % (path, number)
+        blocks.append(Block(address + BLOCK * number, row, number == 0, 0))
+    return blocks
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -294,12 +498,34 @@ def main(argv=None):
                         help="valid mask in hex, bit i = byte i")
     decode.add_argument("--width", type=int, default=WINDOW, help="decoder window (8..15)")
 
+    stream = commands.add_parser("stream", help="run a hex block stream")
+    stream.add_argument("path", help="hex file, one block per line")
+    stream.add_argument("--fast-limit", type=int, default=11)
+    stream.add_argument("--address", type=lambda text: int(text, 16), default=None,
+                        help="byte address of the first block in hex (default: the file's own)")
+    stream.add_argument("--no-predictor", action="store_true", help="predictor_enable = 0")
+    stream.add_argument("--blocks", action="store_true", help="print every block's outputs")
+
     arguments = parser.parse_args(argv)
     if arguments.command == "decode":
         window = list(bytes.fromhex(arguments.window))
         result = decode_instruction(window, arguments.valid, arguments.width)
         print(f"status {result.status} length {result.length} need {result.need} "
               f"predecode {result.predecode:x} imm_class {result.imm_class:x}")
+        return 0
+
+    blocks = read_hex_stream(arguments.path, arguments.address)
+    results = process_stream(blocks, arguments.fast_limit, not arguments.no_predictor)
+    if arguments.blocks:
+        for number, result in enumerate(results):
+            predecode = "".join("%x" % value for value in reversed(result.predecode))
+            exit_text = "%d" % result.exit if result.exit is not None else "none"
+            print(f"{number} address {result.address:016x} entry {result.entry} "
+                  f"start {result.starts:016x} end {result.ends:016x} predecode {predecode} "
+                  f"exit {exit_text} guess {result.guess} mismatch {int(result.mismatch)} "
+                  f"stop {int(result.stop)} long {result.long_count}")
+    figures = stream_figures(results)
+    print(" ".join(f"{name} {value}" for name, value in figures.items()))
     return 0
 
 
