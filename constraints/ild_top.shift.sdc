@@ -1,0 +1,65 @@
+# Shad-ILD top level, scan shift mode (ps, fF)
+
+# Clocks
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Shifting
+# Every flop takes its scan input and every clock gate is open while scan_en is 1, and the tester keeps
+# both resets released for the whole load and unload.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports {rst_n reg_rst_n}]
+
+source /opt/signoff/sdc.tcl
+
+proc port_bits {bus low high} {
+  set names {}
+  for {set bit $low} {$bit <= $high} {incr bit} { lappend names "${bus}\[$bit\]" }
+  get_ports $names
+}
+
+# clk: every pin but the register port and its chain
+set core [at_mean_arrival clk]
+set core_inputs [get_ports {fetch_valid fetch_addr[*] fetch_entry[*] fetch_start fetch_data[*] dec_ready flush}]
+set core_outputs [get_ports {fetch_ready dec_valid dec_addr[*] dec_data[*] dec_start[*] dec_end[*] dec_predecode[*]}]
+set_input_delay {*}$core -max 5000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 5000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+set_input_delay {*}$core -max 5000 [port_bits scan_in 0 39]
+set_input_delay {*}$core -min 0 [port_bits scan_in 0 39]
+set_output_delay {*}$core -max 5000 [port_bits scan_out 0 39]
+set_output_delay {*}$core -min 0 [port_bits scan_out 0 39]
+
+# reg_clk: register port and its chain
+set register [at_mean_arrival reg_clk]
+set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$register -max 5000 $register_inputs
+set_input_delay {*}$register -min 0 $register_inputs
+set_output_delay {*}$register -max 5000 $register_outputs
+set_output_delay {*}$register -min 0 $register_outputs
+set_input_delay {*}$register -max 5000 [get_ports scan_in[40]]
+set_input_delay {*}$register -min 0 [get_ports scan_in[40]]
+set_output_delay {*}$register -max 5000 [get_ports scan_out[40]]
+set_output_delay {*}$register -min 0 [get_ports scan_out[40]]
+
+# Register port crossings
+# The two clocks come from separate tester channels, and the chains never join them, so the
+# crossings keep the functional mode's bound of one core period and have no hold check.
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
