@@ -1,0 +1,80 @@
+include = "signoff/ild_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/ild_top/synth/ild_top.v"
+def = "build/ild_top/final/ild_top.def"
+gds = "build/ild_top/final/ild_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ild_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ild_top.shift.sdc"]
+
+# Hardened tile, built and characterised by the tile's own flow
+[[macro]]
+name = "ild_tile"
+lef = "build/ild_tile/views/ild_tile.lef"
+gds = "build/ild_tile/final/ild_tile.gds"
+lib = { SS = "build/ild_tile/views/ild_tile_SS.lib", TT = "build/ild_tile/views/ild_tile_TT.lib", FF = "build/ild_tile/views/ild_tile_FF.lib" }
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the RTL ties scan_out to 0"
+
+# Port budgets of our own
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "reg_clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+# The core's reset controller sits with the back end, as far away as the retirement logic that sends
+# flush, so rst_n takes flush's 610 ps.
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.61]
+driver = "BUFx4_ASAP7_75t_R"
+
+# Scan ports, in both modes: the chip's test routing from the tester's pins and the test controller
+# takes half of the cycle of the chain's clock (5 ns when shifting at 10 ns), and the block the other
+# half. In the functional mode scan_en is held at 0 and scan_in and scan_out only need to be safe, so
+# the same half of the period (556 ps on clk, 5 ns on reg_clk) is enough.
+[[timing.port]]
+name = "scan_en"
+input_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0.0, 50.0]
+load_ff = 10
+
+# Shift: the tester drives and strobes every pin with half of the 10 ns cycle
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Power from the bump array over the block
+# Bump feed points (generated)
+# End of bump feed points
