@@ -238,7 +238,11 @@ def immediate_class(byte):
 
 
 def decode_instruction(window, valid_mask=None, width=WINDOW):
-    """Length function of one position: window bytes from the position, valid bit i = byte i."""
+    """Length function of one position: window bytes from the position, valid bit i = byte i.
+
+    need counts the deciding bytes, 16 if the length is undecided within 15 bytes. For INCOMPLETE it
+    counts up to the first missing deciding byte, and the length is 0.
+    """
     count = min(len(window), WINDOW)
     if valid_mask is None:
         valid_mask = (1 << count) - 1
