@@ -132,7 +132,7 @@ def instruction_shape(byte):
 
     # ModRM presence
     if vex:
-        has_modrm = not (space == 1 and opcode == 0x77)
+        has_modrm = not (vex != "EVEX" and space == 1 and opcode == 0x77)
     elif space == 0:
         has_modrm = opcode in ONE_BYTE_MODRM
     elif space == 1:
@@ -217,31 +217,30 @@ def instruction_shape(byte):
                  index, displacement, immediate)
 
 
-def immediate_class(byte):
-    """{moffs, iv, iz} of the byte at position 0 taken as a one-byte opcode."""
-    try:
-        opcode = byte(0)
-        if 0xA0 <= opcode <= 0xA3:
-            return MOFFS
-        if 0xB8 <= opcode <= 0xBF:
-            return IV
-        if opcode in ONE_BYTE_IZ:
-            return IZ
-        if opcode == 0xC7:
-            modrm = byte(1)
-            return IZ if (modrm >> 3) & 7 == 0 or modrm == 0xF8 else 0
-        if opcode == 0xF7:
-            return IZ if (byte(1) >> 3) & 7 in (0, 1) else 0
-    except Missing:
-        pass
+def immediate_class(shape):
+    """{moffs, iv, iz} of the one-byte opcode after the prefix run, as if it had no prefixes."""
+    if shape.vex or shape.map != 0:
+        return 0
+    opcode = shape.opcode
+    reg = (shape.modrm >> 3) & 7 if shape.modrm is not None else None
+    if 0xA0 <= opcode <= 0xA3:
+        return MOFFS
+    if 0xB8 <= opcode <= 0xBF:
+        return IV
+    if opcode in ONE_BYTE_IZ:
+        return IZ
+    if opcode == 0xC7 and (reg == 0 or shape.modrm == 0xF8):
+        return IZ
+    if opcode == 0xF7 and reg in (0, 1):
+        return IZ
     return 0
 
 
 def decode_instruction(window, valid_mask=None, width=WINDOW):
     """Length function of one position: window bytes from the position, valid bit i = byte i.
 
-    need counts the deciding bytes, 16 if the length is undecided within 15 bytes. For INCOMPLETE it
-    counts up to the first missing deciding byte, and the length is 0.
+    need counts the deciding bytes, 16 if the length is undecided within 15 bytes. When a deciding
+    byte is missing it counts up to that byte, and the length is 0.
     """
     count = min(len(window), WINDOW)
     if valid_mask is None:
@@ -252,26 +251,27 @@ def decode_instruction(window, valid_mask=None, width=WINDOW):
             raise Missing(index)
         return window[index]
 
-    imm_class = immediate_class(byte)
     try:
         shape = instruction_shape(byte)
     except Missing as missing:
+        # a missing byte past the decoder's own window is not seen, so that position is LONG
         if missing.index < WINDOW:
-            return Decode(INCOMPLETE, 0, missing.index + 1, 0, imm_class, None, None, False, False)
+            status = INCOMPLETE if missing.index < width else LONG
+            return Decode(status, 0, missing.index + 1, 0, 0, None, None, False, False)
         # undecided within 15 bytes
         status = LONG if width < WINDOW else OK
-        return Decode(status, WINDOW, WINDOW + 1, 0, imm_class, None, None, False, True)
+        return Decode(status, WINDOW, WINDOW + 1, 0, 0, None, None, False, True)
 
+    # A decided instruction longer than 15 keeps its predecode, as the slow path gives it.
     length = shape.need + shape.displacement + shape.immediate
     over_long = length > WINDOW
     length = min(length, WINDOW)
-    predecode = 0
-    if not over_long:
-        predecode = shape.map
-        if shape.modrm is not None:
-            predecode |= MODRM_PRESENT
-        if shape.relative:
-            predecode |= RELATIVE_BRANCH
+    imm_class = immediate_class(shape)
+    predecode = shape.map
+    if shape.modrm is not None:
+        predecode |= MODRM_PRESENT
+    if shape.relative:
+        predecode |= RELATIVE_BRANCH
     if min(shape.need, WINDOW) > width:
         return Decode(LONG, length, shape.need, 0, imm_class, shape.map, shape.opcode,
                       shape.invalid, over_long)
@@ -282,7 +282,8 @@ def decode_instruction(window, valid_mask=None, width=WINDOW):
 def expected_status(need, valid_mask, width):
     """Status of a decoder of window width from a vector's need and valid mask."""
     deciding = min(need, WINDOW)
-    if valid_mask & ((1 << deciding) - 1) != (1 << deciding) - 1:
+    seen = (1 << min(deciding, width)) - 1
+    if valid_mask & seen != seen:
         return INCOMPLETE
     if deciding > width:
         return LONG

@@ -204,7 +204,7 @@ static int instruction_shape(const struct window *window, struct shape *shape)
 
 	/* ModRM, SIB and displacement */
 	if (shape->vex)
-		value = !(shape->map == 1 && shape->opcode == 0x77);
+		value = !(shape->vex != 4 && shape->map == 1 && shape->opcode == 0x77);
 	else if (shape->map == 0)
 		value = table_has(&one_byte_modrm, shape->opcode);
 	else if (shape->map == 1)
@@ -276,12 +276,13 @@ static int instruction_shape(const struct window *window, struct shape *shape)
 	return -1;
 }
 
-static int immediate_class(const struct window *window)
+/* {moffs, iv, iz} of the one-byte opcode after the prefix run, as if it had no prefixes */
+static int immediate_class(const struct shape *shape)
 {
-	int opcode = byte_at(window, 0);
-	int modrm = byte_at(window, 1);
+	int opcode = shape->opcode;
+	int reg = shape->modrm >= 0 ? (shape->modrm >> 3) & 7 : -1;
 
-	if (opcode < 0)
+	if (shape->vex || shape->map != 0)
 		return 0;
 	if (opcode >= 0xA0 && opcode <= 0xA3)
 		return IMM_MOFFS;
@@ -289,11 +290,9 @@ static int immediate_class(const struct window *window)
 		return IMM_IV;
 	if (table_has(&one_byte_iz, opcode))
 		return IMM_IZ;
-	if (modrm < 0)
-		return 0;
-	if (opcode == 0xC7 && (((modrm >> 3) & 7) == 0 || modrm == 0xF8))
+	if (opcode == 0xC7 && (reg == 0 || shape->modrm == 0xF8))
 		return IMM_IZ;
-	if (opcode == 0xF7 && ((modrm >> 3) & 7) <= 1)
+	if (opcode == 0xF7 && (reg == 0 || reg == 1))
 		return IMM_IZ;
 	return 0;
 }
@@ -306,13 +305,13 @@ static void ild_decode(const unsigned char *bytes, unsigned valid_mask, int widt
 	int length;
 	int deciding;
 
-	out->imm_class = immediate_class(&window);
+	out->imm_class = 0;
 	out->predecode = 0;
 	missing = instruction_shape(&window, &shape);
 
 	/* missing or undecided */
 	if (missing >= 0 && missing < WINDOW) {
-		out->status = STATUS_INCOMPLETE;
+		out->status = missing < width ? STATUS_INCOMPLETE : STATUS_LONG;
 		out->length = 0;
 		out->need = missing + 1;
 		return;
@@ -327,6 +326,7 @@ static void ild_decode(const unsigned char *bytes, unsigned valid_mask, int widt
 	/* decided */
 	length = shape.need + shape.displacement + shape.immediate;
 	out->need = shape.need;
+	out->imm_class = immediate_class(&shape);
 	out->length = length > WINDOW ? WINDOW : length;
 	deciding = shape.need < WINDOW ? shape.need : WINDOW;
 	if (deciding > width) {
@@ -334,8 +334,7 @@ static void ild_decode(const unsigned char *bytes, unsigned valid_mask, int widt
 		return;
 	}
 	out->status = STATUS_OK;
-	if (length <= WINDOW)
-		out->predecode = (shape.relative << 3) | ((shape.modrm >= 0) << 2) | shape.map;
+	out->predecode = (shape.relative << 3) | ((shape.modrm >= 0) << 2) | shape.map;
 }
 
 static int hex_value(int character)
