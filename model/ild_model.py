@@ -13,7 +13,6 @@ STOP = "STOP"
 WINDOW = 15
 BLOCK = 64
 TILE = 8
-LOOKAHEAD = 14
 CLUSTER = 32
 LATENCY = 7
 
@@ -262,16 +261,17 @@ def decode_instruction(window, valid_mask=None, width=WINDOW):
         status = LONG if width < WINDOW else OK
         return Decode(status, WINDOW, WINDOW + 1, 0, 0, None, None, False, True)
 
-    # A decided instruction longer than 15 keeps its predecode, as the slow path gives it.
     length = shape.need + shape.displacement + shape.immediate
     over_long = length > WINDOW
     length = min(length, WINDOW)
     imm_class = immediate_class(shape)
-    predecode = shape.map
-    if shape.modrm is not None:
-        predecode |= MODRM_PRESENT
-    if shape.relative:
-        predecode |= RELATIVE_BRANCH
+    predecode = 0
+    if not over_long:
+        predecode = shape.map
+        if shape.modrm is not None:
+            predecode |= MODRM_PRESENT
+        if shape.relative:
+            predecode |= RELATIVE_BRANCH
     if min(shape.need, WINDOW) > width:
         return Decode(LONG, length, shape.need, 0, imm_class, shape.map, shape.opcode,
                       shape.invalid, over_long)
@@ -322,7 +322,7 @@ def prefix_run(window, valid_mask):
 
 
 def tile_position(data, following, position, fast_limit):
-    """A position as the tile sees it: (OK, LONG or STOP, length).
+    """A position as the tile sees it: (OK, LONG or STOP, length, predecode).
 
     A tile's lookahead reaches 14 bytes past its last byte, so a 15-byte window from any of its
     positions lies inside it. Bytes of the next block are valid when that block continues the stream.
@@ -330,21 +330,21 @@ def tile_position(data, following, position, fast_limit):
     window, valid_mask = stream_window(data, following, position)
     result = decode_instruction(window, valid_mask, fast_limit)
     if result.status == OK:
-        return OK, result.length
+        return OK, result.length, result.predecode
     if result.status == INCOMPLETE:
-        return STOP, 0
+        return STOP, 0, 0
 
     # long resolution from the position after the prefix run
     run, any66, any67, rex_w, hit_invalid = prefix_run(window, valid_mask)
     if run == WINDOW:
-        return LONG, WINDOW
+        return LONG, WINDOW, 0
     target = position + run
     if hit_invalid or target >= BLOCK:
-        return STOP, 0
+        return STOP, 0, 0
     target_window, target_mask = stream_window(data, following, target)
     resolved = decode_instruction(target_window, target_mask, fast_limit)
     if resolved.status == INCOMPLETE:
-        return STOP, 0
+        return STOP, 0, 0
     assert resolved.status == OK
     adjust = 0
     if resolved.imm_class == IZ and any66 and not rex_w:
@@ -353,7 +353,12 @@ def tile_position(data, following, position, fast_limit):
         adjust = 4 if rex_w else -2 if any66 else 0
     elif resolved.imm_class == MOFFS and any67:
         adjust = -4
-    return LONG, min(WINDOW, run + resolved.length + adjust)
+    length = run + resolved.length + adjust
+
+    # an over-long result gets predecode 0, as the full decoder gives it
+    if length > WINDOW:
+        return LONG, WINDOW, 0
+    return LONG, length, resolved.predecode
 
 
 def predictor_index(address):
@@ -444,13 +449,14 @@ def process_stream(blocks, fast_limit=11, predictor_enable=True):
         long_count = 0
         stop = False
         for position in starts:
-            status, length = tile_position(block.data, following, position, fast_limit)
+            status, length, value = tile_position(block.data, following, position, fast_limit)
             if status == STOP:
                 assert position == starts[-1] and crossing
                 stop = following is not None
                 continue
             window, valid_mask = stream_window(block.data, following, position)
-            assert length == decode_instruction(window, valid_mask).length
+            full = decode_instruction(window, valid_mask)
+            assert (length, value) == (full.length, full.predecode)
             if status == LONG:
                 long_count += 1
 

@@ -334,7 +334,8 @@ static void ild_decode(const unsigned char *bytes, unsigned valid_mask, int widt
 		return;
 	}
 	out->status = STATUS_OK;
-	out->predecode = (shape.relative << 3) | ((shape.modrm >= 0) << 2) | shape.map;
+	if (length <= WINDOW)
+		out->predecode = (shape.relative << 3) | ((shape.modrm >= 0) << 2) | shape.map;
 }
 
 static int hex_value(int character)
