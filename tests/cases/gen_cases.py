@@ -25,7 +25,7 @@ LONG_ADDRESS = 0x0000000000400000
 VIRUS_BLOCKS = 400
 NOP = 0x90
 
-# ModRM and SIB form classes: (mod, rm, SIB base or None)
+# ModRM and SIB form classes: (name, mod, rm or None for any, SIB base or None)
 FORMS = [
     ("register", 3, None, None),
     ("indirect", 0, None, None),
@@ -565,7 +565,7 @@ def write_long(out):
     rows = []
     for title, pattern in LONG_PATTERNS:
         period = pattern + [NOP] * (1 - len(pattern) % 2)
-        stream = pad_block(period * ild_model.BLOCK)
+        stream = period * ild_model.BLOCK
         rows.append(title)
         rows += [stream[start:start + ild_model.BLOCK] for start in range(0, len(stream), ild_model.BLOCK)]
     notes = ["Long instructions, prefix runs and over-long sequences at every byte position, each",
@@ -573,17 +573,16 @@ def write_long(out):
     blocks = write_hex(os.path.join(out, "long.hex"), "Directed long instructions.", LONG_ADDRESS,
                        rows, notes)
 
-    # every copy must start an instruction
+    # every copy must start an instruction; a pattern of period P fills exactly P blocks
     results = ild_model.process_stream(blocks, PLANNED_LIMIT)
     number = 0
     for title, pattern in LONG_PATTERNS:
         period = len(pattern) + 1 - len(pattern) % 2
-        span = -(-period * ild_model.BLOCK // ild_model.BLOCK)
         for copy in range(ild_model.BLOCK):
             offset = copy * period
             block = results[number + offset // ild_model.BLOCK]
             assert block.starts >> (offset % ild_model.BLOCK) & 1, title
-        number += span
+        number += period
     return blocks
 
 
