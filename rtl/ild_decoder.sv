@@ -1,0 +1,437 @@
+// The decoder gives the length of the 64-bit mode instruction that starts at byte 0 of a window of WINDOW
+// bytes (8 to 15). Every byte is classified at once through the opcode tables, as if it were each kind of
+// byte, while a priority encoder finds the first byte after the prefixes. One-hot muxes then pick the classes
+// of the seven bytes from there that can decide the length (escape or VEX/EVEX bytes, opcode, ModRM, SIB),
+// so only a few gates and the length sum remain after the muxes.
+module ild_decoder #(
+  parameter int WINDOW = 11
+) (
+  input  logic [8*WINDOW-1:0] window,
+  input  logic [WINDOW-1:0]   window_valid,
+  output logic [3:0]          length,
+  output logic [1:0]          status,
+  output logic [3:0]          predecode,
+  output logic [2:0]          imm_class
+);
+
+  localparam int SPAN = 7;
+  localparam int LIMIT = 15;
+
+  localparam logic [1:0] STATUS_OK = 2'd0;
+  localparam logic [1:0] STATUS_LONG = 2'd1;
+  localparam logic [1:0] STATUS_INCOMPLETE = 2'd2;
+
+  typedef enum logic [2:0] {
+    IMM_NONE,
+    IMM_BYTE,
+    IMM_WORD,
+    IMM_ENTER,
+    IMM_REL32,
+    IMM_Z,
+    IMM_V,
+    IMM_MOFFS
+  } imm_kind_t;
+
+  // what a byte means in each place it can take
+  typedef struct packed {
+    logic escape;
+    logic vex2;
+    logic vex3;
+    logic evex;
+    logic escape_38;
+    logic escape_3a;
+    logic [1:0] map_field;
+    logic one_modrm;
+    imm_kind_t one_kind;
+    logic one_group_byte;
+    logic one_group_z;
+    logic one_test_byte;
+    logic one_test_z;
+    logic one_branch;
+    logic xbegin;
+    logic two_modrm;
+    logic two_imm8;
+    logic two_rel32;
+    logic vector_modrm;
+    logic vector_imm8;
+    logic modrm_sib;
+    logic modrm_disp8;
+    logic modrm_disp32;
+    logic modrm_sib_disp32;
+    logic modrm_reg_low;
+    logic modrm_reg_zero_or_f8;
+    logic sib_base5;
+  } byte_class_t;
+
+  // one-byte map tables
+  function automatic logic one_byte_modrm(input logic [7:0] opcode);
+    case (opcode) inside
+      [8'h00:8'h03], [8'h08:8'h0B], [8'h10:8'h13], [8'h18:8'h1B],
+      [8'h20:8'h23], [8'h28:8'h2B], [8'h30:8'h33], [8'h38:8'h3B],
+      8'h63, 8'h69, 8'h6B, 8'h80, 8'h81, 8'h83, [8'h84:8'h8F],
+      8'hC0, 8'hC1, 8'hC6, 8'hC7, [8'hD0:8'hD3], [8'hD8:8'hDF],
+      8'hF6, 8'hF7, 8'hFE, 8'hFF:
+        return 1'b1;
+      default:
+        return 1'b0;
+    endcase
+  endfunction
+
+  // C6, C7, F6 and F7 take their immediate from the ModRM, below
+  function automatic imm_kind_t one_byte_immediate(input logic [7:0] opcode);
+    case (opcode) inside
+      8'h04, 8'h0C, 8'h14, 8'h1C, 8'h24, 8'h2C, 8'h34, 8'h3C,
+      8'h6A, 8'h6B, [8'h70:8'h7F], 8'h80, 8'h83, 8'hA8, [8'hB0:8'hB7],
+      8'hC0, 8'hC1, 8'hCD, [8'hE0:8'hE7], 8'hEB:
+        return IMM_BYTE;
+      8'h05, 8'h0D, 8'h15, 8'h1D, 8'h25, 8'h2D, 8'h35, 8'h3D,
+      8'h68, 8'h69, 8'h81, 8'hA9:
+        return IMM_Z;
+      [8'hA0:8'hA3]:
+        return IMM_MOFFS;
+      [8'hB8:8'hBF]:
+        return IMM_V;
+      8'hC2, 8'hCA:
+        return IMM_WORD;
+      8'hC8:
+        return IMM_ENTER;
+      8'hE8, 8'hE9:
+        return IMM_REL32;
+      default:
+        return IMM_NONE;
+    endcase
+  endfunction
+
+  function automatic logic one_byte_branch(input logic [7:0] opcode);
+    case (opcode) inside
+      [8'h70:8'h7F], [8'hE0:8'hE3], 8'hE8, 8'hE9, 8'hEB:
+        return 1'b1;
+      default:
+        return 1'b0;
+    endcase
+  endfunction
+
+  // map 0F tables
+  function automatic logic two_byte_modrm(input logic [7:0] opcode);
+    case (opcode) inside
+      8'h05, 8'h06, 8'h07, 8'h08, 8'h09, 8'h0B, 8'h0E, [8'h30:8'h37], 8'h77, [8'h80:8'h8F],
+      8'hA0, 8'hA1, 8'hA2, 8'hA8, 8'hA9, 8'hAA, [8'hC8:8'hCF]:
+        return 1'b0;
+      default:
+        return 1'b1;
+    endcase
+  endfunction
+
+  function automatic logic two_byte_imm8(input logic [7:0] opcode);
+    case (opcode) inside
+      8'h0F, [8'h70:8'h73], 8'hA4, 8'hAC, 8'hBA, 8'hC2, 8'hC4, 8'hC5, 8'hC6:
+        return 1'b1;
+      default:
+        return 1'b0;
+    endcase
+  endfunction
+
+  // VEX and EVEX in map 0F
+  function automatic logic vector_imm8(input logic [7:0] opcode);
+    case (opcode) inside
+      [8'h70:8'h73], 8'hC2, 8'hC4, 8'hC5, 8'hC6:
+        return 1'b1;
+      default:
+        return 1'b0;
+    endcase
+  endfunction
+
+  logic [7:0] bytes [WINDOW];
+  logic [WINDOW-1:0] prefix;
+  logic [WINDOW-1:0] rex_w;
+  logic [WINDOW-1:0] in_run;
+  logic [WINDOW:0] run_end;
+  logic run_open;
+  logic [3:0] run_length;
+  logic operand_size;
+  logic address_size;
+  logic rex_w_last;
+  logic run_invalid;
+  byte_class_t byte_class [WINDOW];
+
+  byte_class_t code [SPAN];
+  logic [SPAN-1:0] code_present;
+  logic [SPAN-1:0] code_valid;
+  logic [SPAN:0] code_bad_before;
+  logic [SPAN:0] code_missing_before;
+  logic code_bad;
+
+  logic form_one;
+  logic form_0f;
+  logic form_0f38;
+  logic form_0f3a;
+  logic form_vex2;
+  logic form_vex3;
+  logic form_evex;
+  logic [1:0] vector_map;
+  logic group_byte;
+  logic group_z;
+  imm_kind_t one_byte_kind;
+  logic [3:0] one_byte_size;
+
+  logic [5:1] modrm_place;
+  logic [5:1] modrm_at;
+  logic [5:1] sib_at;
+  logic [5:1] disp8_at;
+  logic [5:1] disp32_at;
+  logic has_modrm;
+  logic [SPAN:0] need;
+  logic [2:0] disp_size;
+  logic [3:0] imm_size;
+  logic [4:0] decided;
+  logic [4:0] extra;
+  logic [4:0] total;
+  logic over_long;
+  logic beyond_window;
+  logic incomplete;
+  logic [1:0] map;
+  logic branch;
+
+  // byte classes
+  always_comb begin
+    for (int i = 0; i < WINDOW; i++) begin
+      bytes[i] = window[8*i +: 8];
+      rex_w[i] = bytes[i][7:3] == 5'b01001;
+      unique case (bytes[i]) inside
+        [8'h40:8'h4F], 8'h26, 8'h2E, 8'h36, 8'h3E, 8'h64, 8'h65, 8'h66, 8'h67, 8'hF0, 8'hF2, 8'hF3:
+          prefix[i] = 1'b1;
+        default:
+          prefix[i] = 1'b0;
+      endcase
+    end
+
+    for (int i = 0; i < WINDOW; i++) begin
+      byte_class[i].escape = bytes[i] == 8'h0F;
+      byte_class[i].vex2 = bytes[i] == 8'hC5;
+      byte_class[i].vex3 = bytes[i] == 8'hC4;
+      byte_class[i].evex = bytes[i] == 8'h62;
+      byte_class[i].escape_38 = bytes[i] == 8'h38;
+      byte_class[i].escape_3a = bytes[i] == 8'h3A;
+      byte_class[i].map_field = bytes[i][1:0];
+
+      byte_class[i].one_modrm = one_byte_modrm(bytes[i]);
+      byte_class[i].one_kind = one_byte_immediate(bytes[i]);
+      byte_class[i].one_group_byte = bytes[i] == 8'hC6;
+      byte_class[i].one_group_z = bytes[i] == 8'hC7;
+      byte_class[i].one_test_byte = bytes[i] == 8'hF6;
+      byte_class[i].one_test_z = bytes[i] == 8'hF7;
+      byte_class[i].one_branch = one_byte_branch(bytes[i]);
+      byte_class[i].xbegin = bytes[i] == 8'hF8;
+
+      byte_class[i].two_modrm = two_byte_modrm(bytes[i]);
+      byte_class[i].two_imm8 = two_byte_imm8(bytes[i]);
+      byte_class[i].two_rel32 = bytes[i][7:4] == 4'h8;
+
+      byte_class[i].vector_modrm = bytes[i] != 8'h77;
+      byte_class[i].vector_imm8 = vector_imm8(bytes[i]);
+
+      byte_class[i].modrm_sib = bytes[i][7:6] != 2'd3 && bytes[i][2:0] == 3'd4;
+      byte_class[i].modrm_disp8 = bytes[i][7:6] == 2'd1;
+      byte_class[i].modrm_disp32 = bytes[i][7:6] == 2'd2 || (bytes[i][7:6] == 2'd0 && bytes[i][2:0] == 3'd5);
+      byte_class[i].modrm_sib_disp32 = bytes[i][7:6] == 2'd0 && bytes[i][2:0] == 3'd4;
+      byte_class[i].modrm_reg_low = bytes[i][5:4] == 2'b00;
+      byte_class[i].modrm_reg_zero_or_f8 = bytes[i][5:3] == 3'd0 || bytes[i] == 8'hF8;
+      byte_class[i].sib_base5 = bytes[i][2:0] == 3'd5;
+    end
+  end
+
+  // prefix run
+  always_comb begin
+    run_open = 1'b1;
+    for (int i = 0; i < WINDOW; i++) begin
+      run_end[i] = run_open && !prefix[i];
+      run_open = run_open && prefix[i];
+      in_run[i] = run_open;
+    end
+    run_end[WINDOW] = run_open;
+
+    run_length = '0;
+    for (int i = 1; i <= WINDOW; i++) begin
+      run_length |= run_end[i] ? 4'(i) : 4'd0;
+    end
+
+    operand_size = 1'b0;
+    address_size = 1'b0;
+    run_invalid = 1'b0;
+    for (int i = 0; i < WINDOW; i++) begin
+      operand_size |= in_run[i] && bytes[i] == 8'h66;
+      address_size |= in_run[i] && bytes[i] == 8'h67;
+      run_invalid |= in_run[i] && !window_valid[i];
+    end
+
+    // REX counts only directly before the opcode
+    rex_w_last = 1'b0;
+    for (int i = 1; i <= WINDOW; i++) begin
+      rex_w_last |= run_end[i] && rex_w[i-1];
+    end
+  end
+
+  // classes of the bytes after the prefixes
+  always_comb begin
+    for (int j = 0; j < SPAN; j++) begin
+      code[j] = '0;
+      code_present[j] = 1'b0;
+      code_valid[j] = 1'b0;
+      for (int i = 0; i + j < WINDOW; i++) begin
+        code[j] |= run_end[i] ? byte_class[i+j] : '0;
+        code_present[j] |= run_end[i];
+        code_valid[j] |= run_end[i] && window_valid[i+j];
+      end
+    end
+
+    code_bad = 1'b0;
+    code_bad_before[0] = 1'b0;
+    code_missing_before[0] = 1'b0;
+    for (int j = 0; j < SPAN; j++) begin
+      code_bad = code_bad || (code_present[j] && !code_valid[j]);
+      code_bad_before[j+1] = code_bad;
+      code_missing_before[j+1] = !code_present[j];
+    end
+  end
+
+  // encoding form
+  always_comb begin
+    form_0f38 = code[0].escape && code[1].escape_38;
+    form_0f3a = code[0].escape && code[1].escape_3a;
+    form_0f = code[0].escape && !code[1].escape_38 && !code[1].escape_3a;
+    form_vex2 = code[0].vex2;
+    form_vex3 = code[0].vex3;
+    form_evex = code[0].evex;
+    form_one = !code[0].escape && !code[0].vex2 && !code[0].vex3 && !code[0].evex;
+
+    // map fields 0 and 4..31 decode as map 0F
+    vector_map = code[1].map_field == 2'd0 ? 2'd1 : code[1].map_field;
+
+    modrm_place[1] = form_one;
+    modrm_place[2] = form_0f;
+    modrm_place[3] = form_0f38 || form_0f3a || form_vex2;
+    modrm_place[4] = form_vex3;
+    modrm_place[5] = form_evex;
+  end
+
+  // immediate
+  always_comb begin
+    group_byte = (code[0].one_group_byte && code[1].modrm_reg_zero_or_f8)
+              || (code[0].one_test_byte && code[1].modrm_reg_low);
+    group_z = (code[0].one_group_z && code[1].modrm_reg_zero_or_f8)
+           || (code[0].one_test_z && code[1].modrm_reg_low);
+
+    one_byte_kind = code[0].one_kind;
+    if (group_byte) begin
+      one_byte_kind = IMM_BYTE;
+    end
+    if (group_z) begin
+      one_byte_kind = IMM_Z;
+    end
+
+    unique case (one_byte_kind)
+      IMM_BYTE:
+        one_byte_size = 4'd1;
+      IMM_WORD:
+        one_byte_size = 4'd2;
+      IMM_ENTER:
+        one_byte_size = 4'd3;
+      IMM_REL32:
+        one_byte_size = 4'd4;
+      IMM_Z:
+        one_byte_size = operand_size && !rex_w_last ? 4'd2 : 4'd4;
+      IMM_V:
+        one_byte_size = rex_w_last ? 4'd8 : operand_size ? 4'd2 : 4'd4;
+      IMM_MOFFS:
+        one_byte_size = address_size ? 4'd4 : 4'd8;
+      default:
+        one_byte_size = 4'd0;
+    endcase
+
+    imm_size = '0;
+    imm_size |= form_one ? one_byte_size : 4'd0;
+    imm_size |= form_0f && code[1].two_rel32 ? 4'd4 : 4'd0;
+    imm_size |= form_0f && code[1].two_imm8 ? 4'd1 : 4'd0;
+    imm_size |= form_0f3a ? 4'd1 : 4'd0;
+    imm_size |= form_vex2 && code[2].vector_imm8 ? 4'd1 : 4'd0;
+    imm_size |= form_vex3 && (vector_map == 2'd3 || (vector_map == 2'd1 && code[3].vector_imm8)) ? 4'd1 : 4'd0;
+    imm_size |= form_evex && (vector_map == 2'd3 || (vector_map == 2'd1 && code[4].vector_imm8)) ? 4'd1 : 4'd0;
+  end
+
+  // ModRM, SIB and displacement
+  always_comb begin
+    modrm_at[1] = code[0].one_modrm;
+    modrm_at[2] = code[1].two_modrm;
+    modrm_at[3] = !form_vex2 || code[2].vector_modrm;
+    modrm_at[4] = vector_map != 2'd1 || code[3].vector_modrm;
+    modrm_at[5] = 1'b1;
+    has_modrm = |(modrm_place & modrm_at);
+
+    for (int m = 1; m <= 5; m++) begin
+      sib_at[m] = modrm_at[m] && code[m].modrm_sib;
+      disp8_at[m] = modrm_at[m] && code[m].modrm_disp8;
+      disp32_at[m] = modrm_at[m] && (code[m].modrm_disp32 || (code[m].modrm_sib_disp32 && code[m+1].sib_base5));
+    end
+
+    disp_size = '0;
+    disp_size |= |(modrm_place & disp8_at) ? 3'd1 : 3'd0;
+    disp_size |= |(modrm_place & disp32_at) ? 3'd4 : 3'd0;
+  end
+
+  // length and status
+  always_comb begin
+    // one-hot count of the deciding bytes after the prefixes
+    need = '0;
+    for (int m = 1; m <= 5; m++) begin
+      need[m] = need[m] || (modrm_place[m] && !modrm_at[m]);
+      need[m+1] = need[m+1] || (modrm_place[m] && modrm_at[m] && !sib_at[m]);
+      need[m+2] = need[m+2] || (modrm_place[m] && sib_at[m]);
+    end
+
+    // The run length is known early, so its sums with every count are formed before the count is
+    decided = '0;
+    for (int n = 1; n <= SPAN; n++) begin
+      decided |= need[n] ? 5'(run_length) + 5'(n) : 5'd0;
+    end
+    extra = 5'(disp_size) + 5'(imm_size);
+    total = decided + extra;
+    over_long = total > 5'(LIMIT);
+    length = over_long ? 4'(LIMIT) : total[3:0];
+
+    // A byte beyond the window makes LONG, or the over-long 15 when the window is the full 15 bytes
+    beyond_window = |(need & code_missing_before);
+    incomplete = run_invalid || |(need & code_bad_before);
+
+    if (incomplete) begin
+      status = STATUS_INCOMPLETE;
+    end else if (beyond_window && WINDOW < LIMIT) begin
+      status = STATUS_LONG;
+    end else begin
+      status = STATUS_OK;
+    end
+  end
+
+  // predecode and immediate class
+  always_comb begin
+    map = '0;
+    map |= form_0f || form_vex2 ? 2'd1 : 2'd0;
+    map |= form_0f38 ? 2'd2 : 2'd0;
+    map |= form_0f3a ? 2'd3 : 2'd0;
+    map |= form_vex3 || form_evex ? vector_map : 2'd0;
+
+    branch = (form_one && code[0].one_branch)
+          || (form_one && code[0].one_group_z && code[1].xbegin)
+          || (form_0f && code[1].two_rel32);
+
+    if (incomplete || beyond_window || over_long) begin
+      predecode = '0;
+    end else begin
+      predecode = {branch, has_modrm, map};
+    end
+
+    imm_class[2] = form_one && !beyond_window && one_byte_kind == IMM_MOFFS;
+    imm_class[1] = form_one && !beyond_window && one_byte_kind == IMM_V;
+    imm_class[0] = form_one && !beyond_window && one_byte_kind == IMM_Z;
+  end
+
+endmodule
