@@ -1,0 +1,590 @@
+Shad-ILD specification
+======================
+
+Shad-ILD finds the instruction boundaries in a 64-byte block of x86-64 code every cycle. It decodes
+64-bit mode only. Each cycle the fetch unit hands over a block, its address and the offset at which a
+new stream enters it, and a few cycles later the decoder sends the same bytes to the decode queues with
+a start mark and an end mark on every byte and four predecode bits at every start byte.
+
+The block is built in ASAP7 for 900 MHz (``clk`` at 1.111 ns) at the slow corner (SS, 0.63 V, 100 C).
+The top level ``ild_top`` holds eight copies of one hardened tile, ``ild_tile`` (instances
+``u_tile0`` to ``u_tile7``, west to east), and a band of top-level logic along the south edge. Tile k
+owns bytes 8k to 8k+7 of the block. Every tile length-decodes each of its eight byte positions and,
+for each of the eight places where the instruction stream can enter it, works out which of its bytes
+start an instruction and where the stream leaves it. The band chains these tile results across the
+block. To do that in one cycle for 64 bytes, the chain is cut in two halves of 32 bytes. Cluster 0
+chains tiles 0 to 3 for every possible entry, and cluster 1 chains tiles 4 to 7 from a guess of the
+first start at or after byte 32, given by a small boundary predictor. A verifier checks the guess a
+cycle later, and on a mismatch the output is built from the right start and the pipeline loses one
+cycle.
+
+The position decoders read ``FAST_LIMIT`` bytes (8 to 15, planned at 11). The parameter is set from the
+tile's placed cell count, as described under Floorplan. An instruction whose deciding bytes lie beyond
+that window (only long prefix runs do that) is finished inside the tile from its neighbours' decoder
+results, at no cost in cycles. An instruction that crosses out of the block and cannot be decoded from
+the bytes the tiles see is finished by a resolver in the band, which costs the next block two cycles.
+
+The ports, the register map and every rule that a testbench checks at the ports are given in the
+Shad-ILD interface specification. This document describes how the block works.
+
+Pipeline
+--------
+
+The cycle of the fetch handshake is cycle 0. Stages 1 to 5 (A, B, D, T and S5) move together, and
+stage 6 (R) moves with them unless the output skid holds it. The tiles keep their own results through
+S5 and R in two plain copies of T, called T5 and T6. The tiles hold only data and clock gates. Valid
+bits, addresses and all control state are in the band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - fetch
+     - ``fetch_valid`` and ``fetch_ready`` are high. The block is written into register A, or into the
+       spare entry if A holds a block that does not move on.
+   * - 1
+     - A
+     - Each tile holds its eight bytes in A. The band holds the address, entry and start bit. The wrap
+       register at the east end holds the block's first 14 bytes.
+   * - 2
+     - B
+     - Each tile's eight position decoders read B and the 14 bytes after the tile (``la_in``, passed
+       west from tile to tile, with the wrap register behind tile 7). Each position also measures its
+       prefix run over 15 bytes. The results are registered in D.
+   * - 3
+     - D
+     - Long positions are resolved from the D entries of the 14 positions after the tile (``np_in``).
+       The tile chain then gives, for each entry 0 to 7, the start marks of the tile's bytes and the
+       exit. The results are registered in T.
+   * - 4
+     - T
+     - Cluster 0 composes the exits of tiles 0 to 3 for every entry and registers the first start at or
+       after byte 32 for entries 0 to 14 and for the block's own start entry. The predictor is read with
+       the block's address hash. T is copied to T5.
+   * - 5
+     - S5
+     - The verifier selects cluster 0's value by the known entry and compares it with the guess. Cluster
+       1 chains tiles 4 to 7 from the guess to find where the block leaves, which becomes the known
+       entry of the next block. The mismatch, the verified start and the entry are registered, and T5 is
+       copied to T6.
+   * - 6
+     - R
+     - The block's start marks are chained again on T6, tiles 0 to 3 from the entry and tiles 4 to 7
+       from the verified start. End marks and predecode are formed and loaded into the output register
+       (or the skid). After a registered mismatch, stages 1 to 5 stall for this cycle, the known entry
+       of the next block is corrected and the predictor is written.
+   * - 7
+     - OUT
+     - ``dec_valid`` and the ``dec_*`` outputs are driven from the output register.
+
+A block without contention and without a wait for the resolver therefore leaves in cycle 7, whether or
+not its guess was wrong. The output register never loads before the compare that decides it has been
+registered, so no block is sent twice.
+
+T6 is the hold copy. It loads only when stage 5 passes a block on, so it keeps block N through every
+stall of N, and it also serves the resolver with the last bytes of the block that left stage 5 most
+recently.
+
+Length function
+---------------
+
+Every position decoder computes the same function of the bytes from its position on. It gives the
+length (1 to 15), or LONG, or INCOMPLETE, together with four predecode bits and an immediate class that
+the long resolution needs. The rules follow Intel semantics in 64-bit mode (Intel 64 and IA-32
+Architectures Software Developer's Manual, Volume 2, chapter 2 and appendix A).
+
+Prefixes
+   The legacy prefixes are F0, F2, F3, 2E, 36, 3E, 26, 64, 65, 66 and 67, and REX is 40 to 4F. A run of
+   any of these, in any order and number, counts into the length. A REX counts as REX only when it is
+   the last byte of the run. REX.W is bit 3 of that byte. Operand size is changed by any 66 in the run,
+   and address size by any 67.
+
+Encodings and maps
+   After the run, C5 starts a 2-byte VEX (C5 P0 opcode, map 0F), C4 a 3-byte VEX (C4 P0 P1 opcode) and
+   62 an EVEX (62 P0 P1 P2 opcode). In 64-bit mode these bytes are always VEX or EVEX. The map comes from
+   the low two bits of P0 (1 is 0F, 2 is 0F38, 3 is 0F3A), and 0 decodes as map 0F. Otherwise 0F 38
+   selects map 0F38, 0F 3A selects map 0F3A, any other 0F selects map 0F, and any other byte is a
+   one-byte opcode. Prefixes before VEX or EVEX count in the length and change nothing else.
+
+ModRM, SIB and displacement
+   With mod = 3 nothing follows the ModRM. With mod != 3 and rm = 4 a SIB follows. The displacement is 1
+   byte for mod = 1, 4 bytes for mod = 2, and 4 bytes for mod = 0 with rm = 5 (RIP-relative) or with rm
+   = 4 and SIB base = 5. An address size prefix does not change these sizes in 64-bit mode.
+
+ModRM presence:
+
+========================  ==================================================================
+Map                       Opcodes with a ModRM byte
+========================  ==================================================================
+one-byte                  00-03, 08-0B, 10-13, 18-1B, 20-23, 28-2B, 30-33, 38-3B, 63, 69, 6B,
+                          80, 81, 83, 84-8F, C0, C1, C6, C7, D0-D3, D8-DF, F6, F7, FE, FF
+0F                        all except 05, 06, 07, 08, 09, 0B, 0E, 30-37, 77, 80-8F, A0, A1, A2,
+                          A8, A9, AA, C8-CF
+0F38, 0F3A                all
+VEX, EVEX                 all except VEX map 0F opcode 77 (VZEROUPPER, VZEROALL)
+========================  ==================================================================
+
+Immediates, with the prefixes that change them:
+
+==========  ===============================================================  ======  ========================================
+Class       Opcodes                                                          Bytes   Changed by
+==========  ===============================================================  ======  ========================================
+ib          04, 0C, 14, 1C, 24, 2C, 34, 3C, 6A, 6B, 70-7F, 80, 83, A8,       1
+            B0-B7, C0, C1, CD, E0-E7, EB, C6 with reg = 0 or ModRM F8
+            (XABORT), F6 with reg = 0 or 1
+iw          C2, CA                                                           2
+iw + ib     C8 (ENTER)                                                       3
+rel32       E8, E9, 0F 80-8F                                                 4       nothing (66 is ignored in 64-bit mode)
+iz          05, 0D, 15, 1D, 25, 2D, 35, 3D, 68, 69, 81, A9, C7 with reg = 0  4       66 without REX.W makes it 2
+            or ModRM F8 (XBEGIN), F7 with reg = 0 or 1
+iv          B8-BF                                                            4       REX.W makes it 8, else 66 makes it 2
+moffs       A0-A3                                                            8       67 makes it 4
+0F ib       0F 70-73, 0F A4, 0F AC, 0F BA, 0F C2, 0F C4, 0F C5, 0F C6,       1
+            0F 0F (3DNow!)
+0F3A ib     every opcode of map 0F3A                                         1
+VEX ib      VEX and EVEX map 0F3A, and map 0F opcodes 70-73, C2, C4-C6       1
+==========  ===============================================================  ======  ========================================
+
+Invalid opcodes
+   The one-byte opcodes 06, 07, 0E, 16, 17, 1E, 1F, 27, 2F, 37, 3F, 60, 61, 82, 9A, CE, D4, D5, D6 and EA
+   are invalid in 64-bit mode. They decode as one byte plus their prefixes, with no ModRM and no
+   immediate.
+
+Over-long rule
+   The architectural limit is 15 bytes. If the prefixes alone reach 15 bytes, if a deciding byte lies at
+   index 15 or beyond, or if the computed length exceeds 15, the length is 15 and the predecode is 0.
+   Every byte sequence thus has a length from 1 to 15, and the chain always moves on.
+
+Deciding bytes, LONG and INCOMPLETE
+   The deciding bytes are the prefixes, the escape, VEX or EVEX bytes, the opcode, the ModRM and the SIB.
+   Displacement and immediate bytes never decide anything. A decoder of window W sees W bytes. If a
+   deciding byte inside its window is invalid (it belongs to a block that has not arrived), the result
+   is INCOMPLETE. Otherwise, if a deciding byte lies beyond the window, the result is LONG. Otherwise the
+   length is known, even when it exceeds W. The tiles use W = ``FAST_LIMIT`` and the resolver W = 15,
+   which is never LONG.
+
+Predecode
+   Four bits, ``{relative_branch, modrm_present, map[1:0]}``, where map 0 is the one-byte map and 1, 2 and
+   3 are 0F, 0F38 and 0F3A (VEX and EVEX give their own map). ``relative_branch`` is set for 70-7F, E0-E3,
+   E8, E9, EB, 0F 80-8F and C7 F8 (XBEGIN). The predecode is 0 for LONG, INCOMPLETE and over-long results.
+
+Immediate class
+   Three bits ``{moffs, iv, iz}`` for a one-byte opcode in the iz, iv or moffs class, else 0. The long
+   resolution reads it at the position right after a prefix run, where there are no prefixes, and adds
+   the prefixes' effect itself.
+
+Examples (``FAST_LIMIT`` = 11):
+
+==============================================  ======  ============================================
+Bytes                                           Result  Why
+==============================================  ======  ============================================
+66 2E 0F 1F 84 00 00 00 00 00                   10      six deciding bytes, SIB, disp32
+66 66 66 66 66 66 2E 0F 1F 84 00 00 00 00 00    15      eleven deciding bytes, all in the window
+2E (11 times) 89 C0                             LONG    the opcode is at index 11
+2E (11 times) 89 C0, first 6 bytes valid        INC.    byte 6 is a deciding byte and invalid
+C4 E2 79 18 C0                                  5       VEX map 0F38, ModRM, no immediate
+48 B8 followed by 8 bytes                       10      REX.W makes iv 8 bytes
+==============================================  ======  ============================================
+
+Tile
+----
+
+The tile is one module, hardened once and placed eight times in R0, so that each tile's west pins face
+the east pins of its western neighbour across the channel.
+
+Register groups
+   A and the spare hold the tile's eight bytes of the block in stage 1 and of the spare entry. B holds
+   the bytes of stage 2. D holds, for each position, its 13-bit decoder entry and its prefix run
+   information. T holds, for each entry, 8 start marks and a 5-bit exit, and for each position its
+   predecode and a long flag, plus the bytes. T5 and T6 are plain copies of T one and two stages later.
+   Every group sits behind its own clock gate, enabled by the band's stage enables (``load_a``,
+   ``load_spare``, ``load_b``, ``load_d``, ``load_t``, ``load_5``, ``load_6``), with ``a_from_spare``
+   choosing what A loads.
+
+Byte lookahead
+   A decoder at position j of tile k needs the bytes up to 8k+j+14. The tile gets the 14 bytes that
+   follow its last byte on ``la_in`` with a valid bit each, and sends west
+   ``la_out = {la_in[47:0], B}`` with ``la_valid_out = {la_valid_in[5:0], 8'hFF}``. Each tile thus adds
+   its own eight bytes and forwards six. Tile 7's ``la_in`` is the wrap register, whose bytes are valid
+   only when the block in A continues the stream of the block in B.
+
+Position lookahead
+   D entries travel the same way a stage later. ``np_out = {np_in[77:0], own eight entries}``, so each
+   tile sees the registered entries of the 14 positions after it. An entry holds the length in [3:0],
+   the status in [5:4] (0 OK, 1 LONG, 2 INCOMPLETE, 3 unavailable), the immediate class in [8:6] and the
+   predecode in [12:9]. Tile 7's ``np_in`` is tied to 14 unavailable entries (13'h030).
+
+Prefix run
+   Beside its decoder each position records the length of the prefix run from it over 15 bytes (0 to
+   15), whether the run holds a 66 or a 67, whether its last byte is a REX with W set, and whether the
+   run stopped at an invalid byte.
+
+Long resolution
+   A LONG position p has a prefix run that pushes its deciding bytes out of the window. Its opcode
+   position is q = p + run. The tile resolves p in stage 3 as follows.
+
+   * If the run is 15 bytes, the length is 15 (the over-long rule).
+   * If the run stopped at an invalid byte, or q's entry is unavailable, p is a STOP.
+   * If q's entry is INCOMPLETE, the byte it misses is byte 64, the first byte of the next block. When
+     all 15 bytes from p are valid, that byte lies 15 or more bytes after p, so the instruction is
+     over-long and its length is 15. Otherwise p is a STOP.
+   * Otherwise the length is min(15, run + len(q) + adjust), and p takes q's predecode (0 if the sum
+     exceeds 15). The adjustment follows q's immediate class: iz subtracts 2 if the run holds a 66 and
+     no REX.W, iv adds 4 with REX.W and else subtracts 2 with a 66, and moffs subtracts 4 with a 67.
+
+   Since p lies in the tile and the run is at most 14 bytes, q is always one of the tile's own 8
+   positions or the 14 after it. q's own decode cannot be LONG, because at most seven deciding bytes
+   follow a prefix run (62 P0 P1 P2 opcode ModRM SIB) and the window is at least eight. A position whose
+   own decode is INCOMPLETE is also a STOP. Only bytes from 64 on can be missing or unavailable, so a
+   STOP always lies at byte 50 or later, and it is always the block's last instruction and crosses
+   byte 63.
+
+Tile chain
+   For each entry e (0 to 7) the tile starts at e, marks each start and steps by its length while the
+   next start lies inside the tile. The exit is that next start counted from the tile's byte 0 (8 to 22,
+   so it can skip the next tile), or 31 (STOP) when the chain meets a STOP position, whose start is
+   still marked.
+
+In tiles 0 to 3 no STOP can occur, because every byte that a decode from byte 31 or before reads for
+its deciding bytes lies below byte 64.
+
+Tile ports:
+
+===================  =====  ==========  ===========================================================
+Port                 Dir    Edge        Content
+===================  =====  ==========  ===========================================================
+``clk``              in     south       core clock, at the middle of the edge
+``scan_en``          in     south       scan enable
+``scan_in[3:0]``     in     south       four scan chains
+``scan_out[3:0]``    out    south       tied to 0 in the RTL, stitched by the flow
+``fetch_data``       in     north       the tile's eight bytes, byte j at [8j+7:8j]
+``load_*``           in     south       stage enables, and ``a_from_spare``
+``la_in``            in     east        14 bytes after the tile, byte i at [8i+7:8i]
+``la_valid_in``      in     east        their valid bits
+``np_in``            in     east        14 entries after the tile, entry i at [13i+12:13i]
+``la_out``           out    west        ``{la_in[47:0], B}``
+``la_valid_out``     out    west        ``{la_valid_in[5:0], 8'hFF}``
+``np_out``           out    west        ``{np_in[77:0], D}``, with its own eight D entries
+``res4_exit``        out    south       T: exit of entry e at [5e+4:5e]
+``res5_marks``       out    south       T5: marks of entry e at [8e+7:8e], bit j for byte j
+``res5_exit``        out    south       T5: exits
+``res5_data``        out    south       T5: bytes
+``res6_marks``       out    south       T6: marks
+``res6_exit``        out    south       T6: exits
+``res6_predecode``   out    south       T6: predecode of position j at [4j+3:4j]
+``res6_long``        out    south       T6: position j was resolved as LONG
+``res6_data``        out    south       T6: bytes
+===================  =====  ==========  ===========================================================
+
+Clusters and verifier
+---------------------
+
+Cluster 0 sits in the band under tiles 0 to 3. In stage 4 it walks the 32 entries from byte 31 down,
+and each entry takes the result of the entry its tile exit lands on, which gives for every entry the
+first start at or after byte 32 (32 to 46). Stage 5 only ever looks up entries 0 to 14 (a block that
+continues the previous one) or the block's own start entry, so only those 16 values are registered.
+
+The known entry of a block is its ``fetch_entry`` if it starts a stream, and otherwise the previous
+block's exit less 64 (0 to 14). A 4-bit register holds it. It is set to 15 when a block that starts a
+stream enters stage 5, written from cluster 1 when a block leaves stage 5, corrected in that block's
+stage 6 after a mismatch, and written by the resolver after a crossing stop.
+
+In stage 5 the verifier at the west end selects cluster 0's value by the known entry and compares it
+with the guess into the mismatch register. This is the path that the architecture fixes at one cycle:
+the known-entry register, the band wiring to the west end, a 16-way select of 4-bit values and a 4-bit
+compare. At the same time cluster 1 chains tiles 4 to 7 on T5 from the guess (or from the start entry,
+when that is 32 or more). Its exit, less 64, or its STOP position, less 49, goes into the known-entry
+register for the next block.
+
+In stage 6 both halves are chained once more on T6, tiles 0 to 3 from the block's entry and tiles 4 to 7
+from the verified start. These marks go to the output stage, so the output is right whether or not the
+guess was. A mismatch only means that the next block's known entry, taken from the stage-5 chain, was
+wrong. It is corrected from the stage-6 chain in the same cycle, while stages 1 to 5 stall. A block
+whose entry is 32 or more has nothing to verify.
+
+Predictor
+---------
+
+The predictor holds 256 entries of 4 bits in flops, each the first start at or after byte 32 less 32.
+Every entry has its own clock gate, and reset clears all entries to 0. The index is an XOR fold of the
+block address. With ``a = {6'b0, fetch_addr[63:6]}`` as a 64-bit value,
+
+   index = a[7:0] ^ a[15:8] ^ a[23:16] ^ a[31:24] ^ a[39:32] ^ a[47:40] ^ a[55:48] ^ a[63:56]
+
+The entry is read in stage 4 and registered into stage 5 with the block as its guess. A block that
+starts a stream at entry 32 or more takes its entry as its guess instead. When a block with a mismatch
+is taken by the output stage in stage 6, its entry is written with the verified value. A read and a
+write of one entry in the same cycle return the old value, because the read is registered on the edge
+that writes the entry. A write only happens in a stall cycle of stages 1 to 5, however, so no guess is
+ever registered in a write cycle.
+
+With a full pipeline this means that block N's guess includes the training of every block up to N-2,
+and not that of N-1. When N-2 mismatches, its write stalls N in stage 4 for a cycle, and N reads the
+written value on the next cycle. N-1 is written after N has left stage 4.
+
+``CONTROL.predictor_enable`` = 0 makes every guess 32 and stops the training. The guess only affects
+timing, never the marks.
+
+Crossing stop and resolver
+--------------------------
+
+When a block M ends its chain on a STOP at position p, M leaves on time with its marks, with a start at
+p and no end for that instruction. The next block M+1, if it continues the stream, finds the STOP in
+its known-entry register when it reaches stage 5 and waits there for the resolver.
+
+1. In its first cycle in stage 5 the resolver cuts the 15-byte window from p out of M's bytes 49 to 63,
+   which are still in T6, and M+1's first 14 bytes from T5, and registers it.
+2. In the second cycle a full-window decoder gives the length, and the known entry becomes
+   p + length - 64. The crossing instruction's predecode is registered for M+1's output.
+3. In the third cycle M+1 goes through stage 5 as usual.
+
+A crossing stop thus costs M+1 two cycles. If M also mispredicted, the resolver starts only after M's
+stage-6 correction, which adds the usual cycle. A block that starts a stream needs no resolver, and
+the cut-off instruction of M then keeps its start mark without an end mark or predecode.
+
+A STOP appears in two cases. The next block had not arrived when M left stage 2 (a fetch bubble), so
+the bytes after M were invalid, or a long prefix run starting in tile 6 or 7 puts its opcode past byte
+63, where no position lookahead exists. The second case is a long instruction that crosses the block
+end, and it costs two cycles even with a full pipeline (see Latency and throughput).
+
+End marks and predecode placement
+---------------------------------
+
+The output stage, in stage 6, derives the end marks from the start marks and moves the predecode of a
+crossing instruction to the next block. The last instruction of a block that crosses into the next
+block has no end byte in its own block, so its predecode is held back and its start byte gets 0. With
+the next block, if that continues the stream, the held predecode goes out in the four bits of the
+crossing instruction's end byte, which is the only byte where the queues can rejoin the two parts. The
+exact rules are in the Shad-ILD interface specification, section Decode link.
+
+Stalls
+------
+
+Stages 1 to 5 stall together, and only on registered conditions, so that no stall fans out across the
+block in the cycle in which it arises:
+
+* a registered mismatch of the block in stage 6 (one cycle),
+* a stage-5 block that continues a stream whose known entry is a STOP (until the resolver is done),
+* a block waiting in the output skid, which also holds stage 6.
+
+``dec_ready`` drives the output register's load enable straight from its pin. A block taken in a cycle
+with ``dec_ready`` low goes into the one-entry skid, and the skid's full bit stalls the pipeline from
+the next cycle. One entry is enough because that stall also holds stage 6, so at most one block is in
+flight when ``dec_ready`` falls.
+
+On the fetch side ``fetch_ready`` is a register. The block handshaken in the first cycle of a stall,
+which the registered ready could not refuse, goes into the spare entry beside A, and ``fetch_ready``
+falls while the spare is full. The wrap register has a spare copy for the same reason.
+
+Flush
+-----
+
+``flush`` is registered at the west edge. The registered flush clears every valid bit at the end of the
+cycle after ``flush`` (stages, A, spare, wrap, skid, output register and the resolver), blocks the output
+stage in that cycle and stops the predictor write. The first block after a flush is taken as the start
+of a stream whatever ``fetch_start`` says. The rule for transfers around a flush is in the Shad-ILD
+interface specification, section Flush.
+
+Latency and throughput
+----------------------
+
+Latency is counted from the fetch handshake (cycle 0) to the first cycle of ``dec_valid``. A block
+without contention leaves in cycle 7, with or without its own misprediction, and with any number of
+long instructions inside it. Blocks behind a stall leave correspondingly later.
+
+What costs cycles:
+
+=======================================================  ==============================================
+Event                                                    Cost
+=======================================================  ==============================================
+misprediction                                            1 cycle, on the blocks behind it
+long instruction inside the block                        none (resolved in the tile)
+crossing stop (fetch bubble, or a long instruction       2 cycles, on the next block, which leaves in
+crossing the block end)                                  cycle 9 at the earliest
+misprediction of a block with a crossing stop            3 cycles on the next block
+``dec_ready`` low                                        1 cycle per cycle low
+=======================================================  ==============================================
+
+The throughput is one block per cycle, less one cycle per misprediction and two per crossing stop. The
+statement of work allows one cycle per instruction longer than ``FAST_LIMIT``, so a long instruction that
+crosses the block end costs one cycle more than that allowance. This is an open departure.
+
+Blocks with two stalls of their own left in cycle 8 under the first plan (a misprediction and a long
+instruction, or two long instructions). Here such blocks leave in cycle 7, because long instructions
+inside a block cost nothing and a misprediction does not delay its own block. The blocks that leave
+later than cycle 7 without contention are the ones behind a crossing stop: cycle 9 behind a crossing
+stop alone, and cycle 10 when the stopped block also mispredicted (that cycle is counted as contention).
+
+Worked example. A stream starts at address 0x4000 (``fetch_addr[63:6]`` = 0x100, index 0x01) at entry
+0, with a cold predictor, so the guess is 32. Bytes 29 to 33 hold a ``call rel32`` (E8), so the first
+start at or after 32 is 34. Block N+1 follows at once.
+
+=====  ==================================================  ===========================================
+Cycle  Block N                                             Block N+1
+=====  ==================================================  ===========================================
+0      handshake
+1      A                                                   handshake
+2      B: decoders                                         A
+3      D: tile chains (tile 3 exits at byte 34)            B
+4      T: cluster 0 gives 34 for entry 0, guess 32         D
+5      S5: verifier compares 34 with 32, mismatch          T
+       registered. Cluster 1 chains from 32 to a wrong
+       exit.
+6      R: stages 1 to 5 stall. Marks chained from 34,      S5 with a wrong known entry, held
+       output loaded, known entry corrected, predictor
+       entry 0x01 written with 2
+7      OUT: ``dec_valid``                                  S5 again, with the right known entry
+8      (no block on the link)                              R
+9                                                          OUT: ``dec_valid``
+=====  ==================================================  ===========================================
+
+A later block N+2 with the same index reads the entry in cycle 7 (it was held in stage 4 during the stall)
+and sees 2, so its guess is 34.
+
+Clocks and resets
+-----------------
+
+``clk`` is the core clock (1.111 ns). ``reg_clk`` clocks the register port's front end (10 ns) and is
+asynchronous to ``clk``. The request and acknowledge cross between the two as levels through
+``ild_sync`` (two flops, reset by the receiving domain's reset). The register fields are held still
+from before the request level reaches the core until the acknowledge returns, and the read data while
+the acknowledge is high, so no other signal needs a synchronizer.
+
+``rst_n`` and ``reg_rst_n`` are active low and synchronous to their own clocks, because no ASAP7 scan
+flop has an asynchronous reset. ``rst_n`` clears every valid bit, ``fetch_ready``, the flush register,
+the predictor, the counters, HOLD and CONTROL. Data registers have no reset. ``reg_rst_n`` clears the
+front end's request level, ``reg_ack`` and its acknowledge synchronizer. The behaviour at the ports of
+each reset alone is given in the Shad-ILD interface specification, section Resets.
+
+In ``func`` mode ``clk`` runs at 1.111 ns and ``reg_clk`` at 10 ns. In ``shift`` mode both run at 10 ns,
+``scan_en`` is 1 and every clock gate is open.
+
+Clock gating
+------------
+
+Every register group whose load has an enable sits behind ``ild_clock_gate``, the wrapper of the ASAP7
+latch-based gate ``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``. That covers each stage of
+the tiles and of the band, the spare entries, the wrap register, each predictor entry, each counter,
+the output register (one gate per lane) and the skid. Only the valid bits and a few other control
+registers, CONTROL, HOLD and the synchronizers run on the free clock.
+
+Scan
+----
+
+Every flop is a scan flop (``SDFH``), swapped in after the floorplan and stitched by location after
+global placement, in columns from west to east, each a serpentine a few rows high. The two clock
+domains never share a chain, and no chain ends on the first stage of a synchronizer. Each chain holds at
+most 700 flops.
+
+===================  ============  ==============================================
+Top ports            Clock         Chains
+===================  ============  ==============================================
+``scan_in[31:0]``    ``clk``       tile k's four chains at [4k+3:4k]
+``scan_in[39:32]``   ``clk``       eight chains of the band
+``scan_in[40]``      ``reg_clk``   the register port's front end
+===================  ============  ==============================================
+
+``scan_out`` has the same numbering. The RTL ties every ``scan_out`` to 0 (the tile's included), and the
+flow connects them. Each tile has its four chain ports on its south edge.
+
+Floorplan
+---------
+
+The tiles sit in one row under the north edge, and the band runs along the south edge under all of
+them. The data flow is vertical: fetch bytes enter a tile from the pins above it, its results leave its
+south edge into the band, and the marked bytes leave the band's south edge under the same tile. Only
+the lookahead buses (across the channels), the cluster chains, the known-entry path to the verifier,
+the stage enables and the wrap bus run along the block. The wrap bus runs from the fetch pins over tiles
+0 and 1 to the east end, in a strip between the north edge and the tiles that holds only its
+repeaters.
+
+The main sizes are derived as follows (``flow/outline.tcl`` holds the figures).
+
+Tile area
+   The placed tile area is its synthesized cell area times the growth from scan flops, taps, port
+   buffers and repair, first taken as 1.20 and then measured at each tile placement. The core is that
+   area over the 58% utilization. With 22,000 placed cells at an average of about 0.125 um2, the cells
+   take about 2,760 um2 and the core about 4,760 um2.
+
+Band and strip height
+   Both are set by horizontal tracks, not by cell area. M2, M4 and M6 give 1/0.036 + 1/0.048 + 1/0.064,
+   about 64 tracks per um, of which we let signals use 70%, about 45 per um. The band's busiest cut
+   carries about 600 wires, so it is 13.5 um (50 rows). The strip carries the 112 wrap bytes, the valid
+   bit and one strap pair, about 123 wires, so it is about 3.0 um (11 rows).
+
+Outline
+   The width is 8 tiles, 7 channels of 8 um and two end margins of 8 um. The height is the tile plus the
+   band, the strip, a 0.54 um halo on each side of the tile row and a 0.54 um die margin on each side.
+   The tile's aspect ratio is the free variable. The tile floorplan tries every core width and keeps the
+   one that brings the top nearest 7:1. For the first cut that is a tile core of about 68 x 70 um and a
+   top of about 625 x 90 um. The measured outline is to be taken from the first top floorplan.
+
+Channels
+   The 8 um channels carry only the lookahead wires between facing pins, so their rows are removed. The
+   limit is 10 um.
+
+Pins
+   At the top, fetch byte i and its eight bits sit on the north edge over lane i mod 8 of tile i/8, and
+   the fetch control and address are spread over tile 0's lanes. Decode byte i (data, start, end and
+   predecode) sits on the south edge under the same lane, with ``dec_valid`` and ``dec_addr`` under
+   tile 0. ``clk`` and ``dec_ready`` are at the middle of the south edge, in the channel between tiles 3
+   and 4. The west edge holds, from the south up, ``flush``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, the
+   register port, ``scan_en`` and the scan pairs. On the tile, byte j's pins sit over lane j on the
+   north edge on M5, the results of entry, position or byte j under lane j on the south edge, the clock
+   exactly at the middle of the south edge with the enables and scan beside it, and lookahead position
+   i at the same height on the east and west edges on M4, so that facing pins line up across the channel.
+
+Layers
+   The tiles use M1 to M6 and the top M1 to M7, with signals routed from M2 up. M7 is vertical, so over
+   the tiles it carries only north-south nets and the straps that connect M8 to the tiles' M6 pins. M8
+   and M9 carry power only.
+
+Power grid and IR drop
+----------------------
+
+The grid is fed from a 50 um bump array over the whole block. Bump centres lie at
+(25 + 50i, 25 + 50j) um from the block's origin, VDD where i + j is even and VSS where it is odd, so the
+first-cut outline carries two rows of about 12 bumps. Each bump feeds its own net's M9 straps inside
+the 20 um square under it.
+
+===========  ====================================================================================
+Level        Grid
+===========  ====================================================================================
+tile         M1 and M2 rails on every other row boundary (0.54 um pitch), M5 straps 0.12 um wide
+             and M6 straps 0.288 um wide at a 5.4 um pitch, supply pins on M6
+top          the same rails and M5 and M6 straps where the top has rows (one M6 pair in the middle
+             of the strip), M7 straps 0.544 um wide at a 10.8 um pitch over everything, M8 and M9
+             straps 1.6 um wide at an 8 um pitch, supply pins on M9
+===========  ====================================================================================
+
+The static IR limit is 3% at 1.25 times the power-virus load. The drop scales with the current, so that
+is 2.4% at the virus load. The drops of the two levels add, so we share it out as 0.7% inside the tile
+(from its M6 pins to its cells) and 1.7% at the top (from the bumps to the tile pins and to the band's
+cells), on VDD and on VSS alike. Sign-off checks each level at the virus load against its share. The
+virus is the testbench run ``+test=virus``, a byte stream that makes every position decoder change its
+result every cycle, and the project shows that it draws more than ``+test=workload``. Both figures are
+to be measured on the routed levels.
+
+Clock tree
+----------
+
+``clk`` enters at the middle of the south edge, so its trunk reaches both ends of the row evenly, and
+each tile's clock pin lies at the middle of the tile's south edge. The tile's own tree is built at tile
+level, and the top's tree balances the eight tile pins, counting each tile's insertion delay, against
+the band's registers. The trees are built from LVT buffers (x4 to x12).
+
+The skew limit is 100 ps over every register of every tile and the band, measured on flat timing at each
+corner. We budget 40 ps inside a tile's own tree and 60 ps for the top tree between the tile pins and
+the band's registers. The port budgets count from the mean clock arrival at the port registers, so the
+registers on port paths must also lie close to that mean. All skew figures are to be measured after
+the clock tree of each level.
+
+Threshold voltages
+------------------
+
+Synthesis maps to RVT and LVT cells. SLVT cells are allowed only in repair, where timing needs them,
+and at most 32% of the cells may be SLVT. The share is to be measured on each routed level.
