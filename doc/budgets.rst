@@ -46,8 +46,8 @@ in RVT.
 =====  ======  ==============================================================================
 Name   ps      Meaning
 =====  ======  ==============================================================================
-X      160     clock to a registered output pin: clock to Q (80), a buffer, and up to 35 um
-               of wire to the tile's edge
+X      180     clock to a registered output pin: clock to QN (80), the inverter that restores
+               the register's polarity, a port buffer, and up to 35 um of wire to the edge
 c      10      the channel between two tiles (under 10 um)
 F      120     a forwarded bit from pin to pin across the tile (about 70 um, two buffers)
 N      100     the top's wiring from a north port to the tile's fetch pins
@@ -64,27 +64,27 @@ Tile pins                                         Dir  Derivation               
 ================================================  ===  =========================  =====
 ``fetch_data``                                    in   500 + N                    600
 ``load_*``, ``a_from_spare``                      in   B                          700
-``la_in[63:0]``, ``la_valid_in[7:0]``,            in   X + c                      170
+``la_in[63:0]``, ``la_valid_in[7:0]``,            in   X + c                      190
 ``np_in[103:0]``
-``la_in[111:64]``, ``la_valid_in[13:8]``,         in   X + c + F + c              300
+``la_in[111:64]``, ``la_valid_in[13:8]``,         in   X + c + F + c              320
 ``np_in[181:104]``
-``la_out[63:0]``, ``la_valid_out[7:0]``,          out  1078 - X                   918
+``la_out[63:0]``, ``la_valid_out[7:0]``,          out  1078 - X                   898
 ``np_out[103:0]``
-``la_out[111:64]``, ``la_valid_out[13:8]``,       out  1078 - (X + c + F)         788
+``la_out[111:64]``, ``la_valid_out[13:8]``,       out  1078 - (X + c + F)         768
 ``np_out[181:104]``
-``res4_*``, ``res5_*``, ``res6_*``                out  1078 - X                   918
+``res4_*``, ``res5_*``, ``res6_*``                out  1078 - X                   898
 ``scan_in``, ``scan_out``                         any  half of the period         556
 ================================================  ===  =========================  =====
 
-The numbers close on themselves. A forwarded byte enters at 170 ps and must leave by 1078 - 788 = 290 ps,
+The numbers close on themselves. A forwarded byte enters at 190 ps and must leave by 1078 - 768 = 310 ps,
 so the tile keeps exactly F for it. A stage enable leaves the tile 378 ps to reach its clock gates, which
 take their enable some 100 ps before the registers' mean clock (the tree below each gate), so about
-250 ps remain for the enable's buffer tree and the gate's setup. The band gets 918 ps after a result
+250 ps remain for the enable's buffer tree and the gate's setup. The band gets 898 ps after a result
 pin for the cluster chains.
 
 The lookahead bytes are the tight part. A position decoder that reads forwarded bytes (positions 2 to 7
-for the prefix run) starts 300 ps after its own bytes, which come from register B at about 80 ps. The
+for the prefix run) takes them at 320 ps, where its own bytes come from register B at about 80 ps. The
 tile's synthesis is timed against these budgets, so the sizing runs show their cost.
 
 Tile 7's ``la_in`` comes from the wrap register at the east end of the band, which is placed next to the
-tile, so the same 170 and 300 ps hold there. Its ``np_in`` is tied off.
+tile, so the same 190 and 320 ps hold there. Its ``np_in`` is tied off.

@@ -51,49 +51,49 @@ modes = ["func"]
 input_ns = [0.0, 0.7]
 driver = "BUFx4_ASAP7_75t_R"
 
-# East: the next tile's registers reach the pin 160 ps after the clock, and the channel adds 10 ps
+# East: the next tile's registers reach the pin 180 ps after the clock, and the channel adds 10 ps
 [[timing.port]]
 name = "la_in*"
 modes = ["func"]
-input_ns = [0.0, 0.17]
+input_ns = [0.0, 0.19]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "la_valid_in*"
 modes = ["func"]
-input_ns = [0.0, 0.17]
+input_ns = [0.0, 0.19]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "np_in*"
 modes = ["func"]
-input_ns = [0.0, 0.17]
+input_ns = [0.0, 0.19]
 driver = "BUFx4_ASAP7_75t_R"
 
-# West: registered bytes and entries leave within 160 ps, and forwarded ones within 120 ps of arriving
+# West: registered bytes and entries leave within 180 ps, and forwarded ones within 120 ps of arriving
 [[timing.port]]
 name = "la_out*"
 modes = ["func"]
-output_ns = [0.0, 0.788]
+output_ns = [0.0, 0.768]
 load_ff = 10
 
 [[timing.port]]
 name = "la_valid_out*"
 modes = ["func"]
-output_ns = [0.0, 0.788]
+output_ns = [0.0, 0.768]
 load_ff = 10
 
 [[timing.port]]
 name = "np_out*"
 modes = ["func"]
-output_ns = [0.0, 0.788]
+output_ns = [0.0, 0.768]
 load_ff = 10
 
-# South: results leave their registers within 160 ps, and the band's clusters take the rest
+# South: results leave their registers within 180 ps, and the band's clusters take the rest
 [[timing.port]]
 name = "res*"
 modes = ["func"]
-output_ns = [0.0, 0.918]
+output_ns = [0.0, 0.898]
 load_ff = 10
 
 # Scan ports, in both modes: the chip's test routing takes half of the cycle, as at the top
