@@ -42,7 +42,11 @@ read_rtl -top $top {*}$boxes {*}$parameters $sources
 # Constraints: the functional mode's
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -stages $folder/stages
+# Port budgets count from the registers' mean clock arrival, so the estimated tree must not move them:
+# with a latency given, gatesyn takes the clocks as they are and counts port delays from the registers.
+set_clock_latency 0 [all_clocks]
+
+synthesize -effort high -stages $folder/stages
 
 # Results
 report_results > $folder/results.txt
