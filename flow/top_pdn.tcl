@@ -1,0 +1,38 @@
+# Top grid: rails and M5/M6 straps where the top has rows, M7 over everything down to the
+# tiles' M6 pins, and an M8/M9 mesh under the bump array
+
+source [file join [file dirname [info script]] outline.tcl]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# One M6 pair lands in the middle of the north strip; the same pitch gives two or three in the band
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set strip_middle [expr {[ord::dbu_to_microns [$core yMax]] - [outline::strip_height] / 2}]
+set m6_pitch 5.4
+set m6_offset [expr {fmod($strip_middle - 0.336 - $core_bottom, $m6_pitch)}]
+
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# The tiles' supply pins are their M6 straps, reached from the M7 straps above them
+define_pdn_grid -name tiles -macro -cells ild_tile -voltage_domains CORE -halo 0.54
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
