@@ -1,0 +1,116 @@
+# Place and route: the stock flow with laypnr as its engine, one database per stage.
+#
+# make place-tile, place-top       floorplan and placement of each level
+# make views-tile                   LEF and Liberty of the placed tile for the top
+# make cts-tile, route-tile, ...    later stages, from the last database that is still current
+
+LAYPNR ?= $(shell command -v laypnr)
+YOSYS_BIN ?= $(shell command -v yosys)
+PNR_THREADS ?= 6
+FLOW_HOME ?= /opt/orfs/flow
+
+TILE_PNR := $(abspath $(BUILD)/ild_tile/pnr)
+TOP_PNR := $(abspath $(BUILD)/ild_top/pnr)
+TILE_RESULTS ?= $(TILE_PNR)/results/asap7/ild_tile/base
+TOP_RESULTS ?= $(TOP_PNR)/results/asap7/ild_top/base
+
+# Each call runs one stage unconditionally; make decides which stages are stale.
+# TILE_NETLIST, TILE_SDC, TOP_NETLIST and TOP_SDC replace the configured inputs for a trial.
+TILE_NETLIST ?= $(BUILD)/ild_tile/synth/ild_tile.v
+TOP_NETLIST ?= $(BUILD)/ild_top/synth/ild_top.v
+PNR_FLOW = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  OPENROAD_EXE=$(LAYPNR) YOSYS_EXE=$(YOSYS_BIN) NUM_CORES=$(PNR_THREADS)
+TILE_FLOW = $(PNR_FLOW) DESIGN_CONFIG=$(abspath flow/ild_tile/config.mk) WORK_HOME=$(TILE_PNR) \
+  SYNTH_NETLIST_FILES=$(abspath $(TILE_NETLIST)) $(if $(TILE_SDC),SDC_FILE=$(abspath $(TILE_SDC)))
+TOP_FLOW = $(PNR_FLOW) DESIGN_CONFIG=$(abspath flow/ild_top/config.mk) WORK_HOME=$(TOP_PNR) \
+  SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) $(if $(TOP_SDC),SDC_FILE=$(abspath $(TOP_SDC)))
+
+SHARED_HOOKS := flow/outline.tcl flow/pins.tcl
+
+# Stage chain of one level: $(1) level, $(2) results folder, $(3) flow command,
+# $(4) netlist, $(5) floorplan hooks, $(6) macro hooks, $(7) grid hooks, $(8) extra inputs of the netlist stage
+define pnr_level
+$(2)/1_synth.odb: $(4) $$(wildcard constraints/$(1)*.sdc) $(8)
+	mkdir -p $(2)
+	$(3) do-yosys do-1_synth
+
+$(2)/2_1_floorplan.odb: $(2)/1_synth.odb flow/$(1)/config.mk $(SHARED_HOOKS) $(5) flow/scan_swap.tcl
+	$(3) do-2_1_floorplan
+
+$(2)/2_2_floorplan_macro.odb: $(2)/2_1_floorplan.odb $(6)
+	$(3) do-2_2_floorplan_macro
+
+$(2)/2_3_floorplan_tapcell.odb: $(2)/2_2_floorplan_macro.odb flow/taps.tcl
+	$(3) do-2_3_floorplan_tapcell
+
+$(2)/2_4_floorplan_pdn.odb: $(2)/2_3_floorplan_tapcell.odb $(7)
+	$(3) do-2_4_floorplan_pdn
+
+$(2)/2_floorplan.odb: $(2)/2_4_floorplan_pdn.odb
+	$(3) do-2_floorplan do-2_floorplan.sdc
+
+$(2)/3_1_place_gp_skip_io.odb: $(2)/2_floorplan.odb
+	$(3) do-3_1_place_gp_skip_io
+
+$(2)/3_2_place_iop.odb: $(2)/3_1_place_gp_skip_io.odb
+	$(3) do-3_2_place_iop
+
+$(2)/3_3_place_gp.odb: $(2)/3_2_place_iop.odb flow/scan_stitch.tcl
+	$(3) do-3_3_place_gp
+
+$(2)/3_4_place_resized.odb: $(2)/3_3_place_gp.odb
+	$(3) do-3_4_place_resized
+
+$(2)/3_5_place_dp.odb: $(2)/3_4_place_resized.odb
+	$(3) do-3_5_place_dp
+
+$(2)/3_place.odb: $(2)/3_5_place_dp.odb
+	$(3) do-3_place do-3_place.sdc
+
+$(2)/4_cts.odb: $(2)/3_place.odb flow/clock_tree.tcl
+	$(3) do-4_1_cts do-4_cts
+
+$(2)/5_1_grt.odb: $(2)/4_cts.odb
+	$(3) do-5_1_grt
+
+$(2)/5_route.odb: $(2)/5_1_grt.odb
+	$(3) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(2)/6_final.odb: $(2)/5_route.odb
+	$(3) do-finish
+endef
+
+$(eval $(call pnr_level,ild_tile,$(TILE_RESULTS),$(TILE_FLOW),$(TILE_NETLIST) $(TILE_SDC),flow/tile_outline.tcl flow/tile_pins.tcl,,flow/tile_pdn.tcl,))
+$(eval $(call pnr_level,ild_top,$(TOP_RESULTS),$(TOP_FLOW),$(TOP_NETLIST) $(TOP_SDC),flow/top_outline.tcl flow/top_pins.tcl,flow/top_macros.tcl,flow/top_pdn.tcl,$(TILE_RESULTS)/ild_tile.lef $(TILE_RESULTS)/ild_tile_slow.lib $(TILE_RESULTS)/ild_tile_fast.lib))
+
+# Tile views, one corner a session, from the stage's constraints without driving cells: a
+# driving cell on the clock port would be counted into every arc of the model.
+TILE_VIEW_STAGE := $(shell sed -n 's/^export ABSTRACT_SOURCE *= *//p' flow/ild_tile/config.mk)
+TILE_VIEW_SOURCE = $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb
+$(TILE_RESULTS)/ild_tile.views.sdc: $(TILE_VIEW_SOURCE)
+	sed '/set_driving_cell/d' $(TILE_VIEW_SOURCE:.odb=.sdc) > $@
+
+$(TILE_RESULTS)/ild_tile_%.lib: $(TILE_VIEW_SOURCE) $(TILE_RESULTS)/ild_tile.views.sdc flow/views.tcl
+	$(TILE_FLOW) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$* CORNERS=$*
+
+$(TILE_RESULTS)/ild_tile.lef: $(TILE_RESULTS)/ild_tile_slow.lib
+	test -f $@
+
+# DEF of a stage, for pictures and checks in other tools
+$(TILE_RESULTS)/%.odb.def: $(TILE_RESULTS)/%.odb
+	$(TILE_FLOW) $*.odb.def
+
+$(TOP_RESULTS)/%.odb.def: $(TOP_RESULTS)/%.odb
+	$(TOP_FLOW) $*.odb.def
+
+place-tile: $(TILE_RESULTS)/3_place.odb
+place-top: $(TOP_RESULTS)/3_place.odb
+views-tile: $(TILE_RESULTS)/ild_tile.lef $(TILE_RESULTS)/ild_tile_slow.lib $(TILE_RESULTS)/ild_tile_fast.lib
+cts-tile: $(TILE_RESULTS)/4_cts.odb
+cts-top: $(TOP_RESULTS)/4_cts.odb
+route-tile: $(TILE_RESULTS)/5_route.odb
+route-top: $(TOP_RESULTS)/5_route.odb
+final-tile: $(TILE_RESULTS)/6_final.odb
+final-top: $(TOP_RESULTS)/6_final.odb
+
+.PHONY: place-tile place-top views-tile cts-tile cts-top route-tile route-top final-tile final-top
