@@ -588,3 +588,38 @@ Threshold voltages
 
 Synthesis maps to RVT and LVT cells. SLVT cells are allowed only in repair, where timing needs them,
 and at most 32% of the cells may be SLVT. The share is to be measured on each routed level.
+
+Verification
+------------
+
+The reference model (``model/ild_model.py``) implements the length function, the block marks, the
+predictor and the cycle count of a full pipeline. The self-checking testbench of ``ild_top`` compares
+every block on the decode link with its own model of this specification, checks the cycle in which each
+block of a full-rate stream comes out, and checks the counters. Its runs:
+
+========================  ==========================================================================
+Run                       Content
+========================  ==========================================================================
+``+test=workload``        sustained stream of compiled code at full rate, the throughput and
+                          activity run
+``+test=virus``           the power-virus stream
+``+test=long``            long instructions and the 15-byte NOP at every position, with a continuing
+                          successor at once, after a gap, or a new stream next
+``+test=random``          random code, entries, gaps, flushes and ``dec_ready`` patterns
+``+test=flush``           flushes at every offset into a stream, back to back and at random
+``+test=redirect``        taken branches to every entry after blocks whose last instruction crosses
+                          out
+``+test=backpressure``    streams with mispredictions and crossing stops under every kind of
+                          ``dec_ready``
+``+test=predictor``       training, loops, mispredictions together with long instructions, and a
+                          misprediction of a block that ends in a crossing stop
+``+test=regs``            every address, CONTROL, STATUS, HOLD and the counters
+``+test=resets``          each reset alone, idle and in mid-handshake, under traffic, with an access
+                          in the first cycle after it ends
+========================  ==========================================================================
+
+The workload run prints ``latency_cycles`` (the longest latency of a block without contention, goal 7),
+``workload_excess_cycles`` (cycles beyond one per block, one per misprediction and one per long
+instruction, goal 0) and ``max_latency_cycles`` (any block, no bound). The bench counts a crossing stop
+as one long instruction, so each crossing stop of the stream shows as one excess cycle. The figures of
+every run are to be measured and are reported in runs/.
