@@ -31,20 +31,22 @@ Findings of the first review
      - high
      - ``dec_ready`` drives the output register's load enable from its pin at the middle of the south
        edge, and its registered effect stalls the pipeline behind a skid buffer.
-     - ``+test=random`` (random ``dec_ready``), placed timing of ``dec_ready`` against 445 ps
+     - ``+test=backpressure``, ``+test=random``, placed timing of ``dec_ready`` against 445 ps
    * - DR-3
      - A stall known only from a register came a cycle after ``fetch_ready`` was loaded as 1, so the
        block taken in the first stall cycle had nowhere to go.
      - high
      - A spare entry beside A (bytes, wrap bytes, address, entry, start, valid), and ``fetch_ready``
        low while it is full.
-     - ``+test=random`` (full fetch rate with mispredictions, long instructions and backpressure)
+     - ``+test=backpressure`` (full fetch rate with mispredictions, crossing stops and backpressure),
+       ``+test=random``
    * - DR-4
      - The hold copy loaded every cycle, so a block with a misprediction and a stall in tiles 4 to 7
        finished its chain on the next block's tile results.
      - medium
      - T6 loads only when stage 5 passes a block on.
-     - ``+test=long`` and directed blocks with a misprediction and long instructions in tiles 4 to 7
+     - ``+test=predictor`` (a misprediction with long instructions in tiles 4 to 7, and two long
+       instructions in one block)
    * - DR-5
      - With toggle synchronizers, ``reg_rst_n`` alone after an odd number of accesses made the core see a
        new request, and ``rst_n`` alone replayed the last access.
@@ -73,7 +75,7 @@ Findings of the first review
      - Latency is 7 for a block with no contention. Long instructions inside a block now cost nothing
        and a misprediction does not delay its own block, so these blocks leave in cycle 7. A block
        behind a crossing stop leaves in cycle 9 (see the departures below).
-     - ``latency_cycles`` and ``max_latency_cycles`` of ``+test=workload``, ``+test=long``
+     - ``latency_cycles`` and ``max_latency_cycles`` of ``+test=workload``, ``+test=predictor``
    * - DR-9
      - A full 15-byte slow decoder behind a registered stop position did not fit one cycle.
      - medium
@@ -175,13 +177,13 @@ Departures from the plan
      - open
      - The resolver needs one cycle to cut the window from the two blocks and one to decode it with a
        full 15-byte decoder. Doing both in one cycle was not attempted.
-     - ``workload_excess_cycles`` (one per such instruction), ``+test=long``
+     - ``workload_excess_cycles`` (one per such instruction), ``+test=long``, ``+test=predictor``
    * - DP-3
      - The output skid has one entry, not two.
      - taken
      - The registered stall also holds stage 6, so at most one block is in flight when ``dec_ready``
        falls.
-     - ``+test=random``
+     - ``+test=backpressure``, ``+test=random``
    * - DP-4
      - Stage 6 chains both halves once more on the hold copy for every block, instead of loading the
        output from the stage-5 result except after a mismatch.
