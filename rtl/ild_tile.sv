@@ -1,0 +1,259 @@
+// One tile covers eight byte positions of the fetch block. Its bytes pass through A (or the spare), B, D, T,
+// T5 and T6. In stage 2 each position has a decoder and a prefix run that read B and the lookahead from the
+// east, and in stage 3 the chain resolves long positions and chains every entry into the tile. The band holds
+// all valid bits, so the tile has no reset and each register group loads behind its own clock gate.
+module ild_tile #(
+  parameter int FAST_LIMIT = 11
+) (
+  input  logic             clk,
+  input  logic             scan_en,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [3:0]       scan_in,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [3:0]       scan_out,
+  input  logic [63:0]      fetch_data,
+  input  logic             load_a,
+  input  logic             a_from_spare,
+  input  logic             load_spare,
+  input  logic             load_b,
+  input  logic             load_d,
+  input  logic             load_t,
+  input  logic             load_5,
+  input  logic             load_6,
+  input  logic [111:0]     la_in,
+  input  logic [13:0]      la_valid_in,
+  input  logic [14*13-1:0] np_in,
+  output logic [111:0]     la_out,
+  output logic [13:0]      la_valid_out,
+  output logic [14*13-1:0] np_out,
+  output logic [39:0]      res4_exit,
+  output logic [63:0]      res5_marks,
+  output logic [39:0]      res5_exit,
+  output logic [63:0]      res5_data,
+  output logic [63:0]      res6_marks,
+  output logic [39:0]      res6_exit,
+  output logic [31:0]      res6_predecode,
+  output logic [7:0]       res6_long,
+  output logic [63:0]      res6_data
+);
+
+  localparam int OWN = 8;
+  localparam int AHEAD = 14;
+  localparam int SPAN = OWN + AHEAD;
+  localparam int ENTRY = 13;
+  localparam int LIMIT = 15;
+
+  logic clk_a;
+  logic clk_spare;
+  logic clk_b;
+  logic clk_d;
+  logic clk_t;
+  logic clk_5;
+  logic clk_6;
+
+  logic [63:0] a_bytes;
+  logic [63:0] spare_bytes;
+  logic [63:0] b_bytes;
+
+  logic [8*SPAN-1:0] span_bytes;
+  logic [SPAN-1:0] span_valid;
+  logic [OWN*ENTRY-1:0] decoded;
+  logic [4*OWN-1:0] run_length;
+  logic [OWN-1:0] run_operand_size;
+  logic [OWN-1:0] run_address_size;
+  logic [OWN-1:0] run_rex_w;
+  logic [OWN-1:0] run_hit_invalid;
+
+  logic [OWN*ENTRY-1:0] d_entries;
+  logic [4*OWN-1:0] d_run_length;
+  logic [OWN-1:0] d_operand_size;
+  logic [OWN-1:0] d_address_size;
+  logic [OWN-1:0] d_rex_w;
+  logic [OWN-1:0] d_hit_invalid;
+  logic [63:0] d_bytes;
+
+  logic [63:0] chain_marks;
+  logic [39:0] chain_exits;
+  logic [31:0] chain_predecode;
+  logic [7:0] chain_long;
+
+  logic [63:0] t_marks;
+  logic [39:0] t_exits;
+  logic [31:0] t_predecode;
+  logic [7:0] t_long;
+  logic [63:0] t_bytes;
+
+  logic [63:0] t5_marks;
+  logic [39:0] t5_exits;
+  logic [31:0] t5_predecode;
+  logic [7:0] t5_long;
+  logic [63:0] t5_bytes;
+
+  logic [63:0] t6_marks;
+  logic [39:0] t6_exits;
+  logic [31:0] t6_predecode;
+  logic [7:0] t6_long;
+  logic [63:0] t6_bytes;
+
+  // the flow stitches the scan chains
+  assign scan_out = '0;
+
+  // clock gates
+  ild_clock_gate u_gate_a (
+    .clk(clk),
+    .enable(load_a),
+    .scan_en(scan_en),
+    .gated_clk(clk_a)
+  );
+
+  ild_clock_gate u_gate_spare (
+    .clk(clk),
+    .enable(load_spare),
+    .scan_en(scan_en),
+    .gated_clk(clk_spare)
+  );
+
+  ild_clock_gate u_gate_b (
+    .clk(clk),
+    .enable(load_b),
+    .scan_en(scan_en),
+    .gated_clk(clk_b)
+  );
+
+  ild_clock_gate u_gate_d (
+    .clk(clk),
+    .enable(load_d),
+    .scan_en(scan_en),
+    .gated_clk(clk_d)
+  );
+
+  ild_clock_gate u_gate_t (
+    .clk(clk),
+    .enable(load_t),
+    .scan_en(scan_en),
+    .gated_clk(clk_t)
+  );
+
+  ild_clock_gate u_gate_5 (
+    .clk(clk),
+    .enable(load_5),
+    .scan_en(scan_en),
+    .gated_clk(clk_5)
+  );
+
+  ild_clock_gate u_gate_6 (
+    .clk(clk),
+    .enable(load_6),
+    .scan_en(scan_en),
+    .gated_clk(clk_6)
+  );
+
+  // stage 1
+  always_ff @(posedge clk_spare) begin
+    spare_bytes <= fetch_data;
+  end
+
+  always_ff @(posedge clk_a) begin
+    a_bytes <= a_from_spare ? spare_bytes : fetch_data;
+  end
+
+  // stage 2
+  always_ff @(posedge clk_b) begin
+    b_bytes <= a_bytes;
+  end
+
+  assign la_out = {la_in[47:0], b_bytes};
+  assign la_valid_out = {la_valid_in[5:0], 8'hFF};
+  assign span_bytes = {la_in, b_bytes};
+  assign span_valid = {la_valid_in, 8'hFF};
+
+  for (genvar p = 0; p < OWN; p++) begin : g_position
+    ild_decoder #(
+      .WINDOW(FAST_LIMIT)
+    ) u_decoder (
+      .window(span_bytes[8*p +: 8*FAST_LIMIT]),
+      .window_valid(span_valid[p +: FAST_LIMIT]),
+      .length(decoded[ENTRY*p +: 4]),
+      .status(decoded[ENTRY*p+4 +: 2]),
+      .imm_class(decoded[ENTRY*p+6 +: 3]),
+      .predecode(decoded[ENTRY*p+9 +: 4])
+    );
+
+    ild_prefix_run u_prefix_run (
+      .window(span_bytes[8*p +: 8*LIMIT]),
+      .window_valid(span_valid[p +: LIMIT]),
+      .run_length(run_length[4*p +: 4]),
+      .operand_size(run_operand_size[p]),
+      .address_size(run_address_size[p]),
+      .rex_w(run_rex_w[p]),
+      .hit_invalid(run_hit_invalid[p])
+    );
+  end
+
+  // stage 3
+  always_ff @(posedge clk_d) begin
+    d_entries <= decoded;
+    d_run_length <= run_length;
+    d_operand_size <= run_operand_size;
+    d_address_size <= run_address_size;
+    d_rex_w <= run_rex_w;
+    d_hit_invalid <= run_hit_invalid;
+    d_bytes <= b_bytes;
+  end
+
+  assign np_out = {np_in[6*ENTRY-1:0], d_entries};
+
+  ild_tile_chain u_chain (
+    .own_entries(d_entries),
+    .next_entries(np_in),
+    .run_length(d_run_length),
+    .run_operand_size(d_operand_size),
+    .run_address_size(d_address_size),
+    .run_rex_w(d_rex_w),
+    .run_hit_invalid(d_hit_invalid),
+    .marks(chain_marks),
+    .exits(chain_exits),
+    .predecode(chain_predecode),
+    .long_resolved(chain_long)
+  );
+
+  // stage 4
+  always_ff @(posedge clk_t) begin
+    t_marks <= chain_marks;
+    t_exits <= chain_exits;
+    t_predecode <= chain_predecode;
+    t_long <= chain_long;
+    t_bytes <= d_bytes;
+  end
+
+  assign res4_exit = t_exits;
+
+  // stage 5
+  always_ff @(posedge clk_5) begin
+    t5_marks <= t_marks;
+    t5_exits <= t_exits;
+    t5_predecode <= t_predecode;
+    t5_long <= t_long;
+    t5_bytes <= t_bytes;
+  end
+
+  assign res5_marks = t5_marks;
+  assign res5_exit = t5_exits;
+  assign res5_data = t5_bytes;
+
+  // stage 6, the hold copy for the re-chain
+  always_ff @(posedge clk_6) begin
+    t6_marks <= t5_marks;
+    t6_exits <= t5_exits;
+    t6_predecode <= t5_predecode;
+    t6_long <= t5_long;
+    t6_bytes <= t5_bytes;
+  end
+
+  assign res6_marks = t6_marks;
+  assign res6_exit = t6_exits;
+  assign res6_predecode = t6_predecode;
+  assign res6_long = t6_long;
+  assign res6_data = t6_bytes;
+
+endmodule
