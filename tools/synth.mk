@@ -49,13 +49,14 @@ eqcheck-tile:
 	  --findings $(EQ_FOLDER)/in/ref.findings -o $(EQ_FOLDER)/in/ref.v $(RTL_FILES) > $(EQ_FOLDER)/ref.log 2>&1
 	tclsh tools/eqcheck/remove_ports.tcl $(EQ_NETLIST) ild_tile scan_out > $(EQ_FOLDER)/in/net.v
 	if test -d $(EQ_STAGES); then cp -r $(EQ_STAGES) $(EQ_FOLDER)/in/stages; fi
-	sed -e "s|@LIBS@|$(subst $(space),', ',$(strip $(EQ_LIBS)))|" \
+	sed -e "s|@LIBS@|$(subst $(space),'$(comma) ',$(strip $(EQ_LIBS)))|" \
 	  -e '$(if $(wildcard $(EQ_STAGES)),s|@HINTS@|in/stages|,/@HINTS@/d)' tools/eqcheck/tile.yaml > $(EQ_FOLDER)/job.yaml
 	cd $(EQ_FOLDER) && eqcheck --config job.yaml
 	@echo "eqcheck-tile: $(EQ_NETLIST) equals the RTL"
 
 empty :=
 space := $(empty) $(empty)
+comma := ,
 
 .PHONY: synth-tile synth-top eqcheck-tile
 FORCE:
