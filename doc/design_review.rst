@@ -176,7 +176,8 @@ Departures from the plan
        instruction.
      - open
      - The resolver needs one cycle to cut the window from the two blocks and one to decode it with a
-       full 15-byte decoder. Doing both in one cycle was not attempted.
+       full 15-byte decoder. Doing both in one cycle was not attempted. With ``FAST_LIMIT`` at 15, which
+       the tile sizing points to, no instruction is long and only a fetch bubble causes a crossing stop.
      - ``workload_excess_cycles`` (one per such instruction), ``+test=long``, ``+test=predictor``
    * - DP-3
      - The output skid has one entry, not two.

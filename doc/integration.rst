@@ -80,7 +80,7 @@ east         none
 
 The fetch unit should sit north of the block and the decode queues south of it, so that every byte lane
 runs straight through. The outline is long and narrow, about 7:1. Its size comes from the first top
-floorplan (about 626 x 90 um in the first cut).
+floorplan (about 507 x 72 um if the tile is sized for ``FAST_LIMIT`` 15).
 
 Scan
 ----
@@ -130,5 +130,5 @@ Everything is built from a clean checkout with the installed tools:
 * ``make signoff`` rebuilds every level from the RTL to GDS and runs the sign-off at each level.
 * ``make test`` runs the checks of the continuous integration.
 
-``FAST_LIMIT`` (default 11) is the window of the tiles' position decoders, and a build picks it up from
-the make variable of that name. The tool each step uses is listed in tools/README.rst.
+``FAST_LIMIT`` is the window of the tiles' position decoders, and a build picks it up from the make
+variable of that name (default 11). The tool each step uses is listed in tools/README.rst.

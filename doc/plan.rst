@@ -19,7 +19,7 @@ cycle later, and on a mismatch the output is built from the right start and the 
 cycle.
 
 The position decoders read ``FAST_LIMIT`` bytes (8 to 15, planned at 11). The parameter is set from the
-tile's placed cell count, as described under Floorplan. An instruction whose deciding bytes lie beyond
+tile's placed cell count, as described under Floorplan, and the synthesis sizing runs point to 15. An instruction whose deciding bytes lie beyond
 that window (only long prefix runs do that) is finished inside the tile from its neighbours' decoder
 results, at no cost in cycles. An instruction that crosses out of the block and cannot be decoded from
 the bytes the tiles see is finished by a resolver in the band, which costs the next block two cycles.
@@ -411,7 +411,8 @@ misprediction of a block with a crossing stop            3 cycles on the next bl
 
 The throughput is one block per cycle, less one cycle per misprediction and two per crossing stop. The
 statement of work allows one cycle per instruction longer than ``FAST_LIMIT``, so a long instruction that
-crosses the block end costs one cycle more than that allowance. This is an open departure.
+crosses the block end costs one cycle more than that allowance. This is an open departure. With
+``FAST_LIMIT`` at 15 no instruction is long, and a crossing stop can only follow a fetch bubble.
 
 Blocks with two stalls of their own left in cycle 8 under the first plan (a misprediction and a long
 instruction, or two long instructions). Here such blocks leave in cycle 7, because long instructions
@@ -507,8 +508,10 @@ The main sizes are derived as follows (``flow/outline.tcl`` holds the figures).
 Tile area
    The placed tile area is its synthesized cell area times the growth from scan flops, taps, port
    buffers and repair, first taken as 1.20 and then measured at each tile placement. The core is that
-   area over the 58% utilization. With 22,000 placed cells at an average of about 0.125 um2, the cells
-   take about 2,760 um2 and the core about 4,760 um2.
+   area over the 58% utilization. The plan expected 22,000 placed cells. The tile sizing runs in runs/
+   give 9,467 cells (1,135 um2) at ``FAST_LIMIT`` 11 and 11,444 cells (1,359 um2) at 15, so the rule
+   (placed tile nearest 22,000 cells) picks 15, to be confirmed by the first placement. At 15 the placed
+   cells take about 1,630 um2 and the core about 2,810 um2.
 
 Band and strip height
    Both are set by horizontal tracks, not by cell area. M2, M4 and M6 give 1/0.036 + 1/0.048 + 1/0.064,
@@ -520,8 +523,8 @@ Outline
    The width is 8 tiles, 7 channels of 8 um and two end margins of 8 um. The height is the tile plus the
    band, the strip, a 0.54 um halo on each side of the tile row and a 0.54 um die margin on each side.
    The tile's aspect ratio is the free variable. The tile floorplan tries every core width and keeps the
-   one that brings the top nearest 7:1. For the first cut that is a tile core of about 68 x 70 um and a
-   top of about 625 x 90 um. The measured outline is to be taken from the first top floorplan.
+   one that brings the top nearest 7:1. For a 2,810 um2 core that is a tile core of about 53 x 53 um
+   and a top of about 507 x 72 um. The measured outline is to be taken from the first top floorplan.
 
 Channels
    The 8 um channels carry only the lookahead wires between facing pins, so their rows are removed. The
@@ -547,9 +550,12 @@ Power grid and IR drop
 ----------------------
 
 The grid is fed from a 50 um bump array over the whole block. Bump centres lie at
-(25 + 50i, 25 + 50j) um from the block's origin, VDD where i + j is even and VSS where it is odd, so the
-first-cut outline carries two rows of about 12 bumps. Each bump feeds its own net's M9 straps inside
-the 20 um square under it.
+(25 + 50i, 25 + 50j) um from the block's origin, VDD where i + j is even and VSS where it is odd. Each
+bump feeds its own net's M9 straps inside the 20 um square under it, and only bumps whose square lies
+inside the die count. A die less than 85 um tall therefore holds only the row at 25 um, over the lower
+part of the tiles: about 10 bumps, 5 of each net, for the 507 x 72 um outline above. The grid must carry the
+tiles' current down from that row, so the IR run of the top decides whether the outline needs more
+height.
 
 ===========  ====================================================================================
 Level        Grid
