@@ -29,6 +29,54 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the RTL ties scan_out to 0"
 
+# Register port crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request*"]
+reason = "the request level, which the core samples through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge*"]
+reason = "the acknowledge level, which the register port samples through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.write*", "u_reg_port.address*"]
+reason = "request fields from the reg_* inputs, held from before the request level rises until the acknowledge is seen, and used by the core only once its synchronized request has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data*"]
+reason = "read data, held while the acknowledge is high, and taken by the register port only on its synchronized acknowledge"
+
+# Resets
+# Both resets are synchronous to their own clock and timed as ports, and every register takes them
+# through its data logic, so no synchronizer chain belongs to them and the reset scheme does not apply.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func"]
+reason = "synchronous reset of the core domain, released on a clk edge by the core's reset controller and timed as an input of clk (610 ps)"
+
+[[crossing]]
+scheme = "other"
+from = ["reg_rst_n"]
+modes = ["func"]
+reason = "synchronous reset of the register port, released on a reg_clk edge by the register master and timed as an input of reg_clk (4 ns)"
+
+[[crossing]]
+scheme = "static"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "both resets are held released by case analysis while the chains shift"
+
+# Tile outputs without a clock
+[[crossing]]
+scheme = "static"
+from = ["u_tile*.la_valid_out*"]
+reason = "a tile's own lookahead bytes are always valid, so the low eight bits of la_valid_out are tied to 1 inside it and its view gives them no clock"
+
 # Port budgets of our own
 
 [[timing.port]]
