@@ -1,0 +1,167 @@
+// Core side of the register port. The request level from the register clock domain is synchronized
+// here; on its rising edge seen with the acknowledge low, the access is performed once and the
+// acknowledge level rises with the read data held still. The acknowledge falls when the request level
+// is seen low. The five event counters are 48 bits wide, and a low-word read copies bits 47:32 to HOLD.
+module ild_regs (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        request,
+  input  logic        write,
+  input  logic [5:0]  address,
+  input  logic [1:0]  write_data,
+  output logic        acknowledge,
+  output logic [31:0] read_data,
+  output logic        predictor_enable,
+  input  logic        stream_active,
+  input  logic        pipeline_busy,
+  input  logic        block_sent,
+  input  logic        mispredict,
+  input  logic [7:0]  long_tiles,
+  input  logic        incomplete,
+  input  logic        backpressure
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h494C_4401;
+
+  localparam logic [5:0] ADDR_ID = 6'h00;
+  localparam logic [5:0] ADDR_CONTROL = 6'h01;
+  localparam logic [5:0] ADDR_STATUS = 6'h02;
+  localparam logic [5:0] ADDR_HOLD = 6'h03;
+  localparam logic [5:0] ADDR_BLOCKS = 6'h04;
+  localparam logic [5:0] ADDR_MISPREDICTS = 6'h06;
+  localparam logic [5:0] ADDR_LONG = 6'h08;
+  localparam logic [5:0] ADDR_INCOMPLETE = 6'h0A;
+  localparam logic [5:0] ADDR_BACKPRESSURE = 6'h0C;
+
+  localparam int COUNTERS = 5;
+  localparam int COUNT_BLOCKS = 0;
+  localparam int COUNT_MISPREDICTS = 1;
+  localparam int COUNT_LONG = 2;
+  localparam int COUNT_INCOMPLETE = 3;
+  localparam int COUNT_BACKPRESSURE = 4;
+
+  logic        counters_enable;
+  logic        request_seen;
+  logic        perform;
+  logic [3:0]  increment [COUNTERS];
+  logic [47:0] count [COUNTERS];
+  logic [47:0] selected_count;
+  logic        count_selected;
+  logic [15:0] hold;
+  logic [31:0] read_value;
+  logic        read_clk;
+
+  // request level from the register clock domain
+  ild_sync u_request_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .async_in(request),
+    .sync_out(request_seen)
+  );
+
+  assign perform = request_seen && !acknowledge;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      acknowledge <= 1'b0;
+    end else if (perform) begin
+      acknowledge <= 1'b1;
+    end else if (!request_seen) begin
+      acknowledge <= 1'b0;
+    end
+  end
+
+  // CONTROL
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      counters_enable <= 1'b1;
+      predictor_enable <= 1'b1;
+    end else if (perform && write && address == ADDR_CONTROL) begin
+      counters_enable <= write_data[0];
+      predictor_enable <= write_data[1];
+    end
+  end
+
+  // counters
+  always_comb begin
+    increment[COUNT_BLOCKS] = {3'd0, block_sent};
+    increment[COUNT_MISPREDICTS] = {3'd0, mispredict};
+    increment[COUNT_LONG] = 4'd0;
+    for (int t = 0; t < 8; t++) begin
+      increment[COUNT_LONG] = increment[COUNT_LONG] + {3'd0, long_tiles[t]};
+    end
+    increment[COUNT_INCOMPLETE] = {3'd0, incomplete};
+    increment[COUNT_BACKPRESSURE] = {3'd0, backpressure};
+  end
+
+  for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
+    logic        counter_clk;
+    logic [47:0] value;
+
+    ild_clock_gate u_gate (
+      .clk(clk),
+      .enable(!rst_n || (counters_enable && increment[c] != 4'd0)),
+      .scan_en(scan_en),
+      .gated_clk(counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
+      if (!rst_n) begin
+        value <= 48'd0;
+      end else begin
+        value <= value + {44'd0, increment[c]};
+      end
+    end
+
+    assign count[c] = value;
+  end
+
+  // read data
+  always_comb begin
+    case (address[5:1])
+      ADDR_BLOCKS[5:1]: selected_count = count[COUNT_BLOCKS];
+      ADDR_MISPREDICTS[5:1]: selected_count = count[COUNT_MISPREDICTS];
+      ADDR_LONG[5:1]: selected_count = count[COUNT_LONG];
+      ADDR_INCOMPLETE[5:1]: selected_count = count[COUNT_INCOMPLETE];
+      default: selected_count = count[COUNT_BACKPRESSURE];
+    endcase
+    count_selected = address >= ADDR_BLOCKS && address <= ADDR_BACKPRESSURE + 6'd1;
+  end
+
+  always_comb begin
+    read_value = 32'd0;
+    if (count_selected) begin
+      read_value = address[0] ? {16'd0, hold} : selected_count[31:0];
+    end else begin
+      case (address)
+        ADDR_ID: read_value = ID_VALUE;
+        ADDR_CONTROL: read_value = {30'd0, predictor_enable, counters_enable};
+        ADDR_STATUS: read_value = {30'd0, pipeline_busy, stream_active};
+        ADDR_HOLD: read_value = {16'd0, hold};
+        default: read_value = 32'd0;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold <= 16'd0;
+    end else if (perform && !write && count_selected && !address[0]) begin
+      hold <= selected_count[47:32];
+    end
+  end
+
+  // read data stays still while the acknowledge is high
+  ild_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(perform),
+    .scan_en(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= read_value;
+  end
+
+endmodule
