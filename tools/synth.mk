@@ -23,11 +23,12 @@ $(TILE_SYNTH)/ild_tile.v: $(TILE_SYNTH)/inputs.sha256
 	@grep -h 'FLOW-040' $(TILE_SYNTH)/synth.log
 
 $(TOP_SYNTH)/inputs.sha256: FORCE
-	@$(call input_hash,tools/synth.tcl design.json $(RTL_FILES) constraints/ild_top.func.sdc $(TILE_VIEW),$(SYNTH_FLAVOURS))
+	@$(call input_hash,tools/synth.tcl tools/box_parameters.tcl design.json $(RTL_FILES) constraints/ild_top.func.sdc $(TILE_VIEW),$(FAST_LIMIT) $(SYNTH_FLAVOURS))
 
 $(TOP_SYNTH)/ild_top.v: $(TOP_SYNTH)/inputs.sha256
-	gatesyn tools/synth.tcl ild_top $(TOP_SYNTH) constraints/ild_top.func.sdc "" "$(SYNTH_FLAVOURS)" \
+	gatesyn tools/synth.tcl ild_top $(TOP_SYNTH) constraints/ild_top.func.sdc "$(FAST_LIMIT)" "$(SYNTH_FLAVOURS)" \
 	  $(RTL_FILES) > $(TOP_SYNTH)/synth.log 2>&1 || { tail -20 $(TOP_SYNTH)/synth.log; exit 1; }
+	tclsh tools/box_parameters.tcl $@ ild_tile rtl/ild_tile.sv || { rm -f $@; exit 1; }
 	@grep -h 'FLOW-040' $(TOP_SYNTH)/synth.log
 
 synth-tile: $(TILE_SYNTH)/ild_tile.v

@@ -34,7 +34,7 @@ if {$top eq "ild_top"} {
   set boxes {-blackbox ild_tile}
 }
 set parameters {}
-if {$fast_limit ne "" && $top eq "ild_tile"} {
+if {$fast_limit ne ""} {
   set parameters [list -parameter FAST_LIMIT=$fast_limit]
 }
 read_rtl -top $top {*}$boxes {*}$parameters $sources
