@@ -229,6 +229,7 @@ set buffer_master [$db findMaster BUFx4_ASAP7_75t_$flavor]
 
 set level 0
 set limit 24
+set tree {}
 while {[llength $sinks] > $limit} {
   set items {}
   foreach iterm $sinks {
@@ -257,6 +258,7 @@ while {[llength $sinks] > $limit} {
     [$buffer findITerm Y] connect $net
     [$buffer findITerm A] connect $enable_net
     lappend drivers [$buffer findITerm A]
+    lappend tree $buffer
     incr index
   }
   utl::info FLW 914 "Scan enable level $level: $index buffers"
@@ -265,3 +267,9 @@ while {[llength $sinks] > $limit} {
   incr level
 }
 global_connect
+
+# scan_en is constant in the functional constraints, so timing repair would otherwise take the
+# tree apart again as buffers that gain nothing
+foreach buffer $tree {
+  set_dont_touch [sta::db_inst_to_sta $buffer]
+}

@@ -27,6 +27,7 @@ export MAX_ROUTING_LAYER = M6
 # Placement
 export PLACE_DENSITY = 0.66
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../scan_stitch.tcl
+export POST_RESIZE_TCL = $(DESIGN_DIR)/../place_repair.tcl
 
 # Clock tree
 export PRE_CTS_TCL = $(DESIGN_DIR)/../clock_tree.tcl

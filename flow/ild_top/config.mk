@@ -30,7 +30,11 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.50
+# Timing-driven global placement weights nets but keeps no buffers, so that the long nets across
+# the band are still whole when they get their layers, and are buffered for those layers
+export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../scan_stitch.tcl
+export POST_RESIZE_TCL = $(DESIGN_DIR)/../place_repair.tcl
 
 # Clock tree
 export PRE_CTS_TCL = $(DESIGN_DIR)/../clock_tree.tcl
