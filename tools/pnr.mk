@@ -23,7 +23,8 @@ PNR_FLOW = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_
 TILE_FLOW = $(PNR_FLOW) DESIGN_CONFIG=$(abspath flow/ild_tile/config.mk) WORK_HOME=$(TILE_PNR) \
   SYNTH_NETLIST_FILES=$(abspath $(TILE_NETLIST)) $(if $(TILE_SDC),SDC_FILE=$(abspath $(TILE_SDC)))
 TOP_FLOW = $(PNR_FLOW) DESIGN_CONFIG=$(abspath flow/ild_top/config.mk) WORK_HOME=$(TOP_PNR) \
-  SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) $(if $(TOP_SDC),SDC_FILE=$(abspath $(TOP_SDC)))
+  SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) $(if $(TOP_SDC),SDC_FILE=$(abspath $(TOP_SDC))) \
+  PRE_RESIZE_TCL=$(abspath tools/long_nets.tcl)
 
 SHARED_HOOKS := flow/outline.tcl flow/pins.tcl
 
@@ -58,7 +59,7 @@ $(2)/3_2_place_iop.odb: $(2)/3_1_place_gp_skip_io.odb
 $(2)/3_3_place_gp.odb: $(2)/3_2_place_iop.odb flow/scan_stitch.tcl
 	$(3) do-3_3_place_gp
 
-$(2)/3_4_place_resized.odb: $(2)/3_3_place_gp.odb
+$(2)/3_4_place_resized.odb: $(2)/3_3_place_gp.odb flow/place_repair.tcl
 	$(3) do-3_4_place_resized
 
 $(2)/3_5_place_dp.odb: $(2)/3_4_place_resized.odb
@@ -82,6 +83,8 @@ endef
 
 $(eval $(call pnr_level,ild_tile,$(TILE_RESULTS),$(TILE_FLOW),$(TILE_NETLIST) $(TILE_SDC),flow/tile_outline.tcl flow/tile_pins.tcl,,flow/tile_pdn.tcl,))
 $(eval $(call pnr_level,ild_top,$(TOP_RESULTS),$(TOP_FLOW),$(TOP_NETLIST) $(TOP_SDC),flow/top_outline.tcl flow/top_pins.tcl,flow/top_macros.tcl,flow/top_pdn.tcl,$(TILE_RESULTS)/ild_tile.lef $(TILE_RESULTS)/ild_tile_slow.lib $(TILE_RESULTS)/ild_tile_fast.lib))
+
+$(TOP_RESULTS)/3_4_place_resized.odb: tools/long_nets.tcl
 
 # Tile views, one corner a session, from the stage's constraints without driving cells: a
 # driving cell on the clock port would be counted into every arc of the model.
