@@ -49,7 +49,7 @@ bits, addresses and all control state are in the band.
    * - 1
      - A
      - Each tile holds its eight bytes in A. The band holds the address, entry and start bit. The wrap
-       register at the east end holds the block's first 14 bytes.
+       register holds the block's first 14 bytes for tile 7's lookahead.
    * - 2
      - B
      - Each tile's eight position decoders read B and the 14 bytes after the tile (``la_in``, passed
@@ -490,7 +490,8 @@ Top ports            Clock         Chains
 ===================  ============  ==============================================
 
 ``scan_out`` has the same numbering. The RTL ties every ``scan_out`` to 0 (the tile's included), and the
-flow connects them. Each tile has its four chain ports on its south edge.
+flow connects them. Each tile has its four chain ports on its south edge. Run 008 stitched tile chains
+of 262 flops, band chains of 516 to 519 flops and a ``reg_clk`` chain of 45.
 
 Floorplan
 ---------
@@ -499,9 +500,11 @@ The tiles sit in one row under the north edge, and the band runs along the south
 them. The data flow is vertical: fetch bytes enter a tile from the pins above it, its results leave its
 south edge into the band, and the marked bytes leave the band's south edge under the same tile. Only
 the lookahead buses (across the channels), the cluster chains, the known-entry path to the verifier,
-the stage enables and the wrap bus run along the block. The wrap bus runs from the fetch pins over tiles
-0 and 1 to the east end, in a strip between the north edge and the tiles that holds only its
-repeaters.
+the stage enables and the wrap bus run along the block. The wrap register takes bytes 0 to 13 from the
+fetch pins over tiles 0 and 1 and feeds tile 7's lookahead pins at the east end. It sits in the band
+where the placer puts it, near the middle, because a register with long wires on both sides fits best
+there (run 003 held it at the east end and failed timing). A strip of rows between
+the north edge and the tiles holds the repeaters of nets that run over the tiles.
 
 The main sizes are derived as follows (``flow/outline.tcl`` holds the figures).
 
@@ -524,7 +527,8 @@ Outline
    band, the strip, a 0.54 um halo on each side of the tile row and a 0.54 um die margin on each side.
    The tile's aspect ratio is the free variable. The tile floorplan tries every core width and keeps the
    one that brings the top nearest 7:1. For a 2,810 um2 core that is a tile core of about 53 x 53 um
-   and a top of about 507 x 72 um. The measured outline is to be taken from the first top floorplan.
+   and a top of about 507 x 72 um. At ``FAST_LIMIT`` 11, run 008 placed a tile die of 49.57 x 48.33 um
+   at 57.4% utilization and a top die of 468.56 x 66.96 um (7.00:1).
 
 Channels
    The 8 um channels carry only the lookahead wires between facing pins, so their rows are removed. The
@@ -544,7 +548,8 @@ Pins
 Layers
    The tiles use M1 to M6 and the top M1 to M7, with signals routed from M2 up. M7 is vertical, so over
    the tiles it carries only north-south nets and the straps that connect M8 to the tiles' M6 pins. M8
-   and M9 carry power only.
+   and M9 carry power only. Top nets longer than 100 um are held to M4 to M7 before the placement
+   repairs, so that their buffering is priced on the thicker layers (run 006).
 
 Power grid and IR drop
 ----------------------
@@ -553,9 +558,9 @@ The grid is fed from a 50 um bump array over the whole block. Bump centres lie a
 (25 + 50i, 25 + 50j) um from the block's origin, VDD where i + j is even and VSS where it is odd. Each
 bump feeds its own net's M9 straps inside the 20 um square under it, and only bumps whose square lies
 inside the die count. A die less than 85 um tall therefore holds only the row at 25 um, over the lower
-part of the tiles: about 10 bumps, 5 of each net, for the 507 x 72 um outline above. The grid must carry the
-tiles' current down from that row, so the IR run of the top decides whether the outline needs more
-height.
+part of the tiles: 9 bumps on the 468.56 um die of run 008 and 10 on a 507 um die. The grid must carry
+the tiles' current from that single row, so the IR run of the top decides whether the outline needs
+more height.
 
 ===========  ====================================================================================
 Level        Grid
@@ -593,7 +598,8 @@ Threshold voltages
 ------------------
 
 Synthesis maps to RVT and LVT cells. SLVT cells are allowed only in repair, where timing needs them,
-and at most 32% of the cells may be SLVT. The share is to be measured on each routed level.
+and at most 32% of the cells may be SLVT. After placement, run 008 had 10.0% SLVT cells in the tile and
+11.1% at the top. The share is to be measured again on each routed level.
 
 Verification
 ------------
