@@ -16,7 +16,7 @@ Findings of the first review
    * - Id
      - Failing case
      - Severity
-     - Fix
+     - Fix or reason
      - Covered by
    * - DR-1
      - The output register loaded on the same edge as the mismatch register. A block guessed at 32 whose
@@ -100,8 +100,9 @@ Suggestions not taken:
 
 * Gating ``dec_valid`` or ``fetch_ready`` after their registers with the mismatch (DR-1, DR-3). The spare
   entry and the skid keep every port registered instead.
-* Setting ``FAST_LIMIT`` to 15 to avoid long instructions (DR-9). The parameter is set by size, and the
-  long resolution was made to fit instead.
+* Setting ``FAST_LIMIT`` to 15 to avoid long instructions (DR-9). The parameter is set by the tile's
+  size alone, and the long resolution works at every window from 8 to 15. The tile sizing runs now
+  point to 15 on size grounds.
 
 Findings of the second review
 -----------------------------
@@ -113,7 +114,7 @@ Findings of the second review
    * - Id
      - Failing case
      - Severity
-     - Fix
+     - Fix or reason
      - Covered by
    * - R2-1
      - After a fetch bubble, the predecode bits of a block's crossing instruction were lost, because its
