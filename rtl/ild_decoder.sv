@@ -1,8 +1,9 @@
 // The decoder gives the length of the 64-bit mode instruction that starts at byte 0 of a window of WINDOW
-// bytes (8 to 15). Every byte is classified at once through the opcode tables, as if it were each kind of
-// byte, while a priority encoder finds the first byte after the prefixes. One-hot muxes then pick the classes
-// of the seven bytes from there that can decide the length (escape or VEX/EVEX bytes, opcode, ModRM, SIB),
-// so only a few gates and the length sum remain after the muxes.
+// bytes (8 to 15). Every byte is classified at once through the opcode tables, and every byte is decoded as
+// if it were the first byte after the prefixes, while a priority encoder finds where the prefixes end. A
+// one-hot mux then picks that byte's decode, and only the size changes of 66, 67 and REX.W remain after it.
+// In a tile the decodes of a byte are alike in all the decoders that reach far enough past it, so synthesis
+// shares them.
 module ild_decoder #(
   parameter int WINDOW = 11
 ) (
@@ -141,56 +142,163 @@ module ild_decoder #(
     endcase
   endfunction
 
+  // what an instruction gives from its first byte after the prefixes, as if it had no prefixes
+  typedef struct packed {
+    logic [SPAN:1] need;
+    logic [4:0] extra;
+    logic iz;
+    logic iv;
+    logic moffs;
+    logic branch;
+    logic modrm;
+    logic [1:0] map;
+  } start_t;
+
+  // The extra bytes are the displacement and the immediate, with iz and iv as 4 bytes and moffs as 8
+  function automatic start_t decode_start(input byte_class_t [SPAN-1:0] code);
+    start_t result;
+    logic form_one;
+    logic form_0f;
+    logic form_0f38;
+    logic form_0f3a;
+    logic form_vex2;
+    logic form_vex3;
+    logic form_evex;
+    logic [1:0] vector_map;
+    logic [5:1] modrm_place;
+    logic [5:1] modrm_at;
+    logic [5:1] sib_at;
+    logic [5:1] disp8_at;
+    logic [5:1] disp32_at;
+    logic group_byte;
+    logic group_z;
+    imm_kind_t kind;
+    logic [4:0] imm_size;
+    logic [4:0] disp_size;
+
+    // encoding form
+    form_0f38 = code[0].escape && code[1].escape_38;
+    form_0f3a = code[0].escape && code[1].escape_3a;
+    form_0f = code[0].escape && !code[1].escape_38 && !code[1].escape_3a;
+    form_vex2 = code[0].vex2;
+    form_vex3 = code[0].vex3;
+    form_evex = code[0].evex;
+    form_one = !code[0].escape && !code[0].vex2 && !code[0].vex3 && !code[0].evex;
+
+    // map fields 0 and 4..31 decode as map 0F
+    vector_map = code[1].map_field == 2'd0 ? 2'd1 : code[1].map_field;
+
+    modrm_place[1] = form_one;
+    modrm_place[2] = form_0f;
+    modrm_place[3] = form_0f38 || form_0f3a || form_vex2;
+    modrm_place[4] = form_vex3;
+    modrm_place[5] = form_evex;
+
+    // ModRM, SIB and displacement
+    modrm_at[1] = code[0].one_modrm;
+    modrm_at[2] = code[1].two_modrm;
+    modrm_at[3] = !form_vex2 || code[2].vector_modrm;
+    modrm_at[4] = vector_map != 2'd1 || code[3].vector_modrm;
+    modrm_at[5] = 1'b1;
+    for (int m = 1; m <= 5; m++) begin
+      sib_at[m] = modrm_at[m] && code[m].modrm_sib;
+      disp8_at[m] = modrm_at[m] && code[m].modrm_disp8;
+      disp32_at[m] = modrm_at[m] && (code[m].modrm_disp32 || (code[m].modrm_sib_disp32 && code[m+1].sib_base5));
+    end
+
+    result.need = '0;
+    for (int m = 1; m <= 5; m++) begin
+      result.need[m] = result.need[m] || (modrm_place[m] && !modrm_at[m]);
+      result.need[m+1] = result.need[m+1] || (modrm_place[m] && modrm_at[m] && !sib_at[m]);
+      result.need[m+2] = result.need[m+2] || (modrm_place[m] && sib_at[m]);
+    end
+
+    disp_size = '0;
+    disp_size |= |(modrm_place & disp8_at) ? 5'd1 : 5'd0;
+    disp_size |= |(modrm_place & disp32_at) ? 5'd4 : 5'd0;
+
+    // immediate
+    group_byte = (code[0].one_group_byte && code[1].modrm_reg_zero_or_f8)
+              || (code[0].one_test_byte && code[1].modrm_reg_low);
+    group_z = (code[0].one_group_z && code[1].modrm_reg_zero_or_f8)
+           || (code[0].one_test_z && code[1].modrm_reg_low);
+
+    kind = form_one ? code[0].one_kind : IMM_NONE;
+    if (form_one && group_byte) begin
+      kind = IMM_BYTE;
+    end
+    if (form_one && group_z) begin
+      kind = IMM_Z;
+    end
+
+    unique case (kind)
+      IMM_BYTE:
+        imm_size = 5'd1;
+      IMM_WORD:
+        imm_size = 5'd2;
+      IMM_ENTER:
+        imm_size = 5'd3;
+      IMM_REL32, IMM_Z, IMM_V:
+        imm_size = 5'd4;
+      IMM_MOFFS:
+        imm_size = 5'd8;
+      default:
+        imm_size = 5'd0;
+    endcase
+    imm_size |= form_0f && code[1].two_rel32 ? 5'd4 : 5'd0;
+    imm_size |= form_0f && code[1].two_imm8 ? 5'd1 : 5'd0;
+    imm_size |= form_0f3a ? 5'd1 : 5'd0;
+    imm_size |= form_vex2 && code[2].vector_imm8 ? 5'd1 : 5'd0;
+    imm_size |= form_vex3 && (vector_map == 2'd3 || (vector_map == 2'd1 && code[3].vector_imm8)) ? 5'd1 : 5'd0;
+    imm_size |= form_evex && (vector_map == 2'd3 || (vector_map == 2'd1 && code[4].vector_imm8)) ? 5'd1 : 5'd0;
+
+    result.extra = disp_size + imm_size;
+
+    result.iz = kind == IMM_Z;
+    result.iv = kind == IMM_V;
+    result.moffs = kind == IMM_MOFFS;
+
+    // predecode
+    result.branch = (form_one && code[0].one_branch)
+                 || (form_one && code[0].one_group_z && code[1].xbegin)
+                 || (form_0f && code[1].two_rel32);
+    result.modrm = |(modrm_place & modrm_at);
+    result.map = '0;
+    result.map |= form_0f || form_vex2 ? 2'd1 : 2'd0;
+    result.map |= form_0f38 ? 2'd2 : 2'd0;
+    result.map |= form_0f3a ? 2'd3 : 2'd0;
+    result.map |= form_vex3 || form_evex ? vector_map : 2'd0;
+    return result;
+  endfunction
+
   logic [7:0] bytes [WINDOW];
   logic [WINDOW-1:0] prefix;
   logic [WINDOW-1:0] rex_w;
   logic [WINDOW-1:0] in_run;
   logic [WINDOW:0] run_end;
   logic run_open;
-  logic [3:0] run_length;
   logic operand_size;
   logic address_size;
   logic rex_w_last;
   logic run_invalid;
   byte_class_t byte_class [WINDOW];
 
-  byte_class_t code [SPAN];
-  logic [SPAN-1:0] code_present;
-  logic [SPAN-1:0] code_valid;
-  logic [SPAN:0] code_bad_before;
-  logic [SPAN:0] code_missing_before;
-  logic code_bad;
+  byte_class_t [SPAN-1:0] follow [WINDOW];
+  start_t start [WINDOW];
+  logic [5:0] start_end [WINDOW];
+  logic [5:0] start_total [WINDOW];
+  logic [SPAN-1:0] start_needed [WINDOW];
+  logic [WINDOW-1:0] start_beyond;
+  logic [WINDOW-1:0] start_bad;
 
-  logic form_one;
-  logic form_0f;
-  logic form_0f38;
-  logic form_0f3a;
-  logic form_vex2;
-  logic form_vex3;
-  logic form_evex;
-  logic [1:0] vector_map;
-  logic group_byte;
-  logic group_z;
-  imm_kind_t one_byte_kind;
-  logic [3:0] one_byte_size;
-
-  logic [5:1] modrm_place;
-  logic [5:1] modrm_at;
-  logic [5:1] sib_at;
-  logic [5:1] disp8_at;
-  logic [5:1] disp32_at;
-  logic has_modrm;
-  logic [SPAN:0] need;
-  logic [2:0] disp_size;
-  logic [3:0] imm_size;
-  logic [4:0] decided;
-  logic [4:0] extra;
-  logic [4:0] total;
-  logic over_long;
+  start_t chosen;
+  logic [5:0] chosen_total;
   logic beyond_window;
   logic incomplete;
-  logic [1:0] map;
-  logic branch;
+  logic shrink_z;
+  logic [5:0] adjust;
+  logic [5:0] total;
+  logic over_long;
 
   // byte classes
   always_comb begin
@@ -240,6 +348,37 @@ module ild_decoder #(
     end
   end
 
+  // every byte as the first after the prefixes
+  always_comb begin
+    for (int i = 0; i < WINDOW; i++) begin
+      follow[i] = '0;
+      for (int j = 0; j < SPAN && i + j < WINDOW; j++) begin
+        follow[i][j] = byte_class[i+j];
+      end
+      start[i] = decode_start(follow[i]);
+
+      // the run length is the candidate's own place, so it joins the count of deciding bytes as a constant
+      start_end[i] = '0;
+      for (int n = 1; n <= SPAN; n++) begin
+        start_end[i] |= start[i].need[n] ? 6'(i + n) : 6'd0;
+      end
+      start_total[i] = start_end[i] + 6'(start[i].extra);
+
+      start_beyond[i] = 1'b0;
+      for (int n = 1; n <= SPAN; n++) begin
+        start_beyond[i] |= start[i].need[n] && i + n > WINDOW;
+      end
+
+      start_bad[i] = 1'b0;
+      for (int j = 0; j < SPAN; j++) begin
+        start_needed[i][j] = |(start[i].need >> j);
+      end
+      for (int j = 0; j < SPAN && i + j < WINDOW; j++) begin
+        start_bad[i] |= start_needed[i][j] && !window_valid[i+j];
+      end
+    end
+  end
+
   // prefix run
   always_comb begin
     run_open = 1'b1;
@@ -249,11 +388,6 @@ module ild_decoder #(
       in_run[i] = run_open;
     end
     run_end[WINDOW] = run_open;
-
-    run_length = '0;
-    for (int i = 1; i <= WINDOW; i++) begin
-      run_length |= run_end[i] ? 4'(i) : 4'd0;
-    end
 
     operand_size = 1'b0;
     address_size = 1'b0;
@@ -271,137 +405,38 @@ module ild_decoder #(
     end
   end
 
-  // classes of the bytes after the prefixes
+  // decode of the first byte after the prefixes
   always_comb begin
-    for (int j = 0; j < SPAN; j++) begin
-      code[j] = '0;
-      code_present[j] = 1'b0;
-      code_valid[j] = 1'b0;
-      for (int i = 0; i + j < WINDOW; i++) begin
-        code[j] |= run_end[i] ? byte_class[i+j] : '0;
-        code_present[j] |= run_end[i];
-        code_valid[j] |= run_end[i] && window_valid[i+j];
-      end
+    chosen = '0;
+    chosen_total = run_end[WINDOW] ? 6'(WINDOW) : 6'd0;
+    beyond_window = run_end[WINDOW];
+    incomplete = run_invalid;
+    for (int i = 0; i < WINDOW; i++) begin
+      chosen |= run_end[i] ? start[i] : '0;
+      chosen_total |= run_end[i] ? start_total[i] : 6'd0;
+      beyond_window |= run_end[i] && start_beyond[i];
+      incomplete |= run_end[i] && start_bad[i];
     end
-
-    code_bad = 1'b0;
-    code_bad_before[0] = 1'b0;
-    code_missing_before[0] = 1'b0;
-    for (int j = 0; j < SPAN; j++) begin
-      code_bad = code_bad || (code_present[j] && !code_valid[j]);
-      code_bad_before[j+1] = code_bad;
-      code_missing_before[j+1] = !code_present[j];
-    end
-  end
-
-  // encoding form
-  always_comb begin
-    form_0f38 = code[0].escape && code[1].escape_38;
-    form_0f3a = code[0].escape && code[1].escape_3a;
-    form_0f = code[0].escape && !code[1].escape_38 && !code[1].escape_3a;
-    form_vex2 = code[0].vex2;
-    form_vex3 = code[0].vex3;
-    form_evex = code[0].evex;
-    form_one = !code[0].escape && !code[0].vex2 && !code[0].vex3 && !code[0].evex;
-
-    // map fields 0 and 4..31 decode as map 0F
-    vector_map = code[1].map_field == 2'd0 ? 2'd1 : code[1].map_field;
-
-    modrm_place[1] = form_one;
-    modrm_place[2] = form_0f;
-    modrm_place[3] = form_0f38 || form_0f3a || form_vex2;
-    modrm_place[4] = form_vex3;
-    modrm_place[5] = form_evex;
-  end
-
-  // immediate
-  always_comb begin
-    group_byte = (code[0].one_group_byte && code[1].modrm_reg_zero_or_f8)
-              || (code[0].one_test_byte && code[1].modrm_reg_low);
-    group_z = (code[0].one_group_z && code[1].modrm_reg_zero_or_f8)
-           || (code[0].one_test_z && code[1].modrm_reg_low);
-
-    one_byte_kind = code[0].one_kind;
-    if (group_byte) begin
-      one_byte_kind = IMM_BYTE;
-    end
-    if (group_z) begin
-      one_byte_kind = IMM_Z;
-    end
-
-    unique case (one_byte_kind)
-      IMM_BYTE:
-        one_byte_size = 4'd1;
-      IMM_WORD:
-        one_byte_size = 4'd2;
-      IMM_ENTER:
-        one_byte_size = 4'd3;
-      IMM_REL32:
-        one_byte_size = 4'd4;
-      IMM_Z:
-        one_byte_size = operand_size && !rex_w_last ? 4'd2 : 4'd4;
-      IMM_V:
-        one_byte_size = rex_w_last ? 4'd8 : operand_size ? 4'd2 : 4'd4;
-      IMM_MOFFS:
-        one_byte_size = address_size ? 4'd4 : 4'd8;
-      default:
-        one_byte_size = 4'd0;
-    endcase
-
-    imm_size = '0;
-    imm_size |= form_one ? one_byte_size : 4'd0;
-    imm_size |= form_0f && code[1].two_rel32 ? 4'd4 : 4'd0;
-    imm_size |= form_0f && code[1].two_imm8 ? 4'd1 : 4'd0;
-    imm_size |= form_0f3a ? 4'd1 : 4'd0;
-    imm_size |= form_vex2 && code[2].vector_imm8 ? 4'd1 : 4'd0;
-    imm_size |= form_vex3 && (vector_map == 2'd3 || (vector_map == 2'd1 && code[3].vector_imm8)) ? 4'd1 : 4'd0;
-    imm_size |= form_evex && (vector_map == 2'd3 || (vector_map == 2'd1 && code[4].vector_imm8)) ? 4'd1 : 4'd0;
-  end
-
-  // ModRM, SIB and displacement
-  always_comb begin
-    modrm_at[1] = code[0].one_modrm;
-    modrm_at[2] = code[1].two_modrm;
-    modrm_at[3] = !form_vex2 || code[2].vector_modrm;
-    modrm_at[4] = vector_map != 2'd1 || code[3].vector_modrm;
-    modrm_at[5] = 1'b1;
-    has_modrm = |(modrm_place & modrm_at);
-
-    for (int m = 1; m <= 5; m++) begin
-      sib_at[m] = modrm_at[m] && code[m].modrm_sib;
-      disp8_at[m] = modrm_at[m] && code[m].modrm_disp8;
-      disp32_at[m] = modrm_at[m] && (code[m].modrm_disp32 || (code[m].modrm_sib_disp32 && code[m+1].sib_base5));
-    end
-
-    disp_size = '0;
-    disp_size |= |(modrm_place & disp8_at) ? 3'd1 : 3'd0;
-    disp_size |= |(modrm_place & disp32_at) ? 3'd4 : 3'd0;
   end
 
   // length and status
   always_comb begin
-    // one-hot count of the deciding bytes after the prefixes
-    need = '0;
-    for (int m = 1; m <= 5; m++) begin
-      need[m] = need[m] || (modrm_place[m] && !modrm_at[m]);
-      need[m+1] = need[m+1] || (modrm_place[m] && modrm_at[m] && !sib_at[m]);
-      need[m+2] = need[m+2] || (modrm_place[m] && sib_at[m]);
+    // prefix effects on the immediate
+    shrink_z = operand_size && !rex_w_last;
+    if ((chosen.iz || chosen.iv) && shrink_z) begin
+      adjust = -6'd2;
+    end else if (chosen.iv && rex_w_last) begin
+      adjust = 6'd4;
+    end else if (chosen.moffs && address_size) begin
+      adjust = -6'd4;
+    end else begin
+      adjust = 6'd0;
     end
-
-    // The run length is known early, so its sums with every count are formed before the count is
-    decided = '0;
-    for (int n = 1; n <= SPAN; n++) begin
-      decided |= need[n] ? 5'(run_length) + 5'(n) : 5'd0;
-    end
-    extra = 5'(disp_size) + 5'(imm_size);
-    total = decided + extra;
-    over_long = total > 5'(LIMIT);
+    total = chosen_total + adjust;
+    over_long = total > 6'(LIMIT);
     length = over_long ? 4'(LIMIT) : total[3:0];
 
     // A byte beyond the window makes LONG, or the over-long 15 when the window is the full 15 bytes
-    beyond_window = |(need & code_missing_before);
-    incomplete = run_invalid || |(need & code_bad_before);
-
     if (incomplete) begin
       status = STATUS_INCOMPLETE;
     end else if (beyond_window && WINDOW < LIMIT) begin
@@ -409,29 +444,13 @@ module ild_decoder #(
     end else begin
       status = STATUS_OK;
     end
-  end
-
-  // predecode and immediate class
-  always_comb begin
-    map = '0;
-    map |= form_0f || form_vex2 ? 2'd1 : 2'd0;
-    map |= form_0f38 ? 2'd2 : 2'd0;
-    map |= form_0f3a ? 2'd3 : 2'd0;
-    map |= form_vex3 || form_evex ? vector_map : 2'd0;
-
-    branch = (form_one && code[0].one_branch)
-          || (form_one && code[0].one_group_z && code[1].xbegin)
-          || (form_0f && code[1].two_rel32);
 
     if (incomplete || beyond_window || over_long) begin
       predecode = '0;
     end else begin
-      predecode = {branch, has_modrm, map};
+      predecode = {chosen.branch, chosen.modrm, chosen.map};
     end
-
-    imm_class[2] = form_one && !beyond_window && one_byte_kind == IMM_MOFFS;
-    imm_class[1] = form_one && !beyond_window && one_byte_kind == IMM_V;
-    imm_class[0] = form_one && !beyond_window && one_byte_kind == IMM_Z;
+    imm_class = beyond_window ? 3'd0 : {chosen.moffs, chosen.iv, chosen.iz};
   end
 
 endmodule
