@@ -1,8 +1,9 @@
-// Prefix run over the 15 bytes from one position, for the resolution of long positions
+// Prefix run over the 15 bytes from one position, for the resolution of long positions. The run length
+// leaves one-hot (bit k: k prefix bytes, none for a run of 0), because it only selects the entry after the run.
 module ild_prefix_run (
   input  logic [8*15-1:0] window,
   input  logic [14:0]     window_valid,
-  output logic [3:0]      run_length,
+  output logic [15:1]     run_end,
   output logic            operand_size,
   output logic            address_size,
   output logic            rex_w,
@@ -14,7 +15,7 @@ module ild_prefix_run (
   logic [7:0] bytes [LIMIT];
   logic [LIMIT-1:0] prefix;
   logic [LIMIT-1:0] in_run;
-  logic [LIMIT:0] run_end;
+  logic [LIMIT:0] ends;
   logic run_open;
 
   // An invalid byte ends the run, because what follows it is not known yet
@@ -31,18 +32,15 @@ module ild_prefix_run (
 
     run_open = 1'b1;
     for (int i = 0; i < LIMIT; i++) begin
-      run_end[i] = run_open && !prefix[i];
+      ends[i] = run_open && !prefix[i];
       run_open = run_open && prefix[i];
       in_run[i] = run_open;
     end
-    run_end[LIMIT] = run_open;
+    ends[LIMIT] = run_open;
   end
 
   always_comb begin
-    run_length = '0;
-    for (int i = 1; i <= LIMIT; i++) begin
-      run_length |= run_end[i] ? 4'(i) : 4'd0;
-    end
+    run_end = ends[LIMIT:1];
 
     operand_size = 1'b0;
     address_size = 1'b0;
@@ -54,10 +52,10 @@ module ild_prefix_run (
     rex_w = 1'b0;
     hit_invalid = 1'b0;
     for (int i = 1; i <= LIMIT; i++) begin
-      rex_w |= run_end[i] && bytes[i-1][7:3] == 5'b01001;
+      rex_w |= ends[i] && bytes[i-1][7:3] == 5'b01001;
     end
     for (int i = 0; i < LIMIT; i++) begin
-      hit_invalid |= run_end[i] && !window_valid[i];
+      hit_invalid |= ends[i] && !window_valid[i];
     end
   end
 

@@ -58,14 +58,14 @@ module ild_tile #(
   logic [8*SPAN-1:0] span_bytes;
   logic [SPAN-1:0] span_valid;
   logic [OWN*ENTRY-1:0] decoded;
-  logic [4*OWN-1:0] run_length;
+  logic [LIMIT*OWN-1:0] run_end;
   logic [OWN-1:0] run_operand_size;
   logic [OWN-1:0] run_address_size;
   logic [OWN-1:0] run_rex_w;
   logic [OWN-1:0] run_hit_invalid;
 
   logic [OWN*ENTRY-1:0] d_entries;
-  logic [4*OWN-1:0] d_run_length;
+  logic [LIMIT*OWN-1:0] d_run_end;
   logic [OWN-1:0] d_operand_size;
   logic [OWN-1:0] d_address_size;
   logic [OWN-1:0] d_rex_w;
@@ -182,7 +182,7 @@ module ild_tile #(
     ild_prefix_run u_prefix_run (
       .window(span_bytes[8*p +: 8*LIMIT]),
       .window_valid(span_valid[p +: LIMIT]),
-      .run_length(run_length[4*p +: 4]),
+      .run_end(run_end[LIMIT*p +: LIMIT]),
       .operand_size(run_operand_size[p]),
       .address_size(run_address_size[p]),
       .rex_w(run_rex_w[p]),
@@ -193,7 +193,7 @@ module ild_tile #(
   // stage 3
   always_ff @(posedge clk_d) begin
     d_entries <= decoded;
-    d_run_length <= run_length;
+    d_run_end <= run_end;
     d_operand_size <= run_operand_size;
     d_address_size <= run_address_size;
     d_rex_w <= run_rex_w;
@@ -206,7 +206,7 @@ module ild_tile #(
   ild_tile_chain u_chain (
     .own_entries(d_entries),
     .next_entries(np_in),
-    .run_length(d_run_length),
+    .run_end(d_run_end),
     .run_operand_size(d_operand_size),
     .run_address_size(d_address_size),
     .run_rex_w(d_rex_w),
