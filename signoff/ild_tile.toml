@@ -4,8 +4,8 @@ patience = 2
 
 [files]
 synth = "build/ild_tile/synth/ild_tile.v"
-def = "build/ild_tile/final/ild_tile.def"
-gds = "build/ild_tile/final/ild_tile.gds"
+def = "build/ild_tile/pnr/results/asap7/ild_tile/base/6_final.odb.def"
+gds = "build/ild_tile/pnr/results/asap7/ild_tile/base/6_final.gds"
 
 [[mode]]
 name = "func"

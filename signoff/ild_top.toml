@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/ild_top/synth/ild_top.v"
-def = "build/ild_top/final/ild_top.def"
-gds = "build/ild_top/final/ild_top.gds"
+def = "build/ild_top/pnr/results/asap7/ild_top/base/6_final.odb.def"
+gds = "build/ild_top/pnr/results/asap7/ild_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -18,9 +18,9 @@ sdc = ["constraints/ild_top.shift.sdc"]
 # Hardened tile, built and characterised by the tile's own flow
 [[macro]]
 name = "ild_tile"
-lef = "build/ild_tile/views/ild_tile.lef"
-gds = "build/ild_tile/final/ild_tile.gds"
-lib = { SS = "build/ild_tile/views/ild_tile_SS.lib", TT = "build/ild_tile/views/ild_tile_TT.lib", FF = "build/ild_tile/views/ild_tile_FF.lib" }
+lef = "build/ild_tile/pnr/results/asap7/ild_tile/base/ild_tile.lef"
+gds = "build/ild_tile/pnr/results/asap7/ild_tile/base/6_final.gds"
+lib = { slow = "build/ild_tile/pnr/results/asap7/ild_tile/base/ild_tile_slow.lib", typical = "build/ild_tile/pnr/results/asap7/ild_tile/base/ild_tile_typical.lib", fast = "build/ild_tile/pnr/results/asap7/ild_tile/base/ild_tile_fast.lib" }
 
 # Scan
 [[inserted]]
@@ -123,6 +123,84 @@ output_pct = [0.0, 50.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# Power from the bump array over the block
+# Power from the bump array over the block, written from the top's DEF by
+# tclsh signoff/power_sources.tcl DEF (run it again whenever the die or the grid changes)
 # Bump feed points (generated)
+[power.sources]
+VDD = [
+  ["M9", 29.540, 17.000],
+  ["M9", 29.540, 25.000],
+  ["M9", 29.540, 33.000],
+  ["M9", 21.540, 17.000],
+  ["M9", 21.540, 25.000],
+  ["M9", 21.540, 33.000],
+  ["M9", 133.540, 17.000],
+  ["M9", 133.540, 25.000],
+  ["M9", 133.540, 33.000],
+  ["M9", 125.540, 17.000],
+  ["M9", 125.540, 25.000],
+  ["M9", 125.540, 33.000],
+  ["M9", 117.540, 17.000],
+  ["M9", 117.540, 25.000],
+  ["M9", 117.540, 33.000],
+  ["M9", 229.540, 17.000],
+  ["M9", 229.540, 25.000],
+  ["M9", 229.540, 33.000],
+  ["M9", 221.540, 17.000],
+  ["M9", 221.540, 25.000],
+  ["M9", 221.540, 33.000],
+  ["M9", 333.540, 17.000],
+  ["M9", 333.540, 25.000],
+  ["M9", 333.540, 33.000],
+  ["M9", 325.540, 17.000],
+  ["M9", 325.540, 25.000],
+  ["M9", 325.540, 33.000],
+  ["M9", 317.540, 17.000],
+  ["M9", 317.540, 25.000],
+  ["M9", 317.540, 33.000],
+  ["M9", 429.540, 17.000],
+  ["M9", 429.540, 25.000],
+  ["M9", 429.540, 33.000],
+  ["M9", 421.540, 17.000],
+  ["M9", 421.540, 25.000],
+  ["M9", 421.540, 33.000],
+]
+VSS = [
+  ["M9", 81.540, 17.000],
+  ["M9", 81.540, 25.000],
+  ["M9", 81.540, 33.000],
+  ["M9", 73.540, 17.000],
+  ["M9", 73.540, 25.000],
+  ["M9", 73.540, 33.000],
+  ["M9", 65.670, 17.000],
+  ["M9", 65.670, 25.000],
+  ["M9", 65.670, 33.000],
+  ["M9", 184.870, 17.000],
+  ["M9", 184.870, 25.000],
+  ["M9", 184.870, 33.000],
+  ["M9", 177.540, 17.000],
+  ["M9", 177.540, 25.000],
+  ["M9", 177.540, 33.000],
+  ["M9", 169.540, 17.000],
+  ["M9", 169.540, 25.000],
+  ["M9", 169.540, 33.000],
+  ["M9", 281.540, 17.000],
+  ["M9", 281.540, 25.000],
+  ["M9", 281.540, 33.000],
+  ["M9", 273.540, 17.000],
+  ["M9", 273.540, 25.000],
+  ["M9", 273.540, 33.000],
+  ["M9", 265.670, 17.000],
+  ["M9", 265.670, 25.000],
+  ["M9", 265.670, 33.000],
+  ["M9", 384.870, 17.000],
+  ["M9", 384.870, 25.000],
+  ["M9", 384.870, 33.000],
+  ["M9", 377.540, 17.000],
+  ["M9", 377.540, 25.000],
+  ["M9", 377.540, 33.000],
+  ["M9", 369.540, 17.000],
+  ["M9", 369.540, 25.000],
+  ["M9", 369.540, 33.000],
+]
 # End of bump feed points

@@ -32,30 +32,34 @@ set height [expr {double($y1 - $y0) / $units}]
 
 # Straps on M9, as rectangles in um, for each supply net
 proc straps {text net layer units} {
-  if {![regexp "SPECIALNETS\\s+\\d+\\s*;(.*?)END\\s+SPECIALNETS" $text -> section]} {
+  set from [string first "\nSPECIALNETS " $text]
+  set to [string first "\nEND SPECIALNETS" $text]
+  if {$from < 0 || $to < $from} {
     return {}
   }
   set found {}
-  foreach entry [regexp -all -inline -- {-\s+\S+[^;]*;} $section] {
-    if {![regexp {^-\s+(\S+)} $entry -> name] || $name ne $net} continue
-    set x ""
-    set y ""
-    foreach {- kind wire_layer wire_width points} [regexp -all -inline {(ROUTED|FIXED|COVER|NEW)\s+(\S+)\s+(\d+)((?:\s*\+\s*\S+\s+\S+)*(?:\s*\(\s*[-\d*]+\s+[-\d*]+(?:\s+-?\d+)?\s*\))+)} $entry] {
-      set corners {}
-      foreach {- px py} [regexp -all -inline {\(\s*([-\d*]+)\s+([-\d*]+)} $points] {
-        if {$px ne "*"} { set x $px }
-        if {$py ne "*"} { set y $py }
-        lappend corners $x $y
-      }
-      if {$wire_layer ne $layer || [llength $corners] != 4} continue
-      lassign $corners ax ay bx by
+  set current ""
+  foreach line [split [string range $text $from $to] \n] {
+    if {[regexp {^\s*-\s+(\S+)} $line -> name]} {
+      set current $name
+      set x ""
+      set y ""
+    }
+    if {$current ne $net} continue
+    if {[regexp {(?:ROUTED|FIXED|COVER|NEW)\s+(\S+)\s+(\d+)[^(]*\(\s*([-\d*]+)\s+([-\d*]+)[^)]*\)\s*\(\s*([-\d*]+)\s+([-\d*]+)} $line -> wire_layer wire_width ax ay bx by]} {
+      if {$ax eq "*"} { set ax $x }
+      if {$ay eq "*"} { set ay $y }
+      if {$bx eq "*"} { set bx $ax }
+      if {$by eq "*"} { set by $ay }
+      set x $bx
+      set y $by
+      if {$wire_layer ne $layer} continue
       set grow [expr {$wire_width / 2.0}]
       lappend found [list [expr {(min($ax, $bx) - ($ax == $bx ? $grow : 0)) / double($units)}] \
                           [expr {(min($ay, $by) - ($ay == $by ? $grow : 0)) / double($units)}] \
                           [expr {(max($ax, $bx) + ($ax == $bx ? $grow : 0)) / double($units)}] \
                           [expr {(max($ay, $by) + ($ay == $by ? $grow : 0)) / double($units)}]]
-    }
-    foreach {- rect_layer ax ay bx by} [regexp -all -inline {RECT\s+(\S+)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)} $entry] {
+    } elseif {[regexp {RECT\s+(\S+)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)} $line -> rect_layer ax ay bx by]} {
       if {$rect_layer ne $layer} continue
       lappend found [list [expr {min($ax, $bx) / double($units)}] [expr {min($ay, $by) / double($units)}] \
                           [expr {max($ax, $bx) / double($units)}] [expr {max($ay, $by) / double($units)}]]
