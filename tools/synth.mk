@@ -8,7 +8,7 @@ SYNTH_FLAVOURS ?= RVT LVT
 TILE_SYNTH ?= $(BUILD)/ild_tile/synth
 TOP_SYNTH ?= $(BUILD)/ild_top/synth
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-TILE_VIEW := $(wildcard $(BUILD)/ild_tile/views/ild_tile_SS.lib)
+TILE_VIEW := $(wildcard $(BUILD)/ild_tile/pnr/results/asap7/ild_tile/base/ild_tile_slow.lib)
 
 # A netlist is rebuilt only when the content of its inputs changes, so each folder keeps a hash of them.
 input_hash = mkdir -p $(@D) && { sha256sum $(1) /opt/signoff/sdc.tcl; echo "$(2)"; gatesyn --version 2>/dev/null; } \

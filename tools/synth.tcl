@@ -12,7 +12,7 @@ foreach flavour $flavours {
 }
 
 # The tile's own timing view, once its layout has made one
-set tile_view [file normalize build/ild_tile/views/ild_tile_SS.lib]
+set tile_view [file normalize build/ild_tile/pnr/results/asap7/ild_tile/base/ild_tile_slow.lib]
 if {$top eq "ild_top" && [file exists $tile_view]} {
   read_liberty $tile_view
 }
