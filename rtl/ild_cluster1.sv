@@ -1,7 +1,9 @@
 // Cluster 1 chains tiles 4 to 7. In stage 5 it chains from the guess on the tiles' stage 5 results and
-// sets the known-entry register, which the next block's verifier reads: the exit less 64, or a STOP
-// with its position less 49. In stage 6 it chains again from the verified start on the hold copy, which
-// gives the block's marks of bytes 32 to 63 and, after a mismatch, corrects the known-entry register.
+// sets the known-entry register, which the verifier of the next block reads. The register is one-hot:
+// bits 0 to 14 hold the next block's entry (the exit less 64), or the STOP position less 49 with
+// known_stop set, and bit 15 marks a block in stage 5 that has its own start entry. In stage 6 it chains
+// again from the verified start on the hold copy, which gives the block's marks of bytes 32 to 63 and,
+// after a mismatch, corrects the known-entry register.
 module ild_cluster1 (
   input  logic         clk,
   input  logic [255:0] marks5,
@@ -9,28 +11,28 @@ module ild_cluster1 (
   input  logic [4:0]   guess,
   input  logic [255:0] marks6,
   input  logic [159:0] exits6,
-  input  logic [4:0]   upper,
+  input  logic [31:0]  upper,
   input  logic         enter_start,
   input  logic         leave,
   input  logic         rechain,
   input  logic         resolved,
-  input  logic [3:0]   resolved_entry,
-  output logic [3:0]   known,
+  input  logic [14:0]  resolved_entry,
+  output logic [15:0]  known,
   output logic         known_stop,
   output logic [31:0]  starts,
-  output logic [3:0]   exit,
-  output logic         stop
+  output logic         exit_64,
+  output logic         stop,
+  output logic [14:0]  crossing
 );
 
-  localparam logic [3:0] KNOWN_START = 4'd15;
-  localparam logic [4:0] STOP_BASE = 5'd17;
+  localparam logic [15:0] KNOWN_START = 16'h8000;
 
-  logic [3:0] exit5;
-  logic       stop5;
-  logic [4:0] stop_position5;
-  logic [4:0] stop_position6;
-  logic [3:0] link5;
-  logic [3:0] link6;
+  logic [14:0] exit5;
+  logic        stop5;
+  logic [14:0] crossing5;
+  logic [14:0] exit6;
+  logic [14:0] link5;
+  logic [14:0] link6;
 
   // stage 5 chain from the guess
   ild_chain u_chain5 (
@@ -40,38 +42,41 @@ module ild_cluster1 (
     .starts(),
     .exit(exit5),
     .stop(stop5),
-    .stop_position(stop_position5)
+    .crossing(crossing5)
   );
 
   // stage 6 chain from the verified start
   ild_chain u_chain6 (
-    .entry(32'd1 << upper),
+    .entry(upper),
     .marks(marks6),
     .exits(exits6),
     .starts(starts),
-    .exit(exit),
+    .exit(exit6),
     .stop(stop),
-    .stop_position(stop_position6)
+    .crossing(crossing)
   );
 
-  // a STOP lies at byte 49 or later, so its position fits in four bits
-  assign link5 = stop5 ? 4'(stop_position5 - STOP_BASE) : exit5;
-  assign link6 = stop ? 4'(stop_position6 - STOP_BASE) : exit;
+  // a STOP lies at byte 49 or later
+  assign link5 = stop5 ? crossing5 : exit5;
+  assign link6 = stop ? crossing : exit6;
+  assign exit_64 = exit6[0];
 
-  // known entry of the next block; the first block after reset or flush is a start, which sets it
+  // known entry of the next block; the first block after reset or flush is a start, which sets it.
+  // The resolver only finishes while stages 1 to 5 stand still with no mismatch pending, so its result
+  // goes first, on the shortest way into the register.
   always_ff @(posedge clk) begin
-    if (enter_start) begin
+    if (resolved) begin
+      known <= {1'b0, resolved_entry};
+      known_stop <= 1'b0;
+    end else if (enter_start) begin
       known <= KNOWN_START;
       known_stop <= 1'b0;
     end else if (leave) begin
-      known <= link5;
+      known <= {1'b0, link5};
       known_stop <= stop5;
     end else if (rechain) begin
-      known <= link6;
+      known <= {1'b0, link6};
       known_stop <= stop;
-    end else if (resolved) begin
-      known <= resolved_entry;
-      known_stop <= 1'b0;
     end
   end
 

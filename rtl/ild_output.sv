@@ -13,8 +13,9 @@ module ild_output (
   input  logic         start,
   input  logic [5:0]   entry,
   input  logic [63:0]  starts,
-  input  logic [3:0]   exit,
+  input  logic         exit_64,
   input  logic         stop,
+  input  logic [14:0]  crossing_starts,
   input  logic [255:0] predecode,
   input  logic [63:0]  long_positions,
   input  logic [511:0] data,
@@ -33,10 +34,9 @@ module ild_output (
   output logic [7:0]   long_tiles
 );
 
-  logic         crossing;
-  logic [63:0]  last;
   logic [63:0]  ends;
   logic [255:0] fields;
+  logic [63:0]  crossing_mask;
   logic [3:0]   crossing_predecode;
   logic [3:0]   carried;
   logic         out_load;
@@ -46,37 +46,22 @@ module ild_output (
   logic         skid_address_clk;
   logic [63:6]  skid_addr;
 
-  // last start of the block; a crossing instruction starts at byte 49 or later
-  assign crossing = stop || exit != 4'd0;
-
-  always_comb begin
-    logic later;
-    later = 1'b0;
-    last = 64'd0;
-    for (int i = 63; i >= 49; i--) begin
-      last[i] = starts[i] && !later;
-      later = later || starts[i];
-    end
-  end
-
   // end marks
   always_comb begin
-    ends = {!crossing, starts[63:1]};
+    ends = {exit_64, starts[63:1]};
     if (start && entry != 6'd0) begin
       ends[entry - 6'd1] = 1'b0;
     end
   end
 
-  // predecode fields
+  // predecode fields; the crossing instruction's goes out with the next block
+  assign crossing_mask = {crossing_starts, 49'd0};
+
   always_comb begin
     fields = 256'd0;
-    crossing_predecode = 4'd0;
     for (int i = 0; i < 64; i++) begin
-      if (starts[i] && !(crossing && last[i])) begin
+      if (starts[i] && !crossing_mask[i]) begin
         fields[4*i +: 4] = predecode[4*i +: 4];
-      end
-      if (last[i]) begin
-        crossing_predecode = crossing_predecode | predecode[4*i +: 4];
       end
     end
     if (!start && entry != 6'd0) begin
@@ -84,10 +69,19 @@ module ild_output (
     end
   end
 
+  always_comb begin
+    crossing_predecode = 4'd0;
+    for (int i = 0; i < 15; i++) begin
+      if (crossing_starts[i]) begin
+        crossing_predecode = crossing_predecode | predecode[4*(49 + i) +: 4];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (resolved) begin
       carried <= resolved_predecode;
-    end else if (take && crossing && !stop) begin
+    end else if (take && !stop) begin
       carried <= crossing_predecode;
     end
   end

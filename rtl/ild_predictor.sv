@@ -3,26 +3,36 @@
 // chains. A mismatch in stage 6 writes the true value; a read and a write of one entry in the same cycle
 // return the old value, because the read is registered on the same edge that writes the entry.
 module ild_predictor (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       scan_en,
-  input  logic       enable,
-  input  logic       load,
-  input  logic [7:0] read_index,
-  input  logic       start,
-  input  logic [5:0] start_entry,
-  output logic [4:0] guess,
-  input  logic       write,
-  input  logic [7:0] write_index,
-  input  logic [3:0] write_value
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        enable,
+  input  logic        load,
+  input  logic [7:0]  read_index,
+  input  logic        start,
+  input  logic [5:0]  start_entry,
+  output logic [4:0]  guess,
+  input  logic        write,
+  input  logic [7:0]  write_index,
+  input  logic [14:0] write_upper
 );
 
   logic [3:0] entries [256];
+  logic [3:0] write_value;
   logic [3:0] entry_next;
   logic [4:0] guess_next;
   logic       guess_clk;
 
   // entries
+  always_comb begin
+    write_value = 4'd0;
+    for (int e = 0; e < 15; e++) begin
+      if (write_upper[e]) begin
+        write_value = write_value | 4'(e);
+      end
+    end
+  end
+
   assign entry_next = rst_n ? write_value : 4'd0;
 
   for (genvar i = 0; i < 256; i++) begin : g_entry

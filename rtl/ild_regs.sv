@@ -41,16 +41,19 @@ module ild_regs (
   localparam int COUNT_INCOMPLETE = 3;
   localparam int COUNT_BACKPRESSURE = 4;
 
-  logic        counters_enable;
-  logic        request_seen;
-  logic        perform;
-  logic [3:0]  increment [COUNTERS];
-  logic [47:0] count [COUNTERS];
-  logic [47:0] selected_count;
-  logic        count_selected;
-  logic [15:0] hold;
-  logic [31:0] read_value;
-  logic        read_clk;
+  logic                counters_enable;
+  logic                mispredict_seen;
+  logic                incomplete_seen;
+  logic                request_seen;
+  logic                perform;
+  logic [COUNTERS-1:0] events;
+  logic [3:0]          long_increment;
+  logic [47:0]         count [COUNTERS];
+  logic [47:0]         selected_count;
+  logic                count_selected;
+  logic [15:0]         hold;
+  logic [31:0]         read_value;
+  logic                read_clk;
 
   // request level from the register clock domain
   ild_sync u_request_sync (
@@ -83,34 +86,50 @@ module ild_regs (
     end
   end
 
-  // counters
-  always_comb begin
-    increment[COUNT_BLOCKS] = {3'd0, block_sent};
-    increment[COUNT_MISPREDICTS] = {3'd0, mispredict};
-    increment[COUNT_LONG] = 4'd0;
-    for (int t = 0; t < 8; t++) begin
-      increment[COUNT_LONG] = increment[COUNT_LONG] + {3'd0, long_tiles[t]};
+  // counters, from registered events
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mispredict_seen <= 1'b0;
+      incomplete_seen <= 1'b0;
+    end else begin
+      mispredict_seen <= mispredict;
+      incomplete_seen <= incomplete;
     end
-    increment[COUNT_INCOMPLETE] = {3'd0, incomplete};
-    increment[COUNT_BACKPRESSURE] = {3'd0, backpressure};
   end
 
+  assign events = {backpressure, incomplete_seen, |long_tiles, mispredict_seen, block_sent};
+
+  always_comb begin
+    long_increment = 4'd0;
+    for (int t = 0; t < 8; t++) begin
+      long_increment = long_increment + {3'd0, long_tiles[t]};
+    end
+  end
+
+  // the long counter adds up to one instruction a tile, the others count single events
   for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
     logic        counter_clk;
     logic [47:0] value;
+    logic [47:0] step;
 
     ild_clock_gate u_gate (
       .clk(clk),
-      .enable(!rst_n || (counters_enable && increment[c] != 4'd0)),
+      .enable(!rst_n || (counters_enable && events[c])),
       .scan_en(scan_en),
       .gated_clk(counter_clk)
     );
+
+    if (c == COUNT_LONG) begin : g_step
+      assign step = {44'd0, long_increment};
+    end else begin : g_step
+      assign step = 48'd1;
+    end
 
     always_ff @(posedge counter_clk) begin
       if (!rst_n) begin
         value <= 48'd0;
       end else begin
-        value <= value + {44'd0, increment[c]};
+        value <= value + step;
       end
     end
 

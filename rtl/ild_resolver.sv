@@ -8,11 +8,11 @@ module ild_resolver (
   input  logic         clear,
   input  logic         waiting,
   input  logic         mismatch,
-  input  logic [3:0]   position,
+  input  logic [14:0]  position,
   input  logic [119:0] tail,
   input  logic [111:0] head,
   output logic         done,
-  output logic [3:0]   entry,
+  output logic [14:0]  entry,
   output logic [3:0]   predecode
 );
 
@@ -23,7 +23,6 @@ module ild_resolver (
   logic         decode;
   logic         window_clk;
   logic [3:0]   length;
-  logic [4:0]   end_position;
 
   // window, cycle 1
   assign stream = {head, tail};
@@ -32,7 +31,7 @@ module ild_resolver (
   always_comb begin
     window_next = 120'd0;
     for (int p = 0; p < 15; p++) begin
-      if (position == 4'(p)) begin
+      if (position[p]) begin
         window_next = window_next | stream[8*p +: 120];
       end
     end
@@ -69,9 +68,18 @@ module ild_resolver (
     .imm_class()
   );
 
-  // position + 49 + length - 64
-  assign end_position = {1'b0, position} + {1'b0, length};
-  assign entry = 4'(end_position - 5'd15);
+  // entry of the waiting block: STOP position (less 49) + 49 + length - 64, as a shift of one-hot values
+  always_comb begin
+    entry = 15'd0;
+    for (int p = 0; p < 15; p++) begin
+      for (int l = 15 - p; l < 16; l++) begin
+        if (position[p] && length == 4'(l)) begin
+          entry[p + l - 15] = 1'b1;
+        end
+      end
+    end
+  end
+
   assign done = decode && !clear;
 
 endmodule

@@ -94,17 +94,18 @@ module ild_top #(
   logic [59:0]  first_upper;
   logic [4:0]   start_upper;
   logic [4:0]   guess;
-  logic [3:0]   known;
+  logic [15:0]  known;
   logic         known_stop;
   logic         mismatch;
-  logic [4:0]   upper;
+  logic [31:0]  upper;
   logic [5:0]   entry6;
   logic [31:0]  starts_low;
   logic [31:0]  starts_high;
-  logic [3:0]   exit6;
+  logic         exit_64;
   logic         stop6;
+  logic [14:0]  crossing6;
   logic         resolved;
-  logic [3:0]   resolved_entry;
+  logic [14:0]  resolved_entry;
   logic [3:0]   resolved_predecode;
 
   // output and registers
@@ -489,7 +490,7 @@ module ild_top #(
     .guess(guess),
     .write(take && mismatch),
     .write_index(index6),
-    .write_value(upper[3:0])
+    .write_upper(upper[14:0])
   );
 
   // stages 5 and 6
@@ -500,7 +501,7 @@ module ild_top #(
     .known(known),
     .first_upper(first_upper),
     .start_upper(start_upper),
-    .guess(guess[3:0]),
+    .guess(guess),
     .start(start5),
     .start_entry(entry5),
     .marks({res6_marks[3], res6_marks[2], res6_marks[1], res6_marks[0]}),
@@ -527,8 +528,9 @@ module ild_top #(
     .known(known),
     .known_stop(known_stop),
     .starts(starts_high),
-    .exit(exit6),
-    .stop(stop6)
+    .exit_64(exit_64),
+    .stop(stop6),
+    .crossing(crossing6)
   );
 
   ild_resolver u_resolver (
@@ -537,7 +539,7 @@ module ild_top #(
     .clear(clear),
     .waiting(resolver_waiting),
     .mismatch(mismatch_pending),
-    .position(known),
+    .position(known[14:0]),
     .tail({res6_data[7], res6_data[6][63:8]}),
     .head({res5_data[1][47:0], res5_data[0]}),
     .done(resolved),
@@ -556,8 +558,9 @@ module ild_top #(
     .start(start6),
     .entry(entry6),
     .starts({starts_high, starts_low}),
-    .exit(exit6),
+    .exit_64(exit_64),
     .stop(stop6),
+    .crossing_starts(crossing6),
     .predecode({res6_predecode[7], res6_predecode[6], res6_predecode[5], res6_predecode[4],
                  res6_predecode[3], res6_predecode[2], res6_predecode[1], res6_predecode[0]}),
     .long_positions({res6_long[7], res6_long[6], res6_long[5], res6_long[4],

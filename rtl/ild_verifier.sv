@@ -1,45 +1,53 @@
-// The verifier sits at the west end of the band. In stage 5 it selects cluster 0's first start at or
-// after byte 32 by the known entry and compares it with the guess into the mismatch register. Known
-// entries 0 to 14 continue the previous block; code 15 marks a block with its own start entry, whose
-// value was selected in stage 4. In stage 6 it chains tiles 0 to 3 from the block's entry.
+// The verifier sits at the west end of the band. In stage 5 it checks the guess against cluster 0's
+// first start at or after byte 32 for the known entry, which arrives one-hot from the east end. Every
+// table entry is compared with the guess first, so the known entry only selects a compare result on its
+// way into the mismatch register. Bit 15 of the known entry selects the start entry's own value, which
+// stage 4 looked up. In stage 6 it chains tiles 0 to 3 from the block's entry.
 module ild_verifier (
   input  logic         clk,
   input  logic         scan_en,
   input  logic         load,
-  input  logic [3:0]   known,
+  input  logic [15:0]  known,
   input  logic [59:0]  first_upper,
   input  logic [4:0]   start_upper,
-  input  logic [3:0]   guess,
+  input  logic [4:0]   guess,
   input  logic         start,
   input  logic [5:0]   start_entry,
   input  logic [255:0] marks,
   input  logic [159:0] exits,
   output logic         mismatch,
-  output logic [4:0]   upper,
+  output logic [31:0]  upper,
   output logic [5:0]   entry,
   output logic [31:0]  starts
 );
 
-  localparam logic [3:0] KNOWN_START = 4'd15;
-
-  logic [3:0]  upper_table [16];
-  logic [3:0]  upper_selected;
-  logic [4:0]  upper_next;
+  logic [15:0] differs;
+  logic [4:0]  upper_selected;
+  logic [3:0]  known_entry;
   logic [5:0]  entry_next;
   logic        stage_clk;
   logic [31:0] entry_onehot;
 
-  // critical path: known entry register, select, compare
+  // compare, then select by the known entry
   always_comb begin
     for (int e = 0; e < 15; e++) begin
-      upper_table[e] = first_upper[4*e +: 4];
+      differs[e] = first_upper[4*e +: 4] != guess[3:0];
     end
-    upper_table[KNOWN_START] = start_upper[3:0];
+    differs[15] = start_upper != guess;
   end
 
-  assign upper_selected = upper_table[known];
-  assign upper_next = {known == KNOWN_START && start_upper[4], upper_selected};
-  assign entry_next = start ? start_entry : {2'd0, known};
+  always_comb begin
+    upper_selected = known[15] ? start_upper : 5'd0;
+    known_entry = 4'd0;
+    for (int e = 0; e < 15; e++) begin
+      if (known[e]) begin
+        upper_selected = upper_selected | {1'b0, first_upper[4*e +: 4]};
+        known_entry = known_entry | 4'(e);
+      end
+    end
+  end
+
+  assign entry_next = start ? start_entry : {2'd0, known_entry};
 
   ild_clock_gate u_gate (
     .clk(clk),
@@ -49,8 +57,8 @@ module ild_verifier (
   );
 
   always_ff @(posedge stage_clk) begin
-    mismatch <= upper_selected != guess;
-    upper <= upper_next;
+    mismatch <= |(known & differs);
+    upper <= 32'd1 << upper_selected;
     entry <= entry_next;
   end
 
@@ -64,7 +72,7 @@ module ild_verifier (
     .starts(starts),
     .exit(),
     .stop(),
-    .stop_position()
+    .crossing()
   );
 
 endmodule
