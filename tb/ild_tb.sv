@@ -2,6 +2,9 @@
 module ild_tb;
   import ild_tb_pkg::*;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   localparam int LATENCY = 7;
   localparam int REGISTER_TIMEOUT = 200;
   localparam int MAX_FILE_BLOCKS = 2048;
@@ -140,6 +143,7 @@ module ild_tb;
     logic [63:0] end_mark;
     logic [255:0] predecode;
     longint handshake;
+    longint offered;
     bit timed;
     bit follows_timed;
     bit mispredict;
@@ -160,6 +164,8 @@ module ild_tb;
   bit offering = 1'b0;
   bit offer_back_to_back = 1'b0;
   bit offer_drained = 1'b1;
+  longint offer_cycle = 0;
+  longint ready_from = 0;
   bit drained = 1'b1;
   longint last_handshake = -10;
   int idle_left = 0;
@@ -336,6 +342,7 @@ module ild_tb;
     entry_record.end_mark = model.end_mark;
     entry_record.predecode = model.predecode;
     entry_record.handshake = handshake;
+    entry_record.offered = (offer_cycle > ready_from) ? offer_cycle : ready_from;
     entry_record.mispredict = mismatch;
     entry_record.crossing_wait = wait_resolver;
     entry_record.tag = item.count;
@@ -410,9 +417,10 @@ module ild_tb;
         && failures <= FAILURE_LIMIT)
       $display("  block %0d bytes 0 to 63: %s", record.serial, byte_string(record.data));
 
-    // cycle count of a full pipeline
+    // Cycle count of a full pipeline. A block offered without a break leaves as if taken in
+    // the first cycle of its offer, since fetch_ready may only fall while stages 1 to 5 hold.
     if (record.timed) begin
-      predicted = record.handshake + LATENCY;
+      predicted = record.offered + LATENCY;
       clean = 1'b1;
       if (record.follows_timed && last_output_cycle + 1 + last_output_mispredict > predicted) begin
         predicted = last_output_cycle + 1 + last_output_mispredict;
@@ -423,11 +431,13 @@ module ild_tb;
         clean = 1'b0;
       end
       if (cycle != predicted)
-        fail($sformatf("cycle %0d: block %0d (address %h) sent %0d cycles after its handshake, expected in cycle %0d%s%s",
-                       cycle, record.serial, record.address, cycle - record.handshake, predicted,
+        fail($sformatf("cycle %0d: block %0d (address %h) offered in cycle %0d, taken in %0d, sent %0d cycles later, expected in cycle %0d%s%s",
+                       cycle, record.serial, record.address, record.offered, record.handshake,
+                       cycle - record.handshake, predicted,
                        record.crossing_wait ? " (behind a crossing stop)" : "",
                        (record.follows_timed && last_output_mispredict) ? " (behind a misprediction)" : ""));
-      else if (clean && cycle - record.handshake > latency_clean) latency_clean = int'(cycle - record.handshake);
+      else if (clean && record.handshake == record.offered && cycle - record.handshake > latency_clean)
+        latency_clean = int'(cycle - record.handshake);
     end
     if (cycle - record.handshake > latency_any) latency_any = int'(cycle - record.handshake);
     if (record.tag != 0)
@@ -488,6 +498,7 @@ module ild_tb;
     if (rst_n === 1'b0) begin
       reset_model();
       last_progress = cycle;
+      ready_from = cycle + 2;
     end
     if (cycle == discard_to) begin
       expected.delete();
@@ -567,6 +578,7 @@ module ild_tb;
         end
         offer = items.pop_front();
         offering = 1'b1;
+        offer_cycle = next;
         offer_back_to_back = last_handshake == cycle;
         offer_drained = drained;
       end
