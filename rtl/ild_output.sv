@@ -1,8 +1,8 @@
 // Output stage under the tiles. Stage 6 turns the block's start marks into end marks and predecode
 // fields, and loads them into the output register or, while the decode link is not ready, into the
-// one-entry skid buffer. dec_ready drives the load enables directly; the skid's full bit, its registered
-// consequence, stalls the pipeline. The last instruction of a block that crosses into the next block
-// loses its predecode here, which then goes out with the next block at its end byte.
+// one-entry skid buffer. dec_ready drives these load enables directly, and the pipeline stalls on the
+// skid's full bit, a register, never on the pin. The last instruction of a block that crosses into the
+// next block loses its predecode here, which then goes out with the next block at its end byte.
 module ild_output (
   input  logic         clk,
   input  logic         rst_n,
