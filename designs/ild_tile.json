@@ -47,7 +47,15 @@
       "+test=workload",
       "+test=virus",
       "+test=long",
-      "+test=random"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=flush",
+      "+test=redirect",
+      "+test=backpressure",
+      "+test=predictor",
+      "+test=resets",
+      "+test=regs"
     ]
   },
   "spec": "doc/plan.rst",
