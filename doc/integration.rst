@@ -80,7 +80,7 @@ east         none
 
 The fetch unit should sit north of the block and the decode queues south of it, so that every byte lane
 runs straight through. The outline is long and narrow, about 7:1. It was 468.56 x 66.96 um in run 008
-(``FAST_LIMIT`` 11) and will be about 507 x 72 um if the tile is sized for ``FAST_LIMIT`` 15.
+(``FAST_LIMIT`` 11) and will be about 484 x 69 um if the tile is sized for ``FAST_LIMIT`` 15.
 
 Scan
 ----

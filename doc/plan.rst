@@ -289,19 +289,24 @@ first start at or after byte 32 (32 to 46). Stage 5 only ever looks up entries 0
 continues the previous one) or the block's own start entry, so only those 16 values are registered.
 
 The known entry of a block is its ``fetch_entry`` if it starts a stream, and otherwise the previous
-block's exit less 64 (0 to 14). A 4-bit register holds it. It is set to 15 when a block that starts a
-stream enters stage 5, written from cluster 1 when a block leaves stage 5, corrected in that block's
-stage 6 after a mismatch, and written by the resolver after a crossing stop.
+block's exit less 64 (0 to 14). A one-hot register of 16 bits holds it: bits 0 to 14 for the entry of a
+continuing block (or, with a stop flag beside them, the STOP position less 49), and bit 15 for a block
+that starts a stream. It is written by the resolver after a crossing stop, set to bit 15 when a block
+that starts a stream enters stage 5, written from cluster 1 when a block leaves stage 5, and corrected
+in that block's stage 6 after a mismatch, in that order of priority.
 
-In stage 5 the verifier at the west end selects cluster 0's value by the known entry and compares it
-with the guess into the mismatch register. This is the path that the architecture fixes at one cycle:
-the known-entry register, the band wiring to the west end, a 16-way select of 4-bit values and a 4-bit
-compare. At the same time cluster 1 chains tiles 4 to 7 on T5 from the guess (or from the start entry,
-when that is 32 or more). Its exit, less 64, or its STOP position, less 49, goes into the known-entry
-register for the next block.
+In stage 5 the verifier at the west end compares each of the 16 registered values with the guess, and
+the known entry then selects one compare result into the mismatch register. This is the path that the
+architecture fixes at one cycle: the known-entry register in cluster 1, the band wiring
+to the west end, and a 16-way AND-OR of single bits. Doing the compares first keeps the 4-bit compare
+off that path. At the same time cluster 1 chains tiles 4 to 7 on T5 from the guess (or from the start
+entry, when that is 32 or more). Its exit, less 64, or its STOP position, less 49, goes into the
+known-entry register for the next block.
 
 In stage 6 both halves are chained once more on T6, tiles 0 to 3 from the block's entry and tiles 4 to 7
-from the verified start. These marks go to the output stage, so the output is right whether or not the
+from the verified start. In every chain of four tiles, the results of the third and fourth tile are
+first composed for every entry into the third, straight from the registers, so the live chain only
+runs through the first two tiles and then selects. These marks go to the output stage, so the output is right whether or not the
 guess was. A mismatch only means that the next block's known entry, taken from the stage-5 chain, was
 wrong. It is corrected from the stage-6 chain in the same cycle, while stages 1 to 5 stall. A block
 whose entry is 32 or more has nothing to verify.
@@ -512,9 +517,9 @@ Tile area
    The placed tile area is its synthesized cell area times the growth from scan flops, taps, port
    buffers and repair, first taken as 1.20 and then measured at each tile placement. The core is that
    area over the 58% utilization. The plan expected 22,000 placed cells. The tile sizing runs in runs/
-   give 9,467 cells (1,135 um2) at ``FAST_LIMIT`` 11 and 11,444 cells (1,359 um2) at 15, so the rule
-   (placed tile nearest 22,000 cells) picks 15, to be confirmed by the first placement. At 15 the placed
-   cells take about 1,630 um2 and the core about 2,810 um2.
+   give 8,828 cells (1,057 um2) at ``FAST_LIMIT`` 11 and 10,281 cells (1,203 um2) at 15, so the rule
+   (placed tile nearest 22,000 cells) picks 15, to be confirmed by placement. At 15 the placed cells
+   take about 1,440 um2 and the core about 2,490 um2.
 
 Band and strip height
    Both are set by horizontal tracks, not by cell area. M2, M4 and M6 give 1/0.036 + 1/0.048 + 1/0.064,
@@ -526,8 +531,8 @@ Outline
    The width is 8 tiles, 7 channels of 8 um and two end margins of 8 um. The height is the tile plus the
    band, the strip, a 0.54 um halo on each side of the tile row and a 0.54 um die margin on each side.
    The tile's aspect ratio is the free variable. The tile floorplan tries every core width and keeps the
-   one that brings the top nearest 7:1. For a 2,810 um2 core that is a tile core of about 53 x 53 um
-   and a top of about 507 x 72 um. At ``FAST_LIMIT`` 11, run 008 placed a tile die of 49.57 x 48.33 um
+   one that brings the top nearest 7:1. For a 2,490 um2 core that is a tile core of about 50 x 49 um
+   and a top of about 484 x 69 um. At ``FAST_LIMIT`` 11, run 008 placed a tile die of 49.57 x 48.33 um
    at 57.4% utilization and a top die of 468.56 x 66.96 um (7.00:1).
 
 Channels
@@ -558,7 +563,7 @@ The grid is fed from a 50 um bump array over the whole block. Bump centres lie a
 (25 + 50i, 25 + 50j) um from the block's origin, VDD where i + j is even and VSS where it is odd. Each
 bump feeds its own net's M9 straps inside the 20 um square under it, and only bumps whose square lies
 inside the die count. A die less than 85 um tall therefore holds only the row at 25 um, over the lower
-part of the tiles: 9 bumps on the 468.56 um die of run 008 and 10 on a 507 um die. The grid must carry
+part of the tiles: 9 bumps, 5 VDD and 4 VSS, on the 468.56 um die of run 008 and on a 484 um die. The grid must carry
 the tiles' current from that single row, so the IR run of the top decides whether the outline needs
 more height.
 
