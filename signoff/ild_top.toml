@@ -71,12 +71,6 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "both resets are held released by case analysis while the chains shift"
 
-# Tile outputs without a clock
-[[crossing]]
-scheme = "static"
-from = ["u_tile*.la_valid_out*"]
-reason = "a tile's own lookahead bytes are always valid, so the low eight bits of la_valid_out are tied to 1 inside it and its view gives them no clock"
-
 # Port budgets of our own
 
 [[timing.port]]
