@@ -67,9 +67,9 @@ bits, addresses and all control state are in the band.
        the block's address hash. T is copied to T5.
    * - 5
      - S5
-     - The verifier selects cluster 0's value by the known entry and compares it with the guess. Cluster
-       1 chains tiles 4 to 7 from the guess to find where the block leaves, which becomes the known
-       entry of the next block. The mismatch, the verified start and the entry are registered, and T5 is
+     - The verifier compares cluster 0's values with the guess and picks the result for the known
+       entry. Cluster 1 chains tiles 4 to 7 from the guess to find where the block leaves, which becomes
+       the known entry of the next block. The mismatch, the verified start and the entry are registered, and T5 is
        copied to T6.
    * - 6
      - R
