@@ -145,7 +145,9 @@ module ild_decoder #(
   // what an instruction gives from its first byte after the prefixes, as if it had no prefixes
   typedef struct packed {
     logic [SPAN:1] need;
-    logic [4:0] extra;
+    logic disp8;
+    logic disp32;
+    logic [4:0] imm_fixed;
     logic iz;
     logic iv;
     logic moffs;
@@ -154,7 +156,7 @@ module ild_decoder #(
     logic [1:0] map;
   } start_t;
 
-  // The extra bytes are the displacement and the immediate, with iz and iv as 4 bytes and moffs as 8
+  // The immediate of iz, iv and moffs depends on the prefixes, so imm_fixed covers only the other kinds
   function automatic start_t decode_start(input byte_class_t [SPAN-1:0] code);
     start_t result;
     logic form_one;
@@ -173,8 +175,6 @@ module ild_decoder #(
     logic group_byte;
     logic group_z;
     imm_kind_t kind;
-    logic [4:0] imm_size;
-    logic [4:0] disp_size;
 
     // encoding form
     form_0f38 = code[0].escape && code[1].escape_38;
@@ -213,9 +213,8 @@ module ild_decoder #(
       result.need[m+2] = result.need[m+2] || (modrm_place[m] && sib_at[m]);
     end
 
-    disp_size = '0;
-    disp_size |= |(modrm_place & disp8_at) ? 5'd1 : 5'd0;
-    disp_size |= |(modrm_place & disp32_at) ? 5'd4 : 5'd0;
+    result.disp8 = |(modrm_place & disp8_at);
+    result.disp32 = |(modrm_place & disp32_at);
 
     // immediate
     group_byte = (code[0].one_group_byte && code[1].modrm_reg_zero_or_f8)
@@ -233,26 +232,22 @@ module ild_decoder #(
 
     unique case (kind)
       IMM_BYTE:
-        imm_size = 5'd1;
+        result.imm_fixed = 5'd1;
       IMM_WORD:
-        imm_size = 5'd2;
+        result.imm_fixed = 5'd2;
       IMM_ENTER:
-        imm_size = 5'd3;
-      IMM_REL32, IMM_Z, IMM_V:
-        imm_size = 5'd4;
-      IMM_MOFFS:
-        imm_size = 5'd8;
+        result.imm_fixed = 5'd3;
+      IMM_REL32:
+        result.imm_fixed = 5'd4;
       default:
-        imm_size = 5'd0;
+        result.imm_fixed = 5'd0;
     endcase
-    imm_size |= form_0f && code[1].two_rel32 ? 5'd4 : 5'd0;
-    imm_size |= form_0f && code[1].two_imm8 ? 5'd1 : 5'd0;
-    imm_size |= form_0f3a ? 5'd1 : 5'd0;
-    imm_size |= form_vex2 && code[2].vector_imm8 ? 5'd1 : 5'd0;
-    imm_size |= form_vex3 && (vector_map == 2'd3 || (vector_map == 2'd1 && code[3].vector_imm8)) ? 5'd1 : 5'd0;
-    imm_size |= form_evex && (vector_map == 2'd3 || (vector_map == 2'd1 && code[4].vector_imm8)) ? 5'd1 : 5'd0;
-
-    result.extra = disp_size + imm_size;
+    result.imm_fixed |= form_0f && code[1].two_rel32 ? 5'd4 : 5'd0;
+    result.imm_fixed |= form_0f && code[1].two_imm8 ? 5'd1 : 5'd0;
+    result.imm_fixed |= form_0f3a ? 5'd1 : 5'd0;
+    result.imm_fixed |= form_vex2 && code[2].vector_imm8 ? 5'd1 : 5'd0;
+    result.imm_fixed |= form_vex3 && (vector_map == 2'd3 || (vector_map == 2'd1 && code[3].vector_imm8)) ? 5'd1 : 5'd0;
+    result.imm_fixed |= form_evex && (vector_map == 2'd3 || (vector_map == 2'd1 && code[4].vector_imm8)) ? 5'd1 : 5'd0;
 
     result.iz = kind == IMM_Z;
     result.iv = kind == IMM_V;
@@ -274,37 +269,43 @@ module ild_decoder #(
   logic [7:0] bytes [WINDOW];
   logic [WINDOW-1:0] prefix;
   logic [WINDOW-1:0] rex_w;
+  logic [WINDOW-1:0] operand_size;
+  logic [WINDOW-1:0] address_size;
   logic [WINDOW-1:0] in_run;
   logic [WINDOW:0] run_end;
   logic run_open;
-  logic operand_size;
-  logic address_size;
-  logic rex_w_last;
   logic run_invalid;
+  logic [WINDOW-1:0] operand_before;
+  logic [WINDOW-1:0] address_before;
+  logic [WINDOW-1:0] rex_w_before;
+  logic operand_seen;
+  logic address_seen;
+  logic rex_w_seen;
   byte_class_t byte_class [WINDOW];
 
   byte_class_t [SPAN-1:0] follow [WINDOW];
   start_t start [WINDOW];
   logic [5:0] start_end [WINDOW];
+  logic [4:0] start_imm [WINDOW];
   logic [5:0] start_total [WINDOW];
+  logic [WINDOW-1:0] start_over;
+  logic [3:0] start_length [WINDOW];
   logic [SPAN-1:0] start_needed [WINDOW];
   logic [WINDOW-1:0] start_beyond;
   logic [WINDOW-1:0] start_bad;
 
   start_t chosen;
-  logic [5:0] chosen_total;
+  logic over_long;
   logic beyond_window;
   logic incomplete;
-  logic shrink_z;
-  logic [5:0] adjust;
-  logic [5:0] total;
-  logic over_long;
 
   // byte classes
   always_comb begin
     for (int i = 0; i < WINDOW; i++) begin
       bytes[i] = window[8*i +: 8];
       rex_w[i] = bytes[i][7:3] == 5'b01001;
+      operand_size[i] = bytes[i] == 8'h66;
+      address_size[i] = bytes[i] == 8'h67;
       unique case (bytes[i]) inside
         [8'h40:8'h4F], 8'h26, 8'h2E, 8'h36, 8'h3E, 8'h64, 8'h65, 8'h66, 8'h67, 8'hF0, 8'hF2, 8'hF3:
           prefix[i] = 1'b1;
@@ -357,12 +358,30 @@ module ild_decoder #(
       end
       start[i] = decode_start(follow[i]);
 
-      // the run length is the candidate's own place, so it joins the count of deciding bytes as a constant
+      // The run length is the candidate's own place, so it joins the count of deciding bytes and the
+      // displacement as a constant of one encoder
       start_end[i] = '0;
       for (int n = 1; n <= SPAN; n++) begin
-        start_end[i] |= start[i].need[n] ? 6'(i + n) : 6'd0;
+        start_end[i] |= start[i].need[n] && !start[i].disp8 && !start[i].disp32 ? 6'(i + n) : 6'd0;
+        start_end[i] |= start[i].need[n] && start[i].disp8 ? 6'(i + n + 1) : 6'd0;
+        start_end[i] |= start[i].need[n] && start[i].disp32 ? 6'(i + n + 4) : 6'd0;
       end
-      start_total[i] = start_end[i] + 6'(start[i].extra);
+
+      // Only prefixes stand before a candidate that is chosen, so its prefix effects are known here
+      if ((start[i].iz || start[i].iv) && operand_before[i] && !rex_w_before[i]) begin
+        start_imm[i] = 5'd2;
+      end else if (start[i].iv && rex_w_before[i]) begin
+        start_imm[i] = 5'd8;
+      end else if (start[i].iz || start[i].iv || (start[i].moffs && address_before[i])) begin
+        start_imm[i] = 5'd4;
+      end else if (start[i].moffs) begin
+        start_imm[i] = 5'd8;
+      end else begin
+        start_imm[i] = start[i].imm_fixed;
+      end
+      start_total[i] = start_end[i] + 6'(start_imm[i]);
+      start_over[i] = start_total[i] > 6'(LIMIT);
+      start_length[i] = start_over[i] ? 4'(LIMIT) : start_total[i][3:0];
 
       start_beyond[i] = 1'b0;
       for (int n = 1; n <= SPAN; n++) begin
@@ -389,53 +408,43 @@ module ild_decoder #(
     end
     run_end[WINDOW] = run_open;
 
-    operand_size = 1'b0;
-    address_size = 1'b0;
     run_invalid = 1'b0;
     for (int i = 0; i < WINDOW; i++) begin
-      operand_size |= in_run[i] && bytes[i] == 8'h66;
-      address_size |= in_run[i] && bytes[i] == 8'h67;
       run_invalid |= in_run[i] && !window_valid[i];
     end
 
     // REX counts only directly before the opcode
-    rex_w_last = 1'b0;
-    for (int i = 1; i <= WINDOW; i++) begin
-      rex_w_last |= run_end[i] && rex_w[i-1];
+    operand_seen = 1'b0;
+    address_seen = 1'b0;
+    rex_w_seen = 1'b0;
+    for (int i = 0; i < WINDOW; i++) begin
+      operand_before[i] = operand_seen;
+      address_before[i] = address_seen;
+      rex_w_before[i] = rex_w_seen;
+      operand_seen = operand_seen || operand_size[i];
+      address_seen = address_seen || address_size[i];
+      rex_w_seen = rex_w[i];
     end
   end
 
   // decode of the first byte after the prefixes
   always_comb begin
     chosen = '0;
-    chosen_total = run_end[WINDOW] ? 6'(WINDOW) : 6'd0;
+    length = run_end[WINDOW] ? 4'(WINDOW) : 4'd0;
+    over_long = 1'b0;
     beyond_window = run_end[WINDOW];
     incomplete = run_invalid;
     for (int i = 0; i < WINDOW; i++) begin
       chosen |= run_end[i] ? start[i] : '0;
-      chosen_total |= run_end[i] ? start_total[i] : 6'd0;
+      length |= run_end[i] ? start_length[i] : 4'd0;
+      over_long |= run_end[i] && start_over[i];
       beyond_window |= run_end[i] && start_beyond[i];
       incomplete |= run_end[i] && start_bad[i];
     end
   end
 
-  // length and status
+  // status
   always_comb begin
-    // prefix effects on the immediate
-    shrink_z = operand_size && !rex_w_last;
-    if ((chosen.iz || chosen.iv) && shrink_z) begin
-      adjust = -6'd2;
-    end else if (chosen.iv && rex_w_last) begin
-      adjust = 6'd4;
-    end else if (chosen.moffs && address_size) begin
-      adjust = -6'd4;
-    end else begin
-      adjust = 6'd0;
-    end
-    total = chosen_total + adjust;
-    over_long = total > 6'(LIMIT);
-    length = over_long ? 4'(LIMIT) : total[3:0];
-
     // A byte beyond the window makes LONG, or the over-long 15 when the window is the full 15 bytes
     if (incomplete) begin
       status = STATUS_INCOMPLETE;
