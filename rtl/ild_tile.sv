@@ -42,6 +42,14 @@ module ild_tile #(
   localparam int SPAN = OWN + AHEAD;
   localparam int ENTRY = 13;
   localparam int LIMIT = 15;
+  localparam int MARK_BITS = OWN * (OWN - 1) / 2;
+  localparam int RUN_LOW = FAST_LIMIT - 6;
+  localparam int RUN_BITS = LIMIT - RUN_LOW + 1;
+
+  // place of mark j of entry e among the marks above the diagonal
+  function automatic int mark_index(input int e, input int j);
+    return e * (2 * OWN - e - 1) / 2 + j - e - 1;
+  endfunction
 
   logic clk_a;
   logic clk_spare;
@@ -65,7 +73,8 @@ module ild_tile #(
   logic [OWN-1:0] run_hit_invalid;
 
   logic [OWN*ENTRY-1:0] d_entries;
-  logic [LIMIT*OWN-1:0] d_run_end;
+  logic [RUN_BITS*OWN-1:0] d_run_end;
+  logic [LIMIT*OWN-1:0] chain_run_end;
   logic [OWN-1:0] d_operand_size;
   logic [OWN-1:0] d_address_size;
   logic [OWN-1:0] d_rex_w;
@@ -73,23 +82,24 @@ module ild_tile #(
   logic [63:0] d_bytes;
 
   logic [63:0] chain_marks;
+  logic [MARK_BITS-1:0] chain_mark_bits;
   logic [39:0] chain_exits;
   logic [31:0] chain_predecode;
   logic [7:0] chain_long;
 
-  logic [63:0] t_marks;
+  logic [MARK_BITS-1:0] t_marks;
   logic [39:0] t_exits;
   logic [31:0] t_predecode;
   logic [7:0] t_long;
   logic [63:0] t_bytes;
 
-  logic [63:0] t5_marks;
+  logic [MARK_BITS-1:0] t5_marks;
   logic [39:0] t5_exits;
   logic [31:0] t5_predecode;
   logic [7:0] t5_long;
   logic [63:0] t5_bytes;
 
-  logic [63:0] t6_marks;
+  logic [MARK_BITS-1:0] t6_marks;
   logic [39:0] t6_exits;
   logic [31:0] t6_predecode;
   logic [7:0] t6_long;
@@ -193,7 +203,9 @@ module ild_tile #(
   // stage 3
   always_ff @(posedge clk_d) begin
     d_entries <= decoded;
-    d_run_end <= run_end;
+    for (int p = 0; p < OWN; p++) begin
+      d_run_end[RUN_BITS*p +: RUN_BITS] <= run_end[LIMIT*p + RUN_LOW - 1 +: RUN_BITS];
+    end
     d_operand_size <= run_operand_size;
     d_address_size <= run_address_size;
     d_rex_w <= run_rex_w;
@@ -203,10 +215,19 @@ module ild_tile #(
 
   assign np_out = {np_in[6*ENTRY-1:0], d_entries};
 
+  // At most seven deciding bytes follow the prefixes, so a long position has a run of at least
+  // FAST_LIMIT - 6 bytes and shorter runs are not kept
+  always_comb begin
+    chain_run_end = '0;
+    for (int p = 0; p < OWN; p++) begin
+      chain_run_end[LIMIT*p + RUN_LOW - 1 +: RUN_BITS] = d_run_end[RUN_BITS*p +: RUN_BITS];
+    end
+  end
+
   ild_tile_chain u_chain (
     .own_entries(d_entries),
     .next_entries(np_in),
-    .run_end(d_run_end),
+    .run_end(chain_run_end),
     .run_operand_size(d_operand_size),
     .run_address_size(d_address_size),
     .run_rex_w(d_rex_w),
@@ -217,9 +238,36 @@ module ild_tile #(
     .long_resolved(chain_long)
   );
 
+  // An entry never marks a byte before itself and always marks its own, so only the marks above the
+  // diagonal are registered
+  always_comb begin
+    for (int e = 0; e < OWN; e++) begin
+      for (int j = e + 1; j < OWN; j++) begin
+        chain_mark_bits[mark_index(e, j)] = chain_marks[8*e + j];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < OWN; e++) begin
+      for (int j = 0; j < OWN; j++) begin
+        if (j < e) begin
+          res5_marks[8*e + j] = 1'b0;
+          res6_marks[8*e + j] = 1'b0;
+        end else if (j == e) begin
+          res5_marks[8*e + j] = 1'b1;
+          res6_marks[8*e + j] = 1'b1;
+        end else begin
+          res5_marks[8*e + j] = t5_marks[mark_index(e, j)];
+          res6_marks[8*e + j] = t6_marks[mark_index(e, j)];
+        end
+      end
+    end
+  end
+
   // stage 4
   always_ff @(posedge clk_t) begin
-    t_marks <= chain_marks;
+    t_marks <= chain_mark_bits;
     t_exits <= chain_exits;
     t_predecode <= chain_predecode;
     t_long <= chain_long;
@@ -237,7 +285,6 @@ module ild_tile #(
     t5_bytes <= t_bytes;
   end
 
-  assign res5_marks = t5_marks;
   assign res5_exit = t5_exits;
   assign res5_data = t5_bytes;
 
@@ -250,7 +297,6 @@ module ild_tile #(
     t6_bytes <= t5_bytes;
   end
 
-  assign res6_marks = t6_marks;
   assign res6_exit = t6_exits;
   assign res6_predecode = t6_predecode;
   assign res6_long = t6_long;
