@@ -1,9 +1,9 @@
 // Top-level testbench of ild_top
 module ild_tb;
-  import ild_tb_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import ild_tb_pkg::*;
 
   localparam int LATENCY = 7;
   localparam int REGISTER_TIMEOUT = 200;
@@ -114,6 +114,7 @@ module ild_tb;
     return int'(next_random(ready_state) % limit);
   endfunction
 
+  // Draws are made one statement at a time, since simulators order a call's arguments differently
   function automatic logic [511:0] random_block();
     logic [511:0] block;
     for (int k = 0; k < 16; k++) block[32 * k +: 32] = next_random(generator_state);
@@ -175,17 +176,15 @@ module ild_tb;
   bit flush_busy = 1'b0;
   bit junk_enabled = 1'b0;
   bit junk_driving = 1'b0;
-  bit window_transfer = 1'b0;
 
   ready_mode_t ready_mode = READY_ALWAYS;
   int ready_percent = 100;
-  int burst_limit = 4;
   int burst_left = 0;
   bit burst_level = 1'b1;
   bit ready_program [$];
   int flush_request = 0;
   bit flush_request_junk = 1'b0;
-  int next_tag = 0;
+  longint last_ready_low = -1;
 
   // Stream and predictor model
   bit segment_open = 1'b0;
@@ -205,7 +204,6 @@ module ild_tb;
   logic [15:0] hold_model = '0;
 
   // Timing and figures
-  bit timing_enabled = 1'b1;
   bit previous_timed = 1'b0;
   longint last_output_cycle = -100;
   bit last_output_mispredict = 1'b0;
@@ -347,7 +345,7 @@ module ild_tb;
     entry_record.crossing_wait = wait_resolver;
     entry_record.tag = item.count;
     entry_record.follows_timed = offer_back_to_back && previous_timed && expected.size() != 0;
-    entry_record.timed = timing_enabled && ready_mode == READY_ALWAYS && predictor_known && lookahead_known
+    entry_record.timed = ready_mode == READY_ALWAYS && predictor_known && lookahead_known
                          && (entry_record.follows_timed || expected.size() == 0);
     previous_timed = entry_record.timed;
     expected.push_back(entry_record);
@@ -397,7 +395,6 @@ module ild_tb;
     end
     record = expected.pop_front();
     stat_outputs++;
-    timed_outputs += record.timed;
     final_output = cycle;
     if (dec_addr !== record.address || dec_data !== record.data) begin
       fail($sformatf("cycle %0d: expected block %0d (address %h), got address %h%s", cycle, record.serial,
@@ -419,6 +416,8 @@ module ild_tb;
 
     // Cycle count of a full pipeline. A block offered without a break leaves as if taken in
     // the first cycle of its offer, since fetch_ready may only fall while stages 1 to 5 hold.
+    if (last_ready_low >= record.offered) record.timed = 1'b0;
+    timed_outputs += record.timed;
     if (record.timed) begin
       predicted = record.offered + LATENCY;
       clean = 1'b1;
@@ -481,6 +480,7 @@ module ild_tb;
       end
     end
     if (rst_n === 1'b1 && dec_valid === 1'b1 && dec_ready === 1'b0) count_event(COUNTER_BACKPRESSURE, 1);
+    if (dec_ready !== 1'b1) last_ready_low = cycle;
   endtask
 
   task automatic fetch_side();
@@ -670,6 +670,7 @@ module ild_tb;
           else fail($sformatf("%0t: reg_ack rose while the core was in reset", $realtime));
         ack_seen = 1'b1;
       end
+      if (reg_ack === 1'b1) assert (!$isunknown(reg_rdata)) else fail($sformatf("%0t: reg_rdata unknown", $realtime));
       if (reg_ack === 1'b1 && previous_ack === 1'b1)
         assert (reg_rdata === previous_rdata)
           else fail($sformatf("%0t: reg_rdata changed while reg_ack was high", $realtime));
@@ -788,6 +789,7 @@ module ild_tb;
       if (counts_known[k] && data !== {16'd0, hold_model})
         fail($sformatf("%s: %s high word is %h, expected %h", when, names[k], data, hold_model));
     end
+    register_check(ADDRESS_HOLD, {16'd0, hold_model}, "HOLD after the counters");
   endtask
 
   // Stimulus
@@ -891,7 +893,27 @@ module ild_tb;
   logic [63:6] next_address = 58'h100;
 
   function automatic logic [63:6] random_address();
-    return {next_random(generator_state), next_random(generator_state)};
+    logic [63:0] address;
+    address[63:32] = next_random(generator_state);
+    address[31:0] = next_random(generator_state);
+    return address[63:6];
+  endfunction
+
+  // A block of noise that starts a new stream at a random entry
+  function automatic void push_new_stream();
+    logic [511:0] data;
+    logic [63:6] address;
+    int entry;
+    data = random_block();
+    address = random_address();
+    entry = draw(64);
+    push_block(data, address, entry, 1'b1);
+  endfunction
+
+  function automatic void push_random_flush();
+    int count;
+    count = 1 + draw(3);
+    push_flush(count, draw(2));
   endfunction
 
   // A stream of blocks: a start at the entry, then continuing blocks
@@ -1061,8 +1083,8 @@ module ild_tb;
     cycles = final_output - first_handshake + 1 + last_output_mispredict;
     $display("%s: %0d blocks, %0d mispredictions, %0d long positions resolved in the tiles, %0d crossing stops, %0d cycles",
              name, stat_blocks, stat_mispredicts, stat_long, stat_stops, cycles);
-    $display("%s: %.3f bytes per cycle, longest latency %0d cycles", name,
-             64.0 * stat_blocks / (cycles - LATENCY), latency_any);
+    $display("%s: %.3f bytes per cycle, longest latency %0d cycles, %0d instructions longer than %0d bytes", name,
+             64.0 * stat_blocks / (cycles - LATENCY), latency_any, stat_long_instructions, FAST_LIMIT);
     figures = scan_figures(figures_path, 0);
     compare_figures(name, figures, int'(cycles));
     if (name == "workload") begin
@@ -1111,7 +1133,7 @@ module ild_tb;
         end
         if (successor == 1) push_drain();
         if (successor != 2) push_block(code_block(0, 0), next_address + 1, 0, 1'b0);
-        else push_block(random_block(), random_address(), draw(64), 1'b1);
+        else push_new_stream();
       end
       push_drain();
     end
@@ -1124,7 +1146,7 @@ module ild_tb;
         push_block(code_block(position, 0), next_address, position, 1'b1);
         if (successor == 1) push_drain();
         if (successor != 2) push_block(code_block(0, 0), next_address + 1, 0, 1'b0);
-        else push_block(random_block(), random_address(), draw(64), 1'b1);
+        else push_new_stream();
       end
     end
     push_drain();
@@ -1142,6 +1164,7 @@ module ild_tb;
       int length;
       int choice;
       int entry;
+      logic [511:0] data;
       choice = draw(100);
       if (choice < 8) begin
         push_drain();
@@ -1152,14 +1175,15 @@ module ild_tb;
           default: push_ready(READY_RANDOM, 90);
         endcase
       end else if (choice < 12) begin
-        push_flush(1 + draw(3), draw(2));
+        push_random_flush();
       end
       style = draw(6);
       length = 1 + draw(12);
       entry = draw(64);
       code.delete();
       next_address = random_address();
-      push_block(code_block(entry, style), next_address, entry, draw(8) != 0);
+      data = code_block(entry, style);
+      push_block(data, next_address, entry, draw(8) != 0);
       for (int k = 1; k < length; k++) begin
         if (draw(100) < 15) push_idle(1 + draw(6));
         next_address++;
@@ -1244,10 +1268,12 @@ module ild_tb;
 
     // random streams with random flushes
     for (int k = 0; k < 60; k++) begin
+      int length;
       if (draw(4) == 0) push_ready(READY_RANDOM, 30 + draw(70));
-      push_stream(1 + draw(8), draw(64), 4);
+      length = 1 + draw(8);
+      push_stream(length, draw(64), 4);
       if (draw(3) == 0) push_idle(draw(9));
-      push_flush(1 + draw(3), draw(2));
+      push_random_flush();
     end
     push_ready(READY_ALWAYS, 100);
     push_drain();
@@ -1367,6 +1393,7 @@ module ild_tb;
 
   task automatic test_predictor();
     logic [63:6] address;
+    logic [511:0] data;
     int entry;
 
     // cold predictor: one address taken again and again, its first start after 32 moving
@@ -1427,7 +1454,8 @@ module ild_tb;
       repeat (4) code.push_back(8'h01);
       repeat (position - 35) code.push_back(8'h90);
       code_pattern(1);
-      push_tagged(nop_block(0, 30), random_address(), 0, 1'b1, 300 + position);
+      data = nop_block(0, 30);
+      push_tagged(data, random_address(), 0, 1'b1, 300 + position);
       push_tagged(code_block(0, 4), next_address, 0, 1'b0, 400 + position);
       push_drain();
     end
