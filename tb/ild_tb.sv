@@ -377,6 +377,12 @@ module ild_tb;
     return text;
   endfunction
 
+  // Literals in a conditional are widened like vectors in some simulators, so notes are chosen here
+  function automatic string note(bit condition, string text);
+    if (condition) return text;
+    return "";
+  endfunction
+
   function automatic string byte_string(logic [511:0] block);
     string text;
     text = "";
@@ -398,7 +404,7 @@ module ild_tb;
     final_output = cycle;
     if (dec_addr !== record.address || dec_data !== record.data) begin
       fail($sformatf("cycle %0d: expected block %0d (address %h), got address %h%s", cycle, record.serial,
-                     record.address, dec_addr, (dec_data === record.data) ? "" : " and other bytes"));
+                     record.address, dec_addr, note(dec_data !== record.data, " and other bytes")));
       return;
     end
     if (dec_start !== record.start)
@@ -433,15 +439,15 @@ module ild_tb;
         fail($sformatf("cycle %0d: block %0d (address %h) offered in cycle %0d, taken in %0d, sent %0d cycles later, expected in cycle %0d%s%s",
                        cycle, record.serial, record.address, record.offered, record.handshake,
                        cycle - record.handshake, predicted,
-                       record.crossing_wait ? " (behind a crossing stop)" : "",
-                       (record.follows_timed && last_output_mispredict) ? " (behind a misprediction)" : ""));
+                       note(record.crossing_wait, " (behind a crossing stop)"),
+                       note(record.follows_timed && last_output_mispredict, " (behind a misprediction)")));
       else if (clean && record.handshake == record.offered && cycle - record.handshake > latency_clean)
         latency_clean = int'(cycle - record.handshake);
     end
     if (cycle - record.handshake > latency_any) latency_any = int'(cycle - record.handshake);
     if (record.tag != 0)
       $display("block %0d (case %0d%s%s): latency %0d cycles", record.serial, record.tag,
-               record.mispredict ? ", mispredicted" : "", record.crossing_wait ? ", behind a crossing stop" : "",
+               note(record.mispredict, ", mispredicted"), note(record.crossing_wait, ", behind a crossing stop"),
                cycle - record.handshake);
     last_output_cycle = cycle;
     last_output_mispredict = record.mispredict;
@@ -716,8 +722,8 @@ module ild_tb;
       end while (reg_ack !== 1'b1 && waited < REGISTER_TIMEOUT);
       register_result = reg_rdata;
       if (reg_ack !== 1'b1) begin
-        fail($sformatf("%0t: no reg_ack for the %s of address %h", $realtime, request.write ? "write" : "read",
-                       request.address));
+        fail($sformatf("%0t: no reg_ack for the %s of address %h", $realtime,
+                       request.write ? string'("write") : string'("read"), request.address));
         register_result = 'x;
       end
       @(negedge reg_clk);
@@ -783,7 +789,7 @@ module ild_tb;
       register_access(1'b0, counter_address(counter_t'(k)), '0, 1'b0, data);
       if (counts_known[k] && data !== value[31:0])
         fail($sformatf("%s: %s counter is %0d, expected %0d", when, names[k], data, value));
-      $display("%s: %s %0d%s", when, names[k], data, counts_known[k] ? "" : " (not predicted)");
+      $display("%s: %s %0d%s", when, names[k], data, note(!counts_known[k], " (not predicted)"));
       hold_model = value[47:32];
       register_access(1'b0, counter_address(counter_t'(k)) + 6'd1, '0, 1'b0, data);
       if (counts_known[k] && data !== {16'd0, hold_model})
@@ -1370,6 +1376,38 @@ module ild_tb;
         wait_items();
         ready_mode = READY_ALWAYS;
       end
+    end
+
+    // A crossing instruction's predecode waits for the next block, which itself ends in a
+    // crossing stop; the decode link stops while that block is in stage 6 behind a full
+    // output register and skid, and the resolver works on the block behind it
+    for (int delay = 0; delay < 14; delay++) begin
+      logic [511:0] first;
+      logic [511:0] second;
+      logic [63:6] address;
+      push_drain();
+      wait_items();
+      first = random_block();
+      for (int i = 0; i < 62; i++) first[8 * i +: 8] = 8'h90;
+      first[8 * 62 +: 16] = 16'h560F;
+      second = random_block();
+      second[7:0] = 8'h7D;
+      for (int i = 2; i < 53; i++) second[8 * i +: 8] = 8'h90;
+      for (int i = 53; i < 64; i++) second[8 * i +: 8] = 8'h66;
+      code.delete();
+      code.push_back(8'h90);
+      address = random_address();
+      ready_program.delete();
+      repeat (delay) ready_program.push_back(1'b1);
+      repeat (8) ready_program.push_back(1'b0);
+      ready_mode = READY_PROGRAM;
+      push_block({64{8'h90}}, address - 1, 0, 1'b1);
+      push_block(first, address, 0, 1'b0);
+      push_block(second, address + 1, 0, 1'b0);
+      push_block(code_block(0, 0), address + 2, 0, 1'b0);
+      push_drain();
+      wait_items();
+      ready_mode = READY_ALWAYS;
     end
     check_counters("backpressure");
   endtask
