@@ -17,7 +17,6 @@ module ild_output (
   input  logic         stop,
   input  logic [14:0]  crossing_starts,
   input  logic [255:0] predecode,
-  input  logic [63:0]  long_positions,
   input  logic [511:0] data,
   input  logic         resolved,
   input  logic [3:0]   resolved_predecode,
@@ -30,8 +29,7 @@ module ild_output (
   output logic [255:0] dec_predecode,
   output logic         skid_valid,
   output logic         block_sent,
-  output logic         backpressure,
-  output logic [7:0]   long_tiles
+  output logic         backpressure
 );
 
   logic [63:0]  ends;
@@ -172,13 +170,9 @@ module ild_output (
     if (!rst_n) begin
       block_sent <= 1'b0;
       backpressure <= 1'b0;
-      long_tiles <= 8'd0;
     end else begin
       block_sent <= dec_valid && dec_ready;
       backpressure <= dec_valid && !dec_ready;
-      for (int t = 0; t < 8; t++) begin
-        long_tiles[t] <= take && |(starts[8*t +: 8] & long_positions[8*t +: 8]);
-      end
     end
   end
 

@@ -1,7 +1,7 @@
 // Core side of the register port. The request level from the register clock domain is synchronized
 // here; on its rising edge seen with the acknowledge low, the access is performed once and the
 // acknowledge level rises with the read data held still. The acknowledge falls when the request level
-// is seen low. The five event counters are 48 bits wide, and a low-word read copies bits 47:32 to HOLD.
+// is seen low. The four event counters are 48 bits wide, and a low-word read copies bits 47:32 to HOLD.
 module ild_regs (
   input  logic        clk,
   input  logic        rst_n,
@@ -17,7 +17,6 @@ module ild_regs (
   input  logic        pipeline_busy,
   input  logic        block_sent,
   input  logic        mispredict,
-  input  logic [7:0]  long_tiles,
   input  logic        incomplete,
   input  logic        backpressure
 );
@@ -30,16 +29,15 @@ module ild_regs (
   localparam logic [5:0] ADDR_HOLD = 6'h03;
   localparam logic [5:0] ADDR_BLOCKS = 6'h04;
   localparam logic [5:0] ADDR_MISPREDICTS = 6'h06;
-  localparam logic [5:0] ADDR_LONG = 6'h08;
+  // 0x08 and 0x09 are not mapped, so that the counters above keep their addresses
   localparam logic [5:0] ADDR_INCOMPLETE = 6'h0A;
   localparam logic [5:0] ADDR_BACKPRESSURE = 6'h0C;
 
-  localparam int COUNTERS = 5;
+  localparam int COUNTERS = 4;
   localparam int COUNT_BLOCKS = 0;
   localparam int COUNT_MISPREDICTS = 1;
-  localparam int COUNT_LONG = 2;
-  localparam int COUNT_INCOMPLETE = 3;
-  localparam int COUNT_BACKPRESSURE = 4;
+  localparam int COUNT_INCOMPLETE = 2;
+  localparam int COUNT_BACKPRESSURE = 3;
 
   logic                counters_enable;
   logic                mispredict_seen;
@@ -47,7 +45,6 @@ module ild_regs (
   logic                request_seen;
   logic                perform;
   logic [COUNTERS-1:0] events;
-  logic [3:0]          long_increment;
   logic [47:0]         count [COUNTERS];
   logic [47:0]         selected_count;
   logic                count_selected;
@@ -97,20 +94,11 @@ module ild_regs (
     end
   end
 
-  assign events = {backpressure, incomplete_seen, |long_tiles, mispredict_seen, block_sent};
+  assign events = {backpressure, incomplete_seen, mispredict_seen, block_sent};
 
-  always_comb begin
-    long_increment = 4'd0;
-    for (int t = 0; t < 8; t++) begin
-      long_increment = long_increment + {3'd0, long_tiles[t]};
-    end
-  end
-
-  // the long counter adds up to one instruction a tile, the others count single events
   for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
     logic        counter_clk;
     logic [47:0] value;
-    logic [47:0] step;
 
     ild_clock_gate u_gate (
       .clk(clk),
@@ -119,17 +107,11 @@ module ild_regs (
       .gated_clk(counter_clk)
     );
 
-    if (c == COUNT_LONG) begin : g_step
-      assign step = {44'd0, long_increment};
-    end else begin : g_step
-      assign step = 48'd1;
-    end
-
     always_ff @(posedge counter_clk) begin
       if (!rst_n) begin
         value <= 48'd0;
       end else begin
-        value <= value + step;
+        value <= value + 48'd1;
       end
     end
 
@@ -138,14 +120,17 @@ module ild_regs (
 
   // read data
   always_comb begin
+    count_selected = 1'b1;
     case (address[5:1])
       ADDR_BLOCKS[5:1]: selected_count = count[COUNT_BLOCKS];
       ADDR_MISPREDICTS[5:1]: selected_count = count[COUNT_MISPREDICTS];
-      ADDR_LONG[5:1]: selected_count = count[COUNT_LONG];
       ADDR_INCOMPLETE[5:1]: selected_count = count[COUNT_INCOMPLETE];
-      default: selected_count = count[COUNT_BACKPRESSURE];
+      ADDR_BACKPRESSURE[5:1]: selected_count = count[COUNT_BACKPRESSURE];
+      default: begin
+        selected_count = count[COUNT_BACKPRESSURE];
+        count_selected = 1'b0;
+      end
     endcase
-    count_selected = address >= ADDR_BLOCKS && address <= ADDR_BACKPRESSURE + 6'd1;
   end
 
   always_comb begin

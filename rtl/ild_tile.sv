@@ -1,10 +1,9 @@
 // One tile covers eight byte positions of the fetch block. Its bytes pass through A (or the spare), B, D, T,
-// T5 and T6. In stage 2 each position has a decoder and a prefix run that read B and the lookahead from the
-// east, and in stage 3 the chain resolves long positions and chains every entry into the tile. The band holds
-// all valid bits, so the tile has no reset and each register group loads behind its own clock gate.
-module ild_tile #(
-  parameter int FAST_LIMIT = 11
-) (
+// T5 and T6. In stage 2 each position has a decoder of the full 15-byte window over B and the lookahead
+// from the east, which decides every length unless a deciding byte lies in a block that has not arrived,
+// and in stage 3 the chain runs every entry through the tile. The band holds all valid bits, so the tile
+// has no reset and each register group loads behind its own clock gate.
+module ild_tile (
   input  logic             clk,
   input  logic             scan_en,
   // verilator lint_off UNUSEDSIGNAL
@@ -22,10 +21,8 @@ module ild_tile #(
   input  logic             load_6,
   input  logic [111:0]     la_in,
   input  logic [13:0]      la_valid_in,
-  input  logic [14*13-1:0] np_in,
   output logic [111:0]     la_out,
   output logic [13:0]      la_valid_out,
-  output logic [14*13-1:0] np_out,
   output logic [39:0]      res4_exit,
   output logic [63:0]      res5_marks,
   output logic [39:0]      res5_exit,
@@ -33,18 +30,16 @@ module ild_tile #(
   output logic [63:0]      res6_marks,
   output logic [39:0]      res6_exit,
   output logic [31:0]      res6_predecode,
-  output logic [7:0]       res6_long,
   output logic [63:0]      res6_data
 );
 
   localparam int OWN = 8;
   localparam int AHEAD = 14;
   localparam int SPAN = OWN + AHEAD;
-  localparam int ENTRY = 13;
-  localparam int LIMIT = 15;
+  localparam int WINDOW = 15;
   localparam int MARK_BITS = OWN * (OWN - 1) / 2;
-  localparam int RUN_LOW = FAST_LIMIT - 6;
-  localparam int RUN_BITS = LIMIT - RUN_LOW + 1;
+
+  localparam logic [1:0] STATUS_INCOMPLETE = 2'd2;
 
   // place of mark j of entry e among the marks above the diagonal
   function automatic int mark_index(input int e, input int j);
@@ -65,44 +60,33 @@ module ild_tile #(
 
   logic [8*SPAN-1:0] span_bytes;
   logic [SPAN-1:0] span_valid;
-  logic [OWN*ENTRY-1:0] decoded;
-  logic [LIMIT*OWN-1:0] run_end;
-  logic [OWN-1:0] run_operand_size;
-  logic [OWN-1:0] run_address_size;
-  logic [OWN-1:0] run_rex_w;
-  logic [OWN-1:0] run_hit_invalid;
+  logic [1:0] status [OWN];
+  logic [4*OWN-1:0] lengths;
+  logic [OWN-1:0] incomplete;
+  logic [4*OWN-1:0] predecode;
 
-  logic [OWN*ENTRY-1:0] d_entries;
-  logic [RUN_BITS*OWN-1:0] d_run_end;
-  logic [LIMIT*OWN-1:0] chain_run_end;
-  logic [OWN-1:0] d_operand_size;
-  logic [OWN-1:0] d_address_size;
-  logic [OWN-1:0] d_rex_w;
-  logic [OWN-1:0] d_hit_invalid;
+  logic [4*OWN-1:0] d_lengths;
+  logic [OWN-1:0] d_incomplete;
+  logic [4*OWN-1:0] d_predecode;
   logic [63:0] d_bytes;
 
   logic [63:0] chain_marks;
   logic [MARK_BITS-1:0] chain_mark_bits;
   logic [39:0] chain_exits;
-  logic [31:0] chain_predecode;
-  logic [7:0] chain_long;
 
   logic [MARK_BITS-1:0] t_marks;
   logic [39:0] t_exits;
   logic [31:0] t_predecode;
-  logic [7:0] t_long;
   logic [63:0] t_bytes;
 
   logic [MARK_BITS-1:0] t5_marks;
   logic [39:0] t5_exits;
   logic [31:0] t5_predecode;
-  logic [7:0] t5_long;
   logic [63:0] t5_bytes;
 
   logic [MARK_BITS-1:0] t6_marks;
   logic [39:0] t6_exits;
   logic [31:0] t6_predecode;
-  logic [7:0] t6_long;
   logic [63:0] t6_bytes;
 
   // the flow stitches the scan chains
@@ -179,63 +163,32 @@ module ild_tile #(
 
   for (genvar p = 0; p < OWN; p++) begin : g_position
     ild_decoder #(
-      .WINDOW(FAST_LIMIT)
+      .WINDOW(WINDOW)
     ) u_decoder (
-      .window(span_bytes[8*p +: 8*FAST_LIMIT]),
-      .window_valid(span_valid[p +: FAST_LIMIT]),
-      .length(decoded[ENTRY*p +: 4]),
-      .status(decoded[ENTRY*p+4 +: 2]),
-      .imm_class(decoded[ENTRY*p+6 +: 3]),
-      .predecode(decoded[ENTRY*p+9 +: 4])
+      .window(span_bytes[8*p +: 8*WINDOW]),
+      .window_valid(span_valid[p +: WINDOW]),
+      .length(lengths[4*p +: 4]),
+      .status(status[p]),
+      .imm_class(),
+      .predecode(predecode[4*p +: 4])
     );
 
-    ild_prefix_run u_prefix_run (
-      .window(span_bytes[8*p +: 8*LIMIT]),
-      .window_valid(span_valid[p +: LIMIT]),
-      .run_end(run_end[LIMIT*p +: LIMIT]),
-      .operand_size(run_operand_size[p]),
-      .address_size(run_address_size[p]),
-      .rex_w(run_rex_w[p]),
-      .hit_invalid(run_hit_invalid[p])
-    );
+    assign incomplete[p] = status[p] == STATUS_INCOMPLETE;
   end
 
   // stage 3
   always_ff @(posedge clk_d) begin
-    d_entries <= decoded;
-    for (int p = 0; p < OWN; p++) begin
-      d_run_end[RUN_BITS*p +: RUN_BITS] <= run_end[LIMIT*p + RUN_LOW - 1 +: RUN_BITS];
-    end
-    d_operand_size <= run_operand_size;
-    d_address_size <= run_address_size;
-    d_rex_w <= run_rex_w;
-    d_hit_invalid <= run_hit_invalid;
+    d_lengths <= lengths;
+    d_incomplete <= incomplete;
+    d_predecode <= predecode;
     d_bytes <= b_bytes;
   end
 
-  assign np_out = {np_in[6*ENTRY-1:0], d_entries};
-
-  // At most seven deciding bytes follow the prefixes, so a long position has a run of at least
-  // FAST_LIMIT - 6 bytes and shorter runs are not kept
-  always_comb begin
-    chain_run_end = '0;
-    for (int p = 0; p < OWN; p++) begin
-      chain_run_end[LIMIT*p + RUN_LOW - 1 +: RUN_BITS] = d_run_end[RUN_BITS*p +: RUN_BITS];
-    end
-  end
-
   ild_tile_chain u_chain (
-    .own_entries(d_entries),
-    .next_entries(np_in),
-    .run_end(chain_run_end),
-    .run_operand_size(d_operand_size),
-    .run_address_size(d_address_size),
-    .run_rex_w(d_rex_w),
-    .run_hit_invalid(d_hit_invalid),
+    .lengths(d_lengths),
+    .incomplete(d_incomplete),
     .marks(chain_marks),
-    .exits(chain_exits),
-    .predecode(chain_predecode),
-    .long_resolved(chain_long)
+    .exits(chain_exits)
   );
 
   // An entry never marks a byte before itself and always marks its own, so only the marks above the
@@ -269,8 +222,7 @@ module ild_tile #(
   always_ff @(posedge clk_t) begin
     t_marks <= chain_mark_bits;
     t_exits <= chain_exits;
-    t_predecode <= chain_predecode;
-    t_long <= chain_long;
+    t_predecode <= d_predecode;
     t_bytes <= d_bytes;
   end
 
@@ -281,7 +233,6 @@ module ild_tile #(
     t5_marks <= t_marks;
     t5_exits <= t_exits;
     t5_predecode <= t_predecode;
-    t5_long <= t_long;
     t5_bytes <= t_bytes;
   end
 
@@ -293,13 +244,11 @@ module ild_tile #(
     t6_marks <= t5_marks;
     t6_exits <= t5_exits;
     t6_predecode <= t5_predecode;
-    t6_long <= t5_long;
     t6_bytes <= t5_bytes;
   end
 
   assign res6_exit = t6_exits;
   assign res6_predecode = t6_predecode;
-  assign res6_long = t6_long;
   assign res6_data = t6_bytes;
 
 endmodule

@@ -2,9 +2,7 @@
 // takes fetch blocks into the tiles, chains the tiles' results through clusters 0 and 1 with the
 // boundary predictor and the verifier, finishes crossing instructions that stopped, and sends the marked
 // bytes on the decode link. The register port runs on its own clock.
-module ild_top #(
-  parameter int FAST_LIMIT = 11
-) (
+module ild_top (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         reg_clk,
@@ -34,12 +32,9 @@ module ild_top #(
   output logic [31:0]  reg_rdata
 );
 
-  localparam logic [12:0] NP_UNAVAILABLE = 13'h030;
-
   // tile results
   logic [111:0]     lookahead [7];
   logic [13:0]      lookahead_valid [7];
-  logic [14*13-1:0] next_positions [7];
   logic [39:0]      res4_exit [8];
   logic [63:0]      res5_marks [8];
   logic [39:0]      res5_exit [8];
@@ -47,7 +42,6 @@ module ild_top #(
   logic [63:0]      res6_marks [8];
   logic [39:0]      res6_exit [8];
   logic [31:0]      res6_predecode [8];
-  logic [7:0]       res6_long [8];
   logic [63:0]      res6_data [8];
 
   // input and wrap
@@ -112,7 +106,6 @@ module ild_top #(
   logic         skid_valid;
   logic         block_sent;
   logic         backpressure;
-  logic [7:0]   long_tiles;
   logic         predictor_enable;
   logic         pipeline_busy;
   logic         core_request;
@@ -126,9 +119,7 @@ module ild_top #(
   assign scan_out[40:32] = 9'd0;
 
   // tiles, west to east
-  ild_tile #(
-    .FAST_LIMIT(FAST_LIMIT)
-  ) u_tile0 (
+  ild_tile u_tile0 (
     .clk(clk),
     .scan_en(scan_en),
     .scan_in(scan_in[3:0]),
@@ -144,10 +135,8 @@ module ild_top #(
     .load_6(load_6),
     .la_in(lookahead[0]),
     .la_valid_in(lookahead_valid[0]),
-    .np_in(next_positions[0]),
     .la_out(),
     .la_valid_out(),
-    .np_out(),
     .res4_exit(res4_exit[0]),
     .res5_marks(res5_marks[0]),
     .res5_exit(res5_exit[0]),
@@ -155,13 +144,10 @@ module ild_top #(
     .res6_marks(res6_marks[0]),
     .res6_exit(res6_exit[0]),
     .res6_predecode(res6_predecode[0]),
-    .res6_long(res6_long[0]),
     .res6_data(res6_data[0])
   );
 
-  ild_tile #(
-    .FAST_LIMIT(FAST_LIMIT)
-  ) u_tile1 (
+  ild_tile u_tile1 (
     .clk(clk),
     .scan_en(scan_en),
     .scan_in(scan_in[7:4]),
@@ -177,10 +163,8 @@ module ild_top #(
     .load_6(load_6),
     .la_in(lookahead[1]),
     .la_valid_in(lookahead_valid[1]),
-    .np_in(next_positions[1]),
     .la_out(lookahead[0]),
     .la_valid_out(lookahead_valid[0]),
-    .np_out(next_positions[0]),
     .res4_exit(res4_exit[1]),
     .res5_marks(res5_marks[1]),
     .res5_exit(res5_exit[1]),
@@ -188,13 +172,10 @@ module ild_top #(
     .res6_marks(res6_marks[1]),
     .res6_exit(res6_exit[1]),
     .res6_predecode(res6_predecode[1]),
-    .res6_long(res6_long[1]),
     .res6_data(res6_data[1])
   );
 
-  ild_tile #(
-    .FAST_LIMIT(FAST_LIMIT)
-  ) u_tile2 (
+  ild_tile u_tile2 (
     .clk(clk),
     .scan_en(scan_en),
     .scan_in(scan_in[11:8]),
@@ -210,10 +191,8 @@ module ild_top #(
     .load_6(load_6),
     .la_in(lookahead[2]),
     .la_valid_in(lookahead_valid[2]),
-    .np_in(next_positions[2]),
     .la_out(lookahead[1]),
     .la_valid_out(lookahead_valid[1]),
-    .np_out(next_positions[1]),
     .res4_exit(res4_exit[2]),
     .res5_marks(res5_marks[2]),
     .res5_exit(res5_exit[2]),
@@ -221,13 +200,10 @@ module ild_top #(
     .res6_marks(res6_marks[2]),
     .res6_exit(res6_exit[2]),
     .res6_predecode(res6_predecode[2]),
-    .res6_long(res6_long[2]),
     .res6_data(res6_data[2])
   );
 
-  ild_tile #(
-    .FAST_LIMIT(FAST_LIMIT)
-  ) u_tile3 (
+  ild_tile u_tile3 (
     .clk(clk),
     .scan_en(scan_en),
     .scan_in(scan_in[15:12]),
@@ -243,10 +219,8 @@ module ild_top #(
     .load_6(load_6),
     .la_in(lookahead[3]),
     .la_valid_in(lookahead_valid[3]),
-    .np_in(next_positions[3]),
     .la_out(lookahead[2]),
     .la_valid_out(lookahead_valid[2]),
-    .np_out(next_positions[2]),
     .res4_exit(res4_exit[3]),
     .res5_marks(res5_marks[3]),
     .res5_exit(res5_exit[3]),
@@ -254,13 +228,10 @@ module ild_top #(
     .res6_marks(res6_marks[3]),
     .res6_exit(res6_exit[3]),
     .res6_predecode(res6_predecode[3]),
-    .res6_long(res6_long[3]),
     .res6_data(res6_data[3])
   );
 
-  ild_tile #(
-    .FAST_LIMIT(FAST_LIMIT)
-  ) u_tile4 (
+  ild_tile u_tile4 (
     .clk(clk),
     .scan_en(scan_en),
     .scan_in(scan_in[19:16]),
@@ -276,10 +247,8 @@ module ild_top #(
     .load_6(load_6),
     .la_in(lookahead[4]),
     .la_valid_in(lookahead_valid[4]),
-    .np_in(next_positions[4]),
     .la_out(lookahead[3]),
     .la_valid_out(lookahead_valid[3]),
-    .np_out(next_positions[3]),
     .res4_exit(res4_exit[4]),
     .res5_marks(res5_marks[4]),
     .res5_exit(res5_exit[4]),
@@ -287,13 +256,10 @@ module ild_top #(
     .res6_marks(res6_marks[4]),
     .res6_exit(res6_exit[4]),
     .res6_predecode(res6_predecode[4]),
-    .res6_long(res6_long[4]),
     .res6_data(res6_data[4])
   );
 
-  ild_tile #(
-    .FAST_LIMIT(FAST_LIMIT)
-  ) u_tile5 (
+  ild_tile u_tile5 (
     .clk(clk),
     .scan_en(scan_en),
     .scan_in(scan_in[23:20]),
@@ -309,10 +275,8 @@ module ild_top #(
     .load_6(load_6),
     .la_in(lookahead[5]),
     .la_valid_in(lookahead_valid[5]),
-    .np_in(next_positions[5]),
     .la_out(lookahead[4]),
     .la_valid_out(lookahead_valid[4]),
-    .np_out(next_positions[4]),
     .res4_exit(res4_exit[5]),
     .res5_marks(res5_marks[5]),
     .res5_exit(res5_exit[5]),
@@ -320,13 +284,10 @@ module ild_top #(
     .res6_marks(res6_marks[5]),
     .res6_exit(res6_exit[5]),
     .res6_predecode(res6_predecode[5]),
-    .res6_long(res6_long[5]),
     .res6_data(res6_data[5])
   );
 
-  ild_tile #(
-    .FAST_LIMIT(FAST_LIMIT)
-  ) u_tile6 (
+  ild_tile u_tile6 (
     .clk(clk),
     .scan_en(scan_en),
     .scan_in(scan_in[27:24]),
@@ -342,10 +303,8 @@ module ild_top #(
     .load_6(load_6),
     .la_in(lookahead[6]),
     .la_valid_in(lookahead_valid[6]),
-    .np_in(next_positions[6]),
     .la_out(lookahead[5]),
     .la_valid_out(lookahead_valid[5]),
-    .np_out(next_positions[5]),
     .res4_exit(res4_exit[6]),
     .res5_marks(res5_marks[6]),
     .res5_exit(res5_exit[6]),
@@ -353,13 +312,10 @@ module ild_top #(
     .res6_marks(res6_marks[6]),
     .res6_exit(res6_exit[6]),
     .res6_predecode(res6_predecode[6]),
-    .res6_long(res6_long[6]),
     .res6_data(res6_data[6])
   );
 
-  ild_tile #(
-    .FAST_LIMIT(FAST_LIMIT)
-  ) u_tile7 (
+  ild_tile u_tile7 (
     .clk(clk),
     .scan_en(scan_en),
     .scan_in(scan_in[31:28]),
@@ -375,10 +331,8 @@ module ild_top #(
     .load_6(load_6),
     .la_in(wrap),
     .la_valid_in({14{wrap_valid}}),
-    .np_in({14{NP_UNAVAILABLE}}),
     .la_out(lookahead[6]),
     .la_valid_out(lookahead_valid[6]),
-    .np_out(next_positions[6]),
     .res4_exit(res4_exit[7]),
     .res5_marks(res5_marks[7]),
     .res5_exit(res5_exit[7]),
@@ -386,7 +340,6 @@ module ild_top #(
     .res6_marks(res6_marks[7]),
     .res6_exit(res6_exit[7]),
     .res6_predecode(res6_predecode[7]),
-    .res6_long(res6_long[7]),
     .res6_data(res6_data[7])
   );
 
@@ -563,8 +516,6 @@ module ild_top #(
     .crossing_starts(crossing6),
     .predecode({res6_predecode[7], res6_predecode[6], res6_predecode[5], res6_predecode[4],
                  res6_predecode[3], res6_predecode[2], res6_predecode[1], res6_predecode[0]}),
-    .long_positions({res6_long[7], res6_long[6], res6_long[5], res6_long[4],
-                      res6_long[3], res6_long[2], res6_long[1], res6_long[0]}),
     .data({res6_data[7], res6_data[6], res6_data[5], res6_data[4],
            res6_data[3], res6_data[2], res6_data[1], res6_data[0]}),
     .resolved(resolved),
@@ -578,8 +529,7 @@ module ild_top #(
     .dec_predecode(dec_predecode),
     .skid_valid(skid_valid),
     .block_sent(block_sent),
-    .backpressure(backpressure),
-    .long_tiles(long_tiles)
+    .backpressure(backpressure)
   );
 
   // register port
@@ -601,7 +551,6 @@ module ild_top #(
     .pipeline_busy(pipeline_busy),
     .block_sent(block_sent),
     .mispredict(take && mismatch),
-    .long_tiles(long_tiles),
     .incomplete(resolved),
     .backpressure(backpressure)
   );
