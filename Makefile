@@ -8,12 +8,12 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 BUILD ?= build
-FAST_LIMIT ?= 11
 
 help:
 	@sed -n 's/^# make /make /p' Makefile
 
-include $(sort $(wildcard mk/*.mk))
+# tools/ first: its paths are used in the prerequisites of mk/
 include $(sort $(wildcard tools/*.mk))
+include $(sort $(wildcard mk/*.mk))
 
 .PHONY: help

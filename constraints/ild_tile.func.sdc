@@ -43,26 +43,22 @@ budget input 700 [get_ports {load_a a_from_spare load_spare load_b load_d load_t
 # East: lookahead from the next tile
 budget input 190 [port_bits la_in 0 63]
 budget input 190 [port_bits la_valid_in 0 7]
-budget input 190 [port_bits np_in 0 103]
 
 # East: lookahead forwarded through the next tile
 budget input 320 [port_bits la_in 64 111]
 budget input 320 [port_bits la_valid_in 8 13]
-budget input 320 [port_bits np_in 104 181]
 
-# West: own bytes and decode entries
+# West: own bytes
 budget output 898 [port_bits la_out 0 63]
 budget output 898 [port_bits la_valid_out 0 7]
-budget output 898 [port_bits np_out 0 103]
 
 # West: forwarded lookahead
 budget output 768 [port_bits la_out 64 111]
 budget output 768 [port_bits la_valid_out 8 13]
-budget output 768 [port_bits np_out 104 181]
 
 # South: results to the band
 budget output 898 [get_ports {res4_exit[*] res5_marks[*] res5_exit[*] res5_data[*]}]
-budget output 898 [get_ports {res6_marks[*] res6_exit[*] res6_predecode[*] res6_long[*] res6_data[*]}]
+budget output 898 [get_ports {res6_marks[*] res6_exit[*] res6_predecode[*] res6_data[*]}]
 
 # South: scan chains
 budget input 556 [get_ports scan_in[*]]

@@ -23,7 +23,7 @@ source /opt/signoff/sdc.tcl
 
 # Every pin gets half of the shift cycle outside the tile
 set core [at_mean_arrival clk]
-set inputs [get_ports {fetch_data[*] load_* a_from_spare la_in[*] la_valid_in[*] np_in[*] scan_in[*]}]
+set inputs [get_ports {fetch_data[*] load_* a_from_spare la_in[*] la_valid_in[*] scan_in[*]}]
 set_input_delay {*}$core -max 5000 $inputs
 set_input_delay {*}$core -min 0 $inputs
 set_output_delay {*}$core -max 5000 [all_outputs]

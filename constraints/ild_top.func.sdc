@@ -35,16 +35,12 @@ proc pin_bits {instance bus low high} {
 }
 
 # Constant tile outputs
-# Every tile ties la_valid_out[7:0] to 1 and forwards its east neighbour's ones on la_valid_out[13:8],
-# and tile 7 forwards its tied-off np_in (next positions unavailable, 13'h030) on np_out[181:104]. The
-# tiles' timing views carry no logic function, so we state these constants at the pins that drive them.
+# Every tile ties la_valid_out[7:0] to 1 and forwards its east neighbour's ones on la_valid_out[13:8].
+# The tiles' timing views carry no logic function, so we state these constants at the pins that drive them.
 foreach tile {0 1 2 3 4 5 6} {
   set_case_analysis 1 [pin_bits u_tile$tile la_valid_out 0 13]
 }
 set_case_analysis 1 [pin_bits u_tile7 la_valid_out 0 7]
-for {set bit 104} {$bit <= 181} {incr bit} {
-  set_case_analysis [expr {($bit - 104) % 13 in {4 5}}] [pin_bits u_tile7 np_out $bit $bit]
-}
 
 # clk: fetch link, north edge
 set core [at_mean_arrival clk]

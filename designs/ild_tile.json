@@ -3,7 +3,6 @@
   "files": [
     "rtl/ild_clock_gate.sv",
     "rtl/ild_decoder.sv",
-    "rtl/ild_prefix_run.sv",
     "rtl/ild_tile_chain.sv",
     "rtl/ild_tile.sv"
   ],

@@ -34,7 +34,6 @@ for {set lane 0} {$lane < 8} {incr lane} {
     [pins::bits res6_marks [expr {8 * $lane}] 8] \
     [pins::bits res6_exit [expr {5 * $lane}] 5] \
     [pins::bits res6_predecode [expr {4 * $lane}] 4] \
-    [pins::bits res6_long $lane 1] \
     [pins::bits res6_data [expr {8 * $lane}] 8]]
   if {$lane < 4} {
     set from [expr {$lane * $result_lane}]
@@ -50,8 +49,8 @@ set slot [expr {($height - 2 * $gap) / 14}]
 for {set position 0} {$position < 14} {incr position} {
   set to [expr {$height - $gap - $position * $slot}]
   set from [expr {$to - $slot}]
-  pins::spread [concat [pins::bits la_in [expr {8 * $position}] 8] [pins::bits la_valid_in $position 1] \
-    [pins::bits np_in [expr {13 * $position}] 13]] east M4 $from $to
-  pins::spread [concat [pins::bits la_out [expr {8 * $position}] 8] [pins::bits la_valid_out $position 1] \
-    [pins::bits np_out [expr {13 * $position}] 13]] west M4 $from $to
+  pins::spread [concat [pins::bits la_in [expr {8 * $position}] 8] [pins::bits la_valid_in $position 1]] \
+    east M4 $from $to
+  pins::spread [concat [pins::bits la_out [expr {8 * $position}] 8] [pins::bits la_valid_out $position 1]] \
+    west M4 $from $to
 }

@@ -64,13 +64,7 @@ modes = ["func"]
 input_ns = [0.0, 0.19]
 driver = "BUFx4_ASAP7_75t_R"
 
-[[timing.port]]
-name = "np_in*"
-modes = ["func"]
-input_ns = [0.0, 0.19]
-driver = "BUFx4_ASAP7_75t_R"
-
-# West: registered bytes and entries leave within 180 ps, and forwarded ones within 120 ps of arriving
+# West: registered bytes leave within 180 ps, and forwarded ones within 120 ps of arriving
 [[timing.port]]
 name = "la_out*"
 modes = ["func"]
@@ -79,12 +73,6 @@ load_ff = 10
 
 [[timing.port]]
 name = "la_valid_out*"
-modes = ["func"]
-output_ns = [0.0, 0.768]
-load_ff = 10
-
-[[timing.port]]
-name = "np_out*"
 modes = ["func"]
 output_ns = [0.0, 0.768]
 load_ff = 10
