@@ -1,6 +1,6 @@
 # Synthesis (gatesyn) and the tile's equivalence check (eqcheck)
 #
-# make synth-tile     build/ild_tile/synth/ild_tile.v at FAST_LIMIT
+# make synth-tile     build/ild_tile/synth/ild_tile.v
 # make synth-top      build/ild_top/synth/ild_top.v, with the tile as a black box
 # make eqcheck-tile   proves EQ_NETLIST (default: the tile's synthesized netlist) equal to the RTL
 
@@ -15,18 +15,18 @@ input_hash = mkdir -p $(@D) && { sha256sum $(1) /opt/signoff/sdc.tcl; echo "$(2)
   | sha256sum > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(TILE_SYNTH)/inputs.sha256: FORCE
-	@$(call input_hash,tools/synth.tcl design.json $(RTL_FILES) constraints/ild_tile.func.sdc,$(FAST_LIMIT) $(SYNTH_FLAVOURS))
+	@$(call input_hash,tools/synth.tcl design.json $(RTL_FILES) constraints/ild_tile.func.sdc,$(SYNTH_FLAVOURS))
 
 $(TILE_SYNTH)/ild_tile.v: $(TILE_SYNTH)/inputs.sha256
-	gatesyn tools/synth.tcl ild_tile $(TILE_SYNTH) constraints/ild_tile.func.sdc "$(FAST_LIMIT)" "$(SYNTH_FLAVOURS)" \
+	gatesyn tools/synth.tcl ild_tile $(TILE_SYNTH) constraints/ild_tile.func.sdc "$(SYNTH_FLAVOURS)" \
 	  $(RTL_FILES) > $(TILE_SYNTH)/synth.log 2>&1 || { tail -20 $(TILE_SYNTH)/synth.log; exit 1; }
 	@grep -h 'FLOW-040' $(TILE_SYNTH)/synth.log
 
 $(TOP_SYNTH)/inputs.sha256: FORCE
-	@$(call input_hash,tools/synth.tcl tools/box_parameters.tcl design.json $(RTL_FILES) constraints/ild_top.func.sdc $(TILE_VIEW),$(FAST_LIMIT) $(SYNTH_FLAVOURS))
+	@$(call input_hash,tools/synth.tcl tools/box_parameters.tcl design.json $(RTL_FILES) constraints/ild_top.func.sdc $(TILE_VIEW),$(SYNTH_FLAVOURS))
 
 $(TOP_SYNTH)/ild_top.v: $(TOP_SYNTH)/inputs.sha256
-	gatesyn tools/synth.tcl ild_top $(TOP_SYNTH) constraints/ild_top.func.sdc "$(FAST_LIMIT)" "$(SYNTH_FLAVOURS)" \
+	gatesyn tools/synth.tcl ild_top $(TOP_SYNTH) constraints/ild_top.func.sdc "$(SYNTH_FLAVOURS)" \
 	  $(RTL_FILES) > $(TOP_SYNTH)/synth.log 2>&1 || { tail -20 $(TOP_SYNTH)/synth.log; exit 1; }
 	tclsh tools/box_parameters.tcl $@ ild_tile rtl/ild_tile.sv || { rm -f $@; exit 1; }
 	@grep -h 'FLOW-040' $(TOP_SYNTH)/synth.log
@@ -46,7 +46,7 @@ EQ_LIBS = $(foreach flavour,$(SYNTH_FLAVOURS) SLVT,$(foreach group,AO INVBUF OA 
 eqcheck-tile:
 	test -f $(EQ_NETLIST)
 	rm -rf $(EQ_FOLDER) && mkdir -p $(EQ_FOLDER)/in
-	gatesyn ref --top ild_tile $(addprefix --lib ,$(EQ_LIBS)) -G FAST_LIMIT=$(FAST_LIMIT) --remove-port scan_out \
+	gatesyn ref --top ild_tile $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
 	  --findings $(EQ_FOLDER)/in/ref.findings -o $(EQ_FOLDER)/in/ref.v $(RTL_FILES) > $(EQ_FOLDER)/ref.log 2>&1
 	tclsh tools/eqcheck/remove_ports.tcl $(EQ_NETLIST) ild_tile scan_out > $(EQ_FOLDER)/in/net.v
 	if test -d $(EQ_STAGES); then cp -r $(EQ_STAGES) $(EQ_FOLDER)/in/stages; fi

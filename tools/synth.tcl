@@ -1,6 +1,6 @@
-# Synthesis of one level at the slow corner: gatesyn tools/synth.tcl TOP FOLDER SDC FAST_LIMIT FLAVOURS FILES..
-lassign $argv top folder sdc fast_limit flavours
-set sources [lrange $argv 5 end]
+# Synthesis of one level at the slow corner: gatesyn tools/synth.tcl TOP FOLDER SDC FLAVOURS FILES..
+lassign $argv top folder sdc flavours
+set sources [lrange $argv 4 end]
 file mkdir $folder
 
 # Libraries: SS (0.63 V, 100 C), RVT first so that it sets the units
@@ -33,11 +33,7 @@ set boxes {}
 if {$top eq "ild_top"} {
   set boxes {-blackbox ild_tile}
 }
-set parameters {}
-if {$fast_limit ne ""} {
-  set parameters [list -parameter FAST_LIMIT=$fast_limit]
-}
-read_rtl -top $top {*}$boxes {*}$parameters $sources
+read_rtl -top $top {*}$boxes $sources
 
 # Constraints: the functional mode's
 read_sdc -read_dir /opt/signoff $sdc
