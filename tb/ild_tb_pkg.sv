@@ -1,7 +1,7 @@
 // Testbench model of the instruction length decoder
 package ild_tb_pkg;
 
-  localparam int FAST_LIMIT = 11;
+  localparam int FAST_LIMIT = 15;
   localparam int MAX_LENGTH = 15;
   localparam int LOOKAHEAD_BYTES = 14;
   localparam int BLOCK_BYTES = 64;
