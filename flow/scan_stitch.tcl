@@ -239,9 +239,8 @@ while {[llength $sinks] > $limit} {
   set drivers {}
   set index 0
   foreach group [split_groups $items $limit] {
-    set name "scan_enable_${level}_$index"
-    set net [odb::dbNet_create $block $name]
-    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block "scan_enable_${level}_$index"]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_enable_buffer_${level}_$index"]
     set x 0
     set y 0
     foreach item $group {
