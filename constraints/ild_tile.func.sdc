@@ -15,10 +15,6 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Scan off
-# The shift mode times the chains, so functional timing holds the enable at its idle value.
-set_case_analysis 0 [get_ports scan_en]
-
 source /opt/signoff/sdc.tcl
 
 proc port_bits {bus low high} {
@@ -60,6 +56,8 @@ budget output 768 [port_bits la_valid_out 8 13]
 budget output 898 [get_ports {res4_exit[*] res5_marks[*] res5_exit[*] res5_data[*]}]
 budget output 898 [get_ports {res6_marks[*] res6_exit[*] res6_predecode[*] res6_data[*]}]
 
-# South: scan chains
-budget input 556 [get_ports scan_in[*]]
+# South: scan enable and chains
+# The enable is left free here, so that the layout's hold repair also sees the shift paths. Sign-off's
+# functional mode holds it at 0 in constraints/scan_off.sdc.
+budget input 556 [get_ports {scan_en scan_in[*]}]
 budget output 556 [get_ports scan_out[*]]

@@ -16,10 +16,6 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Scan off
-# The shift mode times the chains, so functional timing holds the enable at its idle value.
-set_case_analysis 0 [get_ports scan_en]
-
 source /opt/signoff/sdc.tcl
 
 proc port_bits {bus low high} {
@@ -61,7 +57,11 @@ set_output_delay {*}$core -min 0 $decode_outputs
 set_input_delay {*}$core -max 610 [get_ports {flush rst_n}]
 set_input_delay {*}$core -min 0 [get_ports {flush rst_n}]
 
-# clk: scan chains of the tiles and the band
+# clk: scan enable and the chains of the tiles and the band
+# The enable is left free here, so that the layout's hold repair also sees the shift paths. Sign-off's
+# functional mode holds it at 0 in constraints/scan_off.sdc.
+set_input_delay {*}$core -max 556 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$core -max 556 [port_bits scan_in 0 39]
 set_input_delay {*}$core -min 0 [port_bits scan_in 0 39]
 set_output_delay {*}$core -max 556 [port_bits scan_out 0 39]

@@ -9,7 +9,7 @@ gds = "build/ild_tile/pnr/results/asap7/ild_tile/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/ild_tile.func.sdc"]
+sdc = ["constraints/ild_tile.func.sdc", "constraints/scan_off.sdc"]
 
 [[mode]]
 name = "shift"

@@ -9,7 +9,7 @@ gds = "build/ild_top/pnr/results/asap7/ild_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/ild_top.func.sdc"]
+sdc = ["constraints/ild_top.func.sdc", "constraints/scan_off.sdc"]
 
 [[mode]]
 name = "shift"
