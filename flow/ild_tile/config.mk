@@ -7,6 +7,8 @@ export PLATFORM = asap7
 # Netlist and constraints
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/../synth/ild_tile.v
 export SDC_FILE = $(DESIGN_DIR)/../../constraints/ild_tile.func.sdc
+# The flow drops SDC_FILE before the clock tree step, whose hook reads the constraints again
+export FLOW_SDC = $(SDC_FILE)
 
 # Libraries: every flavor that synthesis may use, timed at both corners
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -14,6 +16,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/../tile_outline.tcl
@@ -29,9 +32,23 @@ export PLACE_DENSITY = 0.66
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../scan_stitch.tcl
 export POST_RESIZE_TCL = $(DESIGN_DIR)/../place_repair.tcl
 
-# Clock tree
+# Clock tree, then setup and hold repair against the budgets of the built tree
+# A skew bound of 30 ps keeps the tile's share of the 100 ps over all tiles, and keeps the port
+# registers near the mean arrival that the budgets count from.
 export PRE_CTS_TCL = $(DESIGN_DIR)/../clock_tree.tcl
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DESIGN_DIR)/../post_cts.tcl
+# Hold in ps; flat timing of the top reads the tile's hold a few ps worse than the tile alone
+export HOLD_SLACK_MARGIN = 10
 
-# Views for the top
-export ABSTRACT_SOURCE = 3_place
+# Routing; fill cells alone, since decaps placed after routing can break spacing to the wires
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/../final_layers.tcl
+export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/../final_corners.tcl
+
+# Views for the top, from the routed tile
+export ABSTRACT_SOURCE = 6_final

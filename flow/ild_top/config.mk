@@ -7,15 +7,20 @@ export PLATFORM = asap7
 # Netlist and constraints
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/../synth/ild_top.v
 export SDC_FILE = $(DESIGN_DIR)/../../constraints/ild_top.func.sdc
+# The flow drops SDC_FILE before the clock tree step, whose hook reads the constraints again
+export FLOW_SDC = $(SDC_FILE)
 
-# Libraries, with the tile's abstract and its views at each corner
+# Libraries, with the tile's abstract, layout and views at each corner
+TILE_VIEWS = $(WORK_HOME)/../../ild_tile/pnr/results/asap7/ild_tile/base
 export ASAP7_USE_VT = LVT RVT SLVT
-export ADDITIONAL_LEFS = $(WORK_HOME)/../../ild_tile/pnr/results/asap7/ild_tile/base/ild_tile.lef
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/ild_tile.lef
+export ADDITIONAL_GDS = $(TILE_VIEWS)/6_final.gds
 export CORNER = WC
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(WORK_HOME)/../../ild_tile/pnr/results/asap7/ild_tile/base/ild_tile_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(WORK_HOME)/../../ild_tile/pnr/results/asap7/ild_tile/base/ild_tile_fast.lib
-export ADDITIONAL_LIBS = $(WORK_HOME)/../../ild_tile/pnr/results/asap7/ild_tile/base/ild_tile_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/ild_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/ild_tile_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_VIEWS)/ild_tile_typical.lib
+export ADDITIONAL_LIBS = $(TILE_VIEWS)/ild_tile_slow.lib
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/../top_outline.tcl
@@ -36,6 +41,22 @@ export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../scan_stitch.tcl
 export POST_RESIZE_TCL = $(DESIGN_DIR)/../place_repair.tcl
 
-# Clock tree
+# Clock tree, then setup and hold repair against the budgets of the built tree
+# The tiles' clock pins are sinks with the insertion delay of their views, so one bound covers the
+# band's registers and those inside the tiles.
 export PRE_CTS_TCL = $(DESIGN_DIR)/../clock_tree.tcl
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 50 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DESIGN_DIR)/../post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# Routing; fill cells alone, since decaps placed after routing can break spacing to the wires
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/../final_layers.tcl
+export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/../final_corners.tcl
+
+# Views of the top
+export ABSTRACT_SOURCE = 6_final
