@@ -1,12 +1,14 @@
 # Place and route: the stock flow with laypnr as its engine, one database per stage.
 #
 # make place-tile, place-top       floorplan and placement of each level
-# make views-tile                   LEF and Liberty of the placed tile for the top
 # make cts-tile, route-tile, ...    later stages, from the last database that is still current
+# make final-tile, final-top        filled, extracted and streamed to GDS (the top with the tile's GDS)
+# make views-tile                   LEF and Liberty (slow, typical, fast) of the routed tile for the top
+# make views                        hand-off views of both levels in build/views/
 
 LAYPNR ?= $(shell command -v laypnr)
 YOSYS_BIN ?= $(shell command -v yosys)
-PNR_THREADS ?= 6
+PNR_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 
 TILE_PNR := $(abspath $(BUILD)/ild_tile/pnr)
@@ -68,7 +70,7 @@ $(2)/3_5_place_dp.odb: $(2)/3_4_place_resized.odb
 $(2)/3_place.odb: $(2)/3_5_place_dp.odb
 	$(3) do-3_place do-3_place.sdc
 
-$(2)/4_cts.odb: $(2)/3_place.odb flow/clock_tree.tcl
+$(2)/4_cts.odb: $(2)/3_place.odb flow/clock_tree.tcl flow/post_cts.tcl
 	$(3) do-4_1_cts do-4_cts
 
 $(2)/5_1_grt.odb: $(2)/4_cts.odb
@@ -77,27 +79,36 @@ $(2)/5_1_grt.odb: $(2)/4_cts.odb
 $(2)/5_route.odb: $(2)/5_1_grt.odb
 	$(3) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(2)/6_final.odb: $(2)/5_route.odb
-	$(3) do-finish
+$(2)/6_final.odb: $(2)/5_route.odb flow/final_layers.tcl flow/final_corners.tcl $(9)
+	$(3) do-finish do-gds
+
+$(2)/6_final.gds $(2)/6_final.v $(2)/6_final.spef $(2)/6_final.sdc: $(2)/6_final.odb
+	test -f $$@
 endef
 
-$(eval $(call pnr_level,ild_tile,$(TILE_RESULTS),$(TILE_FLOW),$(TILE_NETLIST) $(TILE_SDC),flow/tile_outline.tcl flow/tile_pins.tcl,,flow/tile_pdn.tcl,))
-$(eval $(call pnr_level,ild_top,$(TOP_RESULTS),$(TOP_FLOW),$(TOP_NETLIST) $(TOP_SDC),flow/top_outline.tcl flow/top_pins.tcl,flow/top_macros.tcl,flow/top_pdn.tcl,$(TILE_RESULTS)/ild_tile.lef $(TILE_RESULTS)/ild_tile_slow.lib $(TILE_RESULTS)/ild_tile_fast.lib))
+TILE_VIEW_FILES := $(TILE_RESULTS)/ild_tile.lef $(foreach corner,slow typical fast,$(TILE_RESULTS)/ild_tile_$(corner).lib)
+
+$(eval $(call pnr_level,ild_tile,$(TILE_RESULTS),$(TILE_FLOW),$(TILE_NETLIST) $(TILE_SDC),flow/tile_outline.tcl flow/tile_pins.tcl,,flow/tile_pdn.tcl,,))
+$(eval $(call pnr_level,ild_top,$(TOP_RESULTS),$(TOP_FLOW),$(TOP_NETLIST) $(TOP_SDC),flow/top_outline.tcl flow/top_pins.tcl,flow/top_macros.tcl,flow/top_pdn.tcl,$(TILE_VIEW_FILES),$(TILE_RESULTS)/6_final.gds))
 
 $(TOP_RESULTS)/3_4_place_resized.odb: tools/long_nets.tcl
 
-# Tile views, one corner a session, from the stage's constraints without driving cells: a
-# driving cell on the clock port would be counted into every arc of the model.
-TILE_VIEW_STAGE := $(shell sed -n 's/^export ABSTRACT_SOURCE *= *//p' flow/ild_tile/config.mk)
-TILE_VIEW_SOURCE = $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb
-$(TILE_RESULTS)/ild_tile.views.sdc: $(TILE_VIEW_SOURCE)
-	sed '/set_driving_cell/d' $(TILE_VIEW_SOURCE:.odb=.sdc) > $@
+# Timing views, one corner a session, from the stage's constraints without driving cells: a
+# driving cell on the clock port would be counted into every arc of the model. $(1) level,
+# $(2) results folder, $(3) flow command.
+define pnr_views
+$(2)/$(1).views.sdc: $(2)/6_final.sdc
+	sed '/set_driving_cell/d' $$< > $$@
 
-$(TILE_RESULTS)/ild_tile_%.lib: $(TILE_VIEW_SOURCE) $(TILE_RESULTS)/ild_tile.views.sdc flow/views.tcl
-	$(TILE_FLOW) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$* CORNERS=$*
+$(2)/$(1)_%.lib: $(2)/6_final.odb $(2)/6_final.spef $(2)/$(1).views.sdc flow/views.tcl
+	$(3) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$* CORNERS=$$*
 
-$(TILE_RESULTS)/ild_tile.lef: $(TILE_RESULTS)/ild_tile_slow.lib
-	test -f $@
+$(2)/$(1).lef: $(2)/$(1)_slow.lib
+	test -f $$@
+endef
+
+$(eval $(call pnr_views,ild_tile,$(TILE_RESULTS),$(TILE_FLOW)))
+$(eval $(call pnr_views,ild_top,$(TOP_RESULTS),$(TOP_FLOW)))
 
 # DEF of a stage, for pictures and checks in other tools
 $(TILE_RESULTS)/%.odb.def: $(TILE_RESULTS)/%.odb
@@ -106,14 +117,39 @@ $(TILE_RESULTS)/%.odb.def: $(TILE_RESULTS)/%.odb
 $(TOP_RESULTS)/%.odb.def: $(TOP_RESULTS)/%.odb
 	$(TOP_FLOW) $*.odb.def
 
+# Hand-off views of both levels
+VIEWS ?= $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+
+define hand_off
+$(VIEWS)/$(1)/$(1).gds: $(2)/6_final.gds
+$(VIEWS)/$(1)/$(1).v: $(2)/6_final.v
+$(VIEWS)/$(1)/$(1).spef: $(2)/6_final.spef
+$(VIEWS)/$(1)/$(1).sdc: $(2)/6_final.sdc
+$(VIEWS)/$(1)/$(1).lef: $(2)/$(1).lef
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).lib: $(2)/$(1)_$(corner).lib
+)
+$(1)_VIEWS := $(addprefix $(VIEWS)/$(1)/$(1),.gds .v .spef .sdc .lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
+endef
+
+$(eval $(call hand_off,ild_tile,$(TILE_RESULTS)))
+$(eval $(call hand_off,ild_top,$(TOP_RESULTS)))
+
+$(ild_tile_VIEWS) $(ild_top_VIEWS):
+	mkdir -p $(@D)
+	cp $< $@
+
 place-tile: $(TILE_RESULTS)/3_place.odb
 place-top: $(TOP_RESULTS)/3_place.odb
-views-tile: $(TILE_RESULTS)/ild_tile.lef $(TILE_RESULTS)/ild_tile_slow.lib $(TILE_RESULTS)/ild_tile_fast.lib
 cts-tile: $(TILE_RESULTS)/4_cts.odb
 cts-top: $(TOP_RESULTS)/4_cts.odb
+grt-tile: $(TILE_RESULTS)/5_1_grt.odb
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
 route-tile: $(TILE_RESULTS)/5_route.odb
 route-top: $(TOP_RESULTS)/5_route.odb
-final-tile: $(TILE_RESULTS)/6_final.odb
-final-top: $(TOP_RESULTS)/6_final.odb
+final-tile: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.odb.def
+final-top: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb.def
+views-tile: $(TILE_VIEW_FILES)
+views: $(ild_tile_VIEWS) $(ild_top_VIEWS)
 
-.PHONY: place-tile place-top views-tile cts-tile cts-top route-tile route-top final-tile final-top
+.PHONY: place-tile place-top cts-tile cts-top grt-tile grt-top route-tile route-top final-tile final-top views-tile views
