@@ -18,11 +18,12 @@ first start at or after byte 32, given by a small boundary predictor. A verifier
 cycle later, and on a mismatch the output is built from the right start and the pipeline loses one
 cycle.
 
-The position decoders read ``FAST_LIMIT`` bytes (8 to 15, planned at 11). The parameter is set from the
-tile's placed cell count, as described under Floorplan, and the synthesis sizing runs point to 15. An instruction whose deciding bytes lie beyond
-that window (only long prefix runs do that) is finished inside the tile from its neighbours' decoder
-results, at no cost in cycles. An instruction that crosses out of the block and cannot be decoded from
-the bytes the tiles see is finished by a resolver in the band, which costs the next block two cycles.
+Every position decoder reads a window of 15 bytes, the longest an instruction can be, so it decides
+every length by itself. The statement of work calls this window the fast-path limit (``FAST_LIMIT``),
+planned at 11 and accepted from 8 to 15, and it is set by the tile's size (see Floorplan). The sizing
+runs put it at 15, which leaves no instruction longer than the limit and no need for a slow path. Only
+an instruction that crosses out of a block whose successor had not arrived in time is left open, and a
+resolver in the band finishes it at a cost of two cycles to the next block.
 
 The ports, the register map and every rule that a testbench checks at the ports are given in the
 Shad-ILD interface specification. This document describes how the block works.
@@ -52,14 +53,13 @@ bits, addresses and all control state are in the band.
        register holds the block's first 14 bytes for tile 7's lookahead.
    * - 2
      - B
-     - Each tile's eight position decoders read B and the 14 bytes after the tile (``la_in``, passed
-       west from tile to tile, with the wrap register behind tile 7). Each position also measures its
-       prefix run over 15 bytes. The results are registered in D.
+     - Each tile's eight position decoders read 15 bytes each from B and the 14 bytes after the tile
+       (``la_in``, passed west from tile to tile, with the wrap register behind tile 7). Each gives a
+       length, or INCOMPLETE, and a predecode. The results are registered in D.
    * - 3
      - D
-     - Long positions are resolved from the D entries of the 14 positions after the tile (``np_in``).
-       The tile chain then gives, for each entry 0 to 7, the start marks of the tile's bytes and the
-       exit. The results are registered in T.
+     - The tile chain gives, for each entry 0 to 7, the start marks of the tile's bytes and the exit.
+       The results are registered in T.
    * - 4
      - T
      - Cluster 0 composes the exits of tiles 0 to 3 for every entry and registers the first start at or
@@ -93,8 +93,7 @@ Length function
 ---------------
 
 Every position decoder computes the same function of the bytes from its position on. It gives the
-length (1 to 15), or LONG, or INCOMPLETE, together with four predecode bits and an immediate class that
-the long resolution needs. The rules follow Intel semantics in 64-bit mode (Intel 64 and IA-32
+length (1 to 15) or INCOMPLETE, together with four predecode bits. The rules follow Intel semantics in 64-bit mode (Intel 64 and IA-32
 Architectures Software Developer's Manual, Volume 2, chapter 2 and appendix A).
 
 Prefixes
@@ -159,33 +158,28 @@ Over-long rule
    index 15 or beyond, or if the computed length exceeds 15, the length is 15 and the predecode is 0.
    Every byte sequence thus has a length from 1 to 15, and the chain always moves on.
 
-Deciding bytes, LONG and INCOMPLETE
+Deciding bytes and INCOMPLETE
    The deciding bytes are the prefixes, the escape, VEX or EVEX bytes, the opcode, the ModRM and the SIB.
-   Displacement and immediate bytes never decide anything. A decoder of window W sees W bytes. If a
-   deciding byte inside its window is invalid (it belongs to a block that has not arrived), the result
-   is INCOMPLETE. Otherwise, if a deciding byte lies beyond the window, the result is LONG. Otherwise the
-   length is known, even when it exceeds W. The tiles use W = ``FAST_LIMIT`` and the resolver W = 15,
-   which is never LONG.
+   Displacement and immediate bytes never decide anything. If a deciding byte within the 15 bytes is
+   invalid (it belongs to a block that has not arrived), the result is INCOMPLETE. Otherwise the length
+   is known. The decoder module also has a narrower window setting, below which it answers LONG for a
+   deciding byte beyond its window, but the tiles and the resolver both use 15.
 
 Predecode
    Four bits, ``{relative_branch, modrm_present, map[1:0]}``, where map 0 is the one-byte map and 1, 2 and
    3 are 0F, 0F38 and 0F3A (VEX and EVEX give their own map). ``relative_branch`` is set for 70-7F, E0-E3,
-   E8, E9, EB, 0F 80-8F and C7 F8 (XBEGIN). The predecode is 0 for LONG, INCOMPLETE and over-long results.
+   E8, E9, EB, 0F 80-8F and C7 F8 (XBEGIN). The predecode is 0 for INCOMPLETE and over-long results.
 
-Immediate class
-   Three bits ``{moffs, iv, iz}`` for a one-byte opcode in the iz, iv or moffs class, else 0. The long
-   resolution reads it at the position right after a prefix run, where there are no prefixes, and adds
-   the prefixes' effect itself.
-
-Examples (``FAST_LIMIT`` = 11):
+Examples:
 
 ==============================================  ======  ============================================
 Bytes                                           Result  Why
 ==============================================  ======  ============================================
 66 2E 0F 1F 84 00 00 00 00 00                   10      six deciding bytes, SIB, disp32
 66 66 66 66 66 66 2E 0F 1F 84 00 00 00 00 00    15      eleven deciding bytes, all in the window
-2E (11 times) 89 C0                             LONG    the opcode is at index 11
+2E (11 times) 89 C0                             13      eleven prefixes, opcode, ModRM
 2E (11 times) 89 C0, first 6 bytes valid        INC.    byte 6 is a deciding byte and invalid
+2E (14 times) 62 F1 7C 48 10 04                 15      deciding bytes run past index 14
 C4 E2 79 18 C0                                  5       VEX map 0F38, ModRM, no immediate
 48 B8 followed by 8 bytes                       10      REX.W makes iv 8 bytes
 ==============================================  ======  ============================================
@@ -194,63 +188,34 @@ Tile
 ----
 
 The tile is one module, hardened once and placed eight times in R0, so that each tile's west pins face
-the east pins of its western neighbour across the channel.
+the east pins of its western neighbour across the channel. It has no parameter.
 
 Register groups
    A and the spare hold the tile's eight bytes of the block in stage 1 and of the spare entry. B holds
-   the bytes of stage 2. D holds, for each position, its 13-bit decoder entry and its prefix run
-   information. T holds, for each entry, 8 start marks and a 5-bit exit, and for each position its
-   predecode and a long flag, plus the bytes. T5 and T6 are plain copies of T one and two stages later.
-   Every group sits behind its own clock gate, enabled by the band's stage enables (``load_a``,
+   the bytes of stage 2. D holds, for each position, its length, an INCOMPLETE flag and its predecode,
+   and the bytes. T holds, for each entry, the start marks and a 5-bit exit, and for each position its
+   predecode, plus the bytes. Only the marks that can vary are kept: entry e always starts at byte e
+   and never marks a byte before it. T5 and T6 are plain copies of T one and two stages later. Every
+   group sits behind its own clock gate, enabled by the band's stage enables (``load_a``,
    ``load_spare``, ``load_b``, ``load_d``, ``load_t``, ``load_5``, ``load_6``), with ``a_from_spare``
    choosing what A loads.
 
-Byte lookahead
-   A decoder at position j of tile k needs the bytes up to 8k+j+14. The tile gets the 14 bytes that
+Lookahead
+   The decoder at position j of tile k reads the bytes up to 8k+j+14. The tile gets the 14 bytes that
    follow its last byte on ``la_in`` with a valid bit each, and sends west
    ``la_out = {la_in[47:0], B}`` with ``la_valid_out = {la_valid_in[5:0], 8'hFF}``. Each tile thus adds
    its own eight bytes and forwards six. Tile 7's ``la_in`` is the wrap register, whose bytes are valid
    only when the block in A continues the stream of the block in B.
 
-Position lookahead
-   D entries travel the same way a stage later. ``np_out = {np_in[77:0], own eight entries}``, so each
-   tile sees the registered entries of the 14 positions after it. An entry holds the length in [3:0],
-   the status in [5:4] (0 OK, 1 LONG, 2 INCOMPLETE, 3 unavailable), the immediate class in [8:6] and the
-   predecode in [12:9]. Tile 7's ``np_in`` is tied to 14 unavailable entries (13'h030).
-
-Prefix run
-   Beside its decoder each position records the length of the prefix run from it over 15 bytes (0 to
-   15), whether the run holds a 66 or a 67, whether its last byte is a REX with W set, and whether the
-   run stopped at an invalid byte.
-
-Long resolution
-   A LONG position p has a prefix run that pushes its deciding bytes out of the window. Its opcode
-   position is q = p + run. The tile resolves p in stage 3 as follows.
-
-   * If the run is 15 bytes, the length is 15 (the over-long rule).
-   * If the run stopped at an invalid byte, or q's entry is unavailable, p is a STOP.
-   * If q's entry is INCOMPLETE, the byte it misses is byte 64, the first byte of the next block. When
-     all 15 bytes from p are valid, that byte lies 15 or more bytes after p, so the instruction is
-     over-long and its length is 15. Otherwise p is a STOP.
-   * Otherwise the length is min(15, run + len(q) + adjust), and p takes q's predecode (0 if the sum
-     exceeds 15). The adjustment follows q's immediate class: iz subtracts 2 if the run holds a 66 and
-     no REX.W, iv adds 4 with REX.W and else subtracts 2 with a 66, and moffs subtracts 4 with a 67.
-
-   Since p lies in the tile and the run is at most 14 bytes, q is always one of the tile's own 8
-   positions or the 14 after it. q's own decode cannot be LONG, because at most seven deciding bytes
-   follow a prefix run (62 P0 P1 P2 opcode ModRM SIB) and the window is at least eight. A position whose
-   own decode is INCOMPLETE is also a STOP. Only bytes from 64 on can be missing or unavailable, so a
-   STOP always lies at byte 50 or later, and it is always the block's last instruction and crosses
-   byte 63.
-
 Tile chain
    For each entry e (0 to 7) the tile starts at e, marks each start and steps by its length while the
    next start lies inside the tile. The exit is that next start counted from the tile's byte 0 (8 to 22,
-   so it can skip the next tile), or 31 (STOP) when the chain meets a STOP position, whose start is
-   still marked.
+   so it can skip the next tile), or 31 (STOP) when the chain meets an INCOMPLETE position, whose start
+   is still marked. The marks of every entry come from the closure of the next-start relation, formed by
+   three squarings.
 
-In tiles 0 to 3 no STOP can occur, because every byte that a decode from byte 31 or before reads for
-its deciding bytes lies below byte 64.
+Only bytes from 64 on can be invalid, so an INCOMPLETE position lies at byte 50 or later. A STOP is
+therefore always the block's last instruction and crosses byte 63, and tiles 0 to 5 never stop.
 
 Tile ports:
 
@@ -265,10 +230,8 @@ Port                 Dir    Edge        Content
 ``load_*``           in     south       stage enables, and ``a_from_spare``
 ``la_in``            in     east        14 bytes after the tile, byte i at [8i+7:8i]
 ``la_valid_in``      in     east        their valid bits
-``np_in``            in     east        14 entries after the tile, entry i at [13i+12:13i]
 ``la_out``           out    west        ``{la_in[47:0], B}``
 ``la_valid_out``     out    west        ``{la_valid_in[5:0], 8'hFF}``
-``np_out``           out    west        ``{np_in[77:0], D}``, with its own eight D entries
 ``res4_exit``        out    south       T: exit of entry e at [5e+4:5e]
 ``res5_marks``       out    south       T5: marks of entry e at [8e+7:8e], bit j for byte j
 ``res5_exit``        out    south       T5: exits
@@ -276,7 +239,6 @@ Port                 Dir    Edge        Content
 ``res6_marks``       out    south       T6: marks
 ``res6_exit``        out    south       T6: exits
 ``res6_predecode``   out    south       T6: predecode of position j at [4j+3:4j]
-``res6_long``        out    south       T6: position j was resolved as LONG
 ``res6_data``        out    south       T6: bytes
 ===================  =====  ==========  ===========================================================
 
@@ -351,10 +313,9 @@ A crossing stop thus costs M+1 two cycles. If M also mispredicted, the resolver 
 stage-6 correction, which adds the usual cycle. A block that starts a stream needs no resolver, and
 the cut-off instruction of M then keeps its start mark without an end mark or predecode.
 
-A STOP appears in two cases. The next block had not arrived when M left stage 2 (a fetch bubble), so
-the bytes after M were invalid, or a long prefix run starting in tile 6 or 7 puts its opcode past byte
-63, where no position lookahead exists. The second case is a long instruction that crosses the block
-end, and it costs two cycles even with a full pipeline (see Latency and throughput).
+A STOP appears only when the next block had not arrived when M left stage 2 (a fetch bubble), so that
+the bytes after M were invalid and the last instruction needed one of them to decide its length. With
+the fetch link at full rate the wrap register always holds the next block's bytes, and no STOP occurs.
 
 End marks and predecode placement
 ---------------------------------
@@ -398,8 +359,8 @@ Latency and throughput
 ----------------------
 
 Latency is counted from the fetch handshake (cycle 0) to the first cycle of ``dec_valid``. A block
-without contention leaves in cycle 7, with or without its own misprediction, and with any number of
-long instructions inside it. Blocks behind a stall leave correspondingly later.
+without contention leaves in cycle 7, with or without its own misprediction. Blocks behind a stall leave
+correspondingly later.
 
 What costs cycles:
 
@@ -407,23 +368,25 @@ What costs cycles:
 Event                                                    Cost
 =======================================================  ==============================================
 misprediction                                            1 cycle, on the blocks behind it
-long instruction inside the block                        none (resolved in the tile)
-crossing stop (fetch bubble, or a long instruction       2 cycles, on the next block, which leaves in
-crossing the block end)                                  cycle 9 at the earliest
+instruction of any length inside the block               none (every decoder sees 15 bytes)
+crossing stop (after a fetch bubble)                     2 cycles, on the next block, which leaves in
+                                                         cycle 9 at the earliest
 misprediction of a block with a crossing stop            3 cycles on the next block
 ``dec_ready`` low                                        1 cycle per cycle low
 =======================================================  ==============================================
 
-The throughput is one block per cycle, less one cycle per misprediction and two per crossing stop. The
-statement of work allows one cycle per instruction longer than ``FAST_LIMIT``, so a long instruction that
-crosses the block end costs one cycle more than that allowance. This is an open departure. With
-``FAST_LIMIT`` at 15 no instruction is long, and a crossing stop can only follow a fetch bubble.
+With the fetch link at full rate the throughput is one block per cycle, less one cycle per
+misprediction, which meets the statement of work with no instruction longer than the fast-path limit.
+After a fetch bubble that leaves the last instruction of a block open, the next block pays two cycles
+for the resolver on top of the bubble. Under the planned limit of 11 the same cost applied to a long
+instruction that crossed the block end, one cycle more than the statement of work allows for it. The
+15-byte window removes that case.
 
 Blocks with two stalls of their own left in cycle 8 under the first plan (a misprediction and a long
-instruction, or two long instructions). Here such blocks leave in cycle 7, because long instructions
-inside a block cost nothing and a misprediction does not delay its own block. The blocks that leave
-later than cycle 7 without contention are the ones behind a crossing stop: cycle 9 behind a crossing
-stop alone, and cycle 10 when the stopped block also mispredicted (that cycle is counted as contention).
+instruction, or two long instructions). Here such blocks leave in cycle 7, because no instruction is
+long and a misprediction does not delay its own block. The blocks that leave later than cycle 7 without
+contention are the ones behind a crossing stop: cycle 9 behind a crossing stop alone, and cycle 10 when
+the stopped block also mispredicted (that cycle is counted as contention).
 
 Worked example. A stream starts at address 0x4000 (``fetch_addr[63:6]`` = 0x100, index 0x01) at entry
 0, with a cold predictor, so the guess is 32. Bytes 29 to 33 hold a ``call rel32`` (E8), so the first
@@ -496,7 +459,7 @@ Top ports            Clock         Chains
 
 ``scan_out`` has the same numbering. The RTL ties every ``scan_out`` to 0 (the tile's included), and the
 flow connects them. Each tile has its four chain ports on its south edge. Run 008 stitched tile chains
-of 262 flops, band chains of 516 to 519 flops and a ``reg_clk`` chain of 45.
+of 262 flops on the earlier tile, band chains of 516 to 519 flops and a ``reg_clk`` chain of 45.
 
 Floorplan
 ---------
@@ -515,11 +478,13 @@ The main sizes are derived as follows (``flow/outline.tcl`` holds the figures).
 
 Tile area
    The placed tile area is its synthesized cell area times the growth from scan flops, taps, port
-   buffers and repair, first taken as 1.20 and then measured at each tile placement. The core is that
-   area over the 58% utilization. The plan expected 22,000 placed cells. The tile sizing runs in runs/
-   give 8,828 cells (1,057 um2) at ``FAST_LIMIT`` 11 and 10,281 cells (1,203 um2) at 15, so the rule
-   (placed tile nearest 22,000 cells) picks 15, to be confirmed by placement. At 15 the placed cells
-   take about 1,440 um2 and the core about 2,490 um2.
+   buffers and repair (1.20 at first, 1.165 as measured at placement). The core is that area over the
+   58% utilization. The plan expected 22,000 placed cells. The tile sizing runs in runs/ give 8,828
+   cells (1,057 um2) at a window of 11 and 10,281 cells (1,203 um2) at 15, so the rule (placed tile
+   nearest 22,000 cells) sets the window at 15. The long resolution, which finished instructions whose
+   deciding bytes lay beyond a narrower window, then had no work left and was removed, and the tile
+   now synthesizes to 8,301 cells. Its placed area, and with it the outline, is to be measured at the
+   next floorplan run.
 
 Band and strip height
    Both are set by horizontal tracks, not by cell area. M2, M4 and M6 give 1/0.036 + 1/0.048 + 1/0.064,
@@ -531,9 +496,10 @@ Outline
    The width is 8 tiles, 7 channels of 8 um and two end margins of 8 um. The height is the tile plus the
    band, the strip, a 0.54 um halo on each side of the tile row and a 0.54 um die margin on each side.
    The tile's aspect ratio is the free variable. The tile floorplan tries every core width and keeps the
-   one that brings the top nearest 7:1. For a 2,490 um2 core that is a tile core of about 50 x 49 um
-   and a top of about 484 x 69 um. At ``FAST_LIMIT`` 11, run 008 placed a tile die of 49.57 x 48.33 um
-   at 57.4% utilization and a top die of 468.56 x 66.96 um (7.00:1).
+   one that brings the top nearest 7:1. Run 008, on a tile with a window of 11 and the long
+   resolution, placed a tile die of 49.57 x 48.33 um at 57.4% utilization and a top die of
+   468.56 x 66.96 um (7.00:1). The smaller tile of the 15-byte window will give a somewhat smaller
+   outline.
 
 Channels
    The 8 um channels carry only the lookahead wires between facing pins, so their rows are removed. The
@@ -563,7 +529,7 @@ The grid is fed from a 50 um bump array over the whole block. Bump centres lie a
 (25 + 50i, 25 + 50j) um from the block's origin, VDD where i + j is even and VSS where it is odd. Each
 bump feeds its own net's M9 straps inside the 20 um square under it, and only bumps whose square lies
 inside the die count. A die less than 85 um tall therefore holds only the row at 25 um, over the lower
-part of the tiles: 9 bumps, 5 VDD and 4 VSS, on the 468.56 um die of run 008 and on a 484 um die. The grid must carry
+part of the tiles: 9 bumps, 5 VDD and 4 VSS, on the 468.56 um die of run 008. The grid must carry
 the tiles' current from that single row, so the IR run of the top decides whether the outline needs
 more height.
 
@@ -620,7 +586,7 @@ Run                       Content
 ``+test=workload``        sustained stream of compiled code at full rate, the throughput and
                           activity run
 ``+test=virus``           the power-virus stream
-``+test=long``            long instructions and the 15-byte NOP at every position, with a continuing
+``+test=long``            long prefix runs and the 15-byte NOP at every position, with a continuing
                           successor at once, after a gap, or a new stream next
 ``+test=random``          random code, entries, gaps, flushes and ``dec_ready`` patterns
 ``+test=flush``           flushes at every offset into a stream, back to back and at random
@@ -628,7 +594,7 @@ Run                       Content
                           out
 ``+test=backpressure``    streams with mispredictions and crossing stops under every kind of
                           ``dec_ready``
-``+test=predictor``       training, loops, mispredictions together with long instructions, and a
+``+test=predictor``       training, loops, mispredictions together with long prefix runs, and a
                           misprediction of a block that ends in a crossing stop
 ``+test=regs``            every address, CONTROL, STATUS, HOLD and the counters
 ``+test=resets``          each reset alone, idle and in mid-handshake, under traffic, with an access
@@ -636,7 +602,7 @@ Run                       Content
 ========================  ==========================================================================
 
 The workload run prints ``latency_cycles`` (the longest latency of a block without contention, goal 7),
-``workload_excess_cycles`` (cycles beyond one per block, one per misprediction and one per long
-instruction, goal 0) and ``max_latency_cycles`` (any block, no bound). The bench counts a crossing stop
-as one long instruction, so each crossing stop of the stream shows as one excess cycle. The figures of
-every run are to be measured and are reported in runs/.
+``workload_excess_cycles`` (cycles beyond one per block, one per misprediction and one per crossing
+stop, goal 0) and ``max_latency_cycles`` (any block, no bound). A crossing stop costs two cycles, so
+each one in the stream would show as one excess cycle, but a stream at full rate has none. The figures
+of every run are to be measured and are reported in runs/.
