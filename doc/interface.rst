@@ -191,7 +191,7 @@ Address    Name                Access  Content
                                        last, bits 31:16 read 0
 0x04/0x05  BLOCKS low/high     RO      transfers on the decode link
 0x06/0x07  MISPREDICTS         RO      blocks whose guess was wrong
-0x08/0x09  LONG                RO      instructions resolved by the long resolution in the tiles
+0x08/0x09  (unmapped)          RO      read 0
 0x0A/0x0B  INCOMPLETE          RO      crossing stops finished by the resolver
 0x0C/0x0D  BACKPRESSURE        RO      cycles with ``dec_valid`` = 1 and ``dec_ready`` = 0
 0x0E-0x3F  (unmapped)          RO      read 0
@@ -200,13 +200,14 @@ Address    Name                Access  Content
 A write to any address but CONTROL is ignored, and a write to CONTROL takes only ``reg_wdata[1:0]``.
 
 The counters are 48 bits wide and wrap. Only ``rst_n`` clears them, and a read never does. They count
-only while ``counters_enable`` is 1. MISPREDICTS and LONG count a block's events when the block reaches
-the output stage, so a block that a flush then drops stays counted. LONG counts at most one instruction
-per tile and block, which is exact, because a long instruction is longer than 8 bytes. INCOMPLETE counts
-only crossing stops whose next block continues the stream.
+only while ``counters_enable`` is 1. MISPREDICTS counts a block when it reaches the output stage, so a
+block that a flush then drops stays counted. INCOMPLETE counts only crossing stops whose next block
+continues the stream. Addresses 0x08 and 0x09 were planned for a count of instructions longer than the
+decoders' window. With a 15-byte window there are none, so the two addresses are left free and the other
+counters keep their places.
 
-A read of a low word (even address 0x04 to 0x0C) returns bits 31:0 of the counter and, in the same core
-cycle, copies its bits 47:32 into HOLD. A read of a high word (odd address 0x05 to 0x0D) returns HOLD, not
+A read of a low word (0x04, 0x06, 0x0A or 0x0C) returns bits 31:0 of the counter and, in the same core
+cycle, copies its bits 47:32 into HOLD. A read of a high word (0x05, 0x07, 0x0B or 0x0D) returns HOLD, not
 the counter. To read a 48-bit value, read its low word and then its high word with no other low-word read
 between them. The pair is then a snapshot of one instant.
 
