@@ -60,7 +60,7 @@ Findings of the first review
        NOP at byte 31 was decoded as 10 bytes.
      - medium
      - Every tile gets the 14 bytes after it (its neighbour's 8 and 6 forwarded), with the wrap register
-       behind tile 7.
+       behind tile 7, and every decoder reads 15 bytes.
      - ``+test=long`` (the 15-byte NOP and long patterns at every position, with and without a successor)
    * - DR-7
      - On a redirect to entry 10, ``end[9]`` was set from ``start[10]``, so the queue could join the
@@ -72,16 +72,18 @@ Findings of the first review
      - A block with a misprediction and a long instruction, or with two long instructions, left in
        cycle 8.
      - medium
-     - Latency is 7 for a block with no contention. Long instructions inside a block now cost nothing
-       and a misprediction does not delay its own block, so these blocks leave in cycle 7. A block
-       behind a crossing stop leaves in cycle 9 (see the departures below).
+     - Latency is 7 for a block with no contention. With a 15-byte window no instruction is long, and a
+       misprediction does not delay its own block, so no block has two stalls of its own. Only a block
+       behind a crossing stop leaves later, in cycle 9 (see the departures below).
      - ``latency_cycles`` and ``max_latency_cycles`` of ``+test=workload``, ``+test=predictor``
    * - DR-9
      - A full 15-byte slow decoder behind a registered stop position did not fit one cycle.
      - medium
-     - Decoders give every length whose deciding bytes lie in their window, and only long prefix runs
-       need more. These are now resolved in the tile (see the departures below).
-     - placed timing of the tile at SS, ``+test=long``
+     - There is no slow path. Every position decoder reads 15 bytes in its own stage, with each byte
+       decoded as a possible first byte after the prefixes and the result picked by the prefix-run
+       encoder. The resolver, which decodes behind a registered position, has a cycle of its own for
+       the decode.
+     - placed timing of the tile and of the resolver at SS, ``+test=long``
    * - DR-10
      - The 9 um band had about 395 horizontal tracks for about 540 wires.
      - medium
@@ -93,16 +95,15 @@ Findings of the first review
        the tile at 63 to 72% against 58%.
      - medium
      - The core is sized from the synthesized area times the growth measured at placement, and
-       ``FAST_LIMIT`` is set so that the placed tile comes nearest 22,000 cells.
+       ``FAST_LIMIT`` is set so that the placed tile comes nearest 22,000 cells, which gave 15.
      - utilization at the first tile placement and on the routed tile, in runs/
 
 Suggestions not taken:
 
 * Gating ``dec_valid`` or ``fetch_ready`` after their registers with the mismatch (DR-1, DR-3). The spare
   entry and the skid keep every port registered instead.
-* Setting ``FAST_LIMIT`` to 15 to avoid long instructions (DR-9). The parameter is set by the tile's
-  size alone, and the long resolution works at every window from 8 to 15. The tile sizing runs now
-  point to 15 on size grounds.
+* Setting ``FAST_LIMIT`` to 15 only to avoid long instructions (DR-9). The window was set by the tile's
+  size instead. That rule gave 15, and the long resolution was removed afterwards.
 
 Findings of the second review
 -----------------------------
@@ -132,14 +133,15 @@ Findings of the second review
      - The slow path had no result when a prefix run passed byte 63.
      - high
      - Such an instruction is a crossing stop, finished by the resolver from the next block's bytes.
-     - ``+test=long``
+       With the 15-byte window this only happens after a fetch bubble.
+     - ``+test=long`` (successor after a gap)
    * - R2-4
      - A long instruction in bytes 0 to 31 could not be finished in its stall cycle, because cluster 0
        had no re-chain.
      - high
-     - Long positions are resolved inside the tile in stage 3, from the D entries of the 14 positions
-       after the tile, so there is no stall.
-     - ``+test=long``, placed timing of the tile
+     - Long positions were first resolved inside the tile in stage 3, from the D entries of the 14
+       positions after it, with no stall. With the 15-byte window no position is long any more.
+     - ``+test=long``, ``+test=predictor``
    * - R2-5
      - Byte sequences longer than 15 bytes had no defined length.
      - medium
@@ -164,22 +166,23 @@ Departures from the plan
      - Reason
      - Covered by
    * - DP-1
-     - Long resolution moved from the band into the tiles. Each tile passes the registered decoder
-       entries of 14 positions west on ``np_out`` (182 bits across every channel) beside the byte
-       lookahead.
-     - taken
-     - No band bus and no stall cycle for long instructions, and each stage-3 path stays inside one
-       tile and its east neighbours. The price is 182 more pins on each side edge of the tile.
-     - ``+test=long``, placed timing of the tile's stage 3
+     - Long resolution moved from the band into the tiles, and was later removed. It was first built in
+       stage 3 of the tile, from the registered decoder entries of the 14 positions after it, which
+       each tile passed west on a lateral bus (``np_out``, 182 bits across every channel).
+     - taken, then removed
+     - In the tile it needed no band bus and no stall cycle. When the sizing set the window at 15 it had
+       no work left, so the resolution, the lateral bus, the long flags and the LONG counter were
+       removed, and the tile went from 9,992 to 8,301 cells at synthesis.
+     - ``+test=long``, tile sizing record in runs/
    * - DP-2
-     - A long instruction that crosses the block end is a crossing stop, and the resolver costs the next
-       block two cycles (latency 9), one more than the throughput statement allows for a long
-       instruction.
-     - open
+     - The resolver costs the block after a crossing stop two cycles (latency 9). Under the planned
+       window of 11, a long instruction that crossed the block end was such a stop, and it cost one
+       cycle more than the throughput statement allows for a long instruction.
+     - open, after fetch bubbles only
      - The resolver needs one cycle to cut the window from the two blocks and one to decode it with a
-       full 15-byte decoder. Doing both in one cycle was not attempted. With ``FAST_LIMIT`` at 15, which
-       the tile sizing points to, no instruction is long and only a fetch bubble causes a crossing stop.
-     - ``workload_excess_cycles`` (one per such instruction), ``+test=long``, ``+test=predictor``
+       full 15-byte decoder. Doing both in one cycle was not attempted. With the 15-byte window a
+       crossing stop only follows a fetch bubble, which the throughput statement does not cover.
+     - ``+test=long`` (successor after a gap), ``+test=predictor``, ``workload_excess_cycles``
    * - DP-3
      - The output skid has one entry, not two.
      - taken
