@@ -79,8 +79,8 @@ east         none
 ===========  ============================================================================================
 
 The fetch unit should sit north of the block and the decode queues south of it, so that every byte lane
-runs straight through. The outline is long and narrow, about 7:1. It was 468.56 x 66.96 um in run 008
-(``FAST_LIMIT`` 11) and will be about 484 x 69 um if the tile is sized for ``FAST_LIMIT`` 15.
+runs straight through. The outline is long and narrow, about 7:1. It was 468.56 x 66.96 um in run 008,
+and the final size is reported in runs/.
 
 Scan
 ----
@@ -130,5 +130,4 @@ Everything is built from a clean checkout with the installed tools:
 * ``make signoff`` rebuilds every level from the RTL to GDS and runs the sign-off at each level.
 * ``make test`` runs the checks of the continuous integration.
 
-``FAST_LIMIT`` is the window of the tiles' position decoders, and a build picks it up from the make
-variable of that name (default 11). The tool each step uses is listed in tools/README.rst.
+The tool that each step uses is listed in tools/README.rst.
