@@ -1381,10 +1381,15 @@ module ild_tb;
     // A crossing instruction's predecode waits for the next block, which itself ends in a
     // crossing stop; the decode link stops while that block is in stage 6 behind a full
     // output register and skid, and the resolver works on the block behind it
-    for (int delay = 0; delay < 14; delay++) begin
+    // A fetch gap before the third block makes the second block's crossing a stop
+    for (int step = 0; step < 42; step++) begin
+      int delay;
+      int gap;
       logic [511:0] first;
       logic [511:0] second;
       logic [63:6] address;
+      delay = step % 14;
+      gap = step / 14;
       push_drain();
       wait_items();
       first = random_block();
@@ -1404,6 +1409,7 @@ module ild_tb;
       push_block({64{8'h90}}, address - 1, 0, 1'b1);
       push_block(first, address, 0, 1'b0);
       push_block(second, address + 1, 0, 1'b0);
+      if (gap != 0) push_idle(gap);
       push_block(code_block(0, 0), address + 2, 0, 1'b0);
       push_drain();
       wait_items();
