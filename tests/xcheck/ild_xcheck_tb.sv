@@ -102,6 +102,10 @@ module ild_xcheck_tb;
       $error("%.3f ns: reg_ack = %b", $realtime, reg_ack);
       failures++;
     end
+    if (register_watched && !reg_rst_n && reg_ack !== 1'b0) begin
+      $error("%.3f ns: reg_ack is not 0 in reset", $realtime);
+      failures++;
+    end
   end
 
   // Resets from an unknown start
