@@ -86,6 +86,9 @@ def main():
         print(f"power compare: cannot run: {reason}")
         return 2
 
+    print("Each level ran as its netlist under the top's testbench, the rest as RTL, with no cell delays, so glitches are")
+    print("left out. Power is the timer's at the typical corner, from that activity over the whole run and the level's")
+    print("parasitics, and the tile's copy u_tile0 stands for every copy.")
     print(f"{'run':10} {'total mW':>9} {'band mW':>8} {'tile mW':>8} {'copies':>6} {'annotated':>10}")
     for name, run in runs.items():
         print(f"{name:10} {1e3 * run['total']:9.3f} {1e3 * run['band']:8.3f} {1e3 * run['tile']:8.3f} "
