@@ -26,10 +26,14 @@ class CannotRun(Exception):
     pass
 
 
+class ChainBroken(Exception):
+    pass
+
+
 class Module:
     def __init__(self, name):
         self.name = name
-        self.ports = {}  # name: (direction, msb, lsb) with msb None for a scalar
+        self.ports = {}  # name: (direction, (msb, lsb)), with None for a scalar
         self.widths = {}  # wire or port name: (msb, lsb)
         self.instances = []  # (master, name, {pin: [bit keys, msb first]})
         self.assigns = []  # (left bit key, right bit key)
@@ -269,10 +273,6 @@ class Tracer:
                 net = outputs.get((name, "scan_out", exit_bit))
                 if net is None:
                     raise ChainBroken(f"{where}: {name}/scan_out[{exit_bit}] drives nothing")
-
-
-class ChainBroken(Exception):
-    pass
 
 
 def format_key(key):
