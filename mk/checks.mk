@@ -45,7 +45,7 @@ expect_failure = status=0; $(1) > $(2) 2>&1 || status=$$?; \
 # A DEF older than its database is written again by the flow's own target, which runs nothing else.
 stage_def = test -f $(1)/$(CHECK_STAGE).odb -o -f $(1)/$(CHECK_STAGE).odb.def \
     || { echo "$@: $(1)/$(CHECK_STAGE).odb is missing: the layout has not reached $(CHECK_STAGE)"; exit 1; }; \
-  test ! $(1)/$(CHECK_STAGE).odb -nt $(1)/$(CHECK_STAGE).odb.def || $(2) $(CHECK_STAGE).odb.def
+  test ! $(1)/$(CHECK_STAGE).odb -nt $(1)/$(CHECK_STAGE).odb.def || $(2) NUM_CORES=$(CHECK_THREADS) $(CHECK_STAGE).odb.def
 stage_netlist = mkdir -p $(CHECK_NETLISTS) && NETLIST_LEFS="$(2)" NETLIST_DEF=$(3) NETLIST_FILE=$(CHECK_NETLISTS)/$(1).v \
   openroad -exit -no_splash scripts/def_netlist.tcl > $(CHECK_NETLISTS)/$(1).log 2>&1 \
   || { tail -n 5 $(CHECK_NETLISTS)/$(1).log; exit 1; }
