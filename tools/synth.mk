@@ -8,6 +8,7 @@ SYNTH_FLAVOURS ?= RVT LVT
 TILE_SYNTH ?= $(BUILD)/ild_tile/synth
 TOP_SYNTH ?= $(BUILD)/ild_top/synth
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+TILE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ild_tile.json"))["files"]))' 2>/dev/null)
 TILE_VIEW := $(wildcard $(BUILD)/ild_tile/pnr/results/asap7/ild_tile/base/ild_tile_slow.lib)
 
 # A netlist is rebuilt only when the content of its inputs changes, so each folder keeps a hash of them.
@@ -15,11 +16,11 @@ input_hash = mkdir -p $(@D) && { sha256sum $(1) /opt/signoff/sdc.tcl; echo "$(2)
   | sha256sum > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(TILE_SYNTH)/inputs.sha256: FORCE
-	@$(call input_hash,tools/synth.tcl design.json $(RTL_FILES) constraints/ild_tile.func.sdc,$(SYNTH_FLAVOURS))
+	@$(call input_hash,tools/synth.tcl designs/ild_tile.json $(TILE_RTL_FILES) constraints/ild_tile.func.sdc,$(SYNTH_FLAVOURS))
 
 $(TILE_SYNTH)/ild_tile.v: $(TILE_SYNTH)/inputs.sha256
 	gatesyn tools/synth.tcl ild_tile $(TILE_SYNTH) constraints/ild_tile.func.sdc "$(SYNTH_FLAVOURS)" \
-	  $(RTL_FILES) > $(TILE_SYNTH)/synth.log 2>&1 || { tail -20 $(TILE_SYNTH)/synth.log; exit 1; }
+	  $(TILE_RTL_FILES) > $(TILE_SYNTH)/synth.log 2>&1 || { tail -20 $(TILE_SYNTH)/synth.log; exit 1; }
 	@grep -h 'FLOW-040' $(TILE_SYNTH)/synth.log
 
 $(TOP_SYNTH)/inputs.sha256: FORCE
