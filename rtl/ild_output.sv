@@ -37,8 +37,6 @@ module ild_output (
   logic [63:0]  crossing_mask;
   logic [3:0]   crossing_predecode;
   logic [3:0]   carried;
-  logic         carried_enable;
-  logic         carried_clk;
   logic         out_load;
   logic         out_enable;
   logic         skid_enable;
@@ -78,21 +76,10 @@ module ild_output (
     end
   end
 
-  // The carried field is clocked through a gate like the output registers that read it. On the plain
-  // clock, a zero-delay simulation of the gate cells can let those registers see its new value.
-  assign carried_enable = resolved || (take && !stop);
-
-  ild_clock_gate u_carried_gate (
-    .clk(clk),
-    .enable(carried_enable),
-    .scan_en(scan_en),
-    .gated_clk(carried_clk)
-  );
-
-  always_ff @(posedge carried_clk) begin
+  always_ff @(posedge clk) begin
     if (resolved) begin
       carried <= resolved_predecode;
-    end else begin
+    end else if (take && !stop) begin
       carried <= crossing_predecode;
     end
   end
