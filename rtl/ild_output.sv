@@ -47,8 +47,10 @@ module ild_output (
   // end marks
   always_comb begin
     ends = {exit_64, starts[63:1]};
-    if (start && entry != 6'd0) begin
-      ends[entry - 6'd1] = 1'b0;
+    for (int i = 0; i < 63; i++) begin
+      if (start && entry == 6'(i + 1)) begin
+        ends[i] = 1'b0;
+      end
     end
   end
 
@@ -61,9 +63,9 @@ module ild_output (
       if (starts[i] && !crossing_mask[i]) begin
         fields[4*i +: 4] = predecode[4*i +: 4];
       end
-    end
-    if (!start && entry != 6'd0) begin
-      fields[4*(entry - 6'd1) +: 4] = carried;
+      if (!start && entry == 6'(i + 1)) begin
+        fields[4*i +: 4] = carried;
+      end
     end
   end
 
