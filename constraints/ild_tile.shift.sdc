@@ -21,10 +21,30 @@ set_case_analysis 1 [get_ports scan_en]
 
 source /opt/signoff/sdc.tcl
 
-# Every pin gets half of the shift cycle outside the tile
+proc port_bits {bus low high} {
+  set names {}
+  for {set bit $low} {$bit <= $high} {incr bit} { lappend names "${bus}\[$bit\]" }
+  get_ports $names
+}
+
+# Every pin but the lookahead gets half of the shift cycle outside the tile
 set core [at_mean_arrival clk]
-set inputs [get_ports {fetch_data[*] load_* a_from_spare la_in[*] la_valid_in[*] scan_in[*]}]
+set inputs [get_ports {fetch_data[*] load_* a_from_spare scan_in[*]}]
+set outputs [get_ports {res* scan_out[*]}]
 set_input_delay {*}$core -max 5000 $inputs
 set_input_delay {*}$core -min 0 $inputs
-set_output_delay {*}$core -max 5000 [all_outputs]
-set_output_delay {*}$core -min 0 [all_outputs]
+set_output_delay {*}$core -max 5000 $outputs
+set_output_delay {*}$core -min 0 $outputs
+
+# Lookahead: the links join two tiles in this mode too, so they keep the functional budgets, and
+# the bytes that cross the tile from la_in to la_out get the rest of the cycle
+set near [concat [port_bits la_in 0 63] [port_bits la_valid_in 0 7]]
+set far [concat [port_bits la_in 64 111] [port_bits la_valid_in 8 13]]
+set_input_delay {*}$core -max 190 $near
+set_input_delay {*}$core -max 320 $far
+set_input_delay {*}$core -min 0 [concat $near $far]
+set own [concat [port_bits la_out 0 63] [port_bits la_valid_out 0 7]]
+set forwarded [concat [port_bits la_out 64 111] [port_bits la_valid_out 8 13]]
+set_output_delay {*}$core -max 898 $own
+set_output_delay {*}$core -max 768 $forwarded
+set_output_delay {*}$core -min 0 [concat $own $forwarded]
