@@ -19,8 +19,9 @@ namespace eval outline {
   variable tile_growth 1.165
 
   # Horizontal wires at the busiest point of the band, and in the north strip (the wrap bus
-  # plus the tracks of one strap pair)
-  variable band_wires 600
+  # plus the tracks of one strap pair). The band's 600 of the first plan overflowed the global
+  # routes by about 1,000 tracks under tiles 1 and 6, with repair and hold buffers in place.
+  variable band_wires 660
   variable strip_wires 123
 
   # Share of the horizontal tracks on M2, M4 and M6 that signal routing can use
@@ -59,15 +60,20 @@ namespace eval outline {
   }
 
   # Lower left corner of tile k, from the die height and the tile's size
+  # The corner lies on the pitch of M5 across and of M4 up, so that the tile's pins, which sit on
+  # its own tracks, also sit on the top's. It moves down rather than into the strip's halo.
   proc tile_origin {k die_height tile_width tile_height} {
     variable end_margin
     variable channel_width
     variable top_margin
     variable row_halo
-    set site_width [ord::dbu_to_microns [[site] getWidth]]
+    set tech [[ord::get_db] getTech]
+    set pitch_x [ord::dbu_to_microns [[$tech findLayer M5] getPitchX]]
+    set pitch_y [ord::dbu_to_microns [[$tech findLayer M4] getPitchY]]
     set x [expr {$end_margin + $k * ($tile_width + $channel_width)}]
-    set x [expr {$top_margin + round(($x - $top_margin) / $site_width) * $site_width}]
+    set x [expr {round($x / $pitch_x) * $pitch_x}]
     set y [expr {$die_height - $top_margin - [strip_height] - $row_halo - $tile_height}]
+    set y [expr {floor($y / $pitch_y + 1e-6) * $pitch_y}]
     return [list $x $y]
   }
 }

@@ -1,7 +1,10 @@
 # Rows around the tiles, taps and end caps
 
 set block [ord::get_db_block]
-set halo 0.54
+
+# The floorplan leaves 0.54 um between a tile and the rows, but a tile moves down by up to one M4
+# pitch onto the tracks, so rows keep only 0.49 um from it
+set halo 0.49
 set tap_master $::env(TAP_CELL_NAME)
 
 cut_rows -halo_width_x $halo -halo_width_y $halo

@@ -34,5 +34,5 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # The tiles' supply pins are their M6 straps, reached from the M7 straps above them
-define_pdn_grid -name tiles -macro -cells ild_tile -voltage_domains CORE -halo 0.54
+define_pdn_grid -name tiles -macro -cells ild_tile -voltage_domains CORE -halo 0.49
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078

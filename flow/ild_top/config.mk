@@ -6,7 +6,7 @@ export PLATFORM = asap7
 
 # Netlist and constraints
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/../synth/ild_top.v
-export SDC_FILE = $(DESIGN_DIR)/../../constraints/ild_top.func.sdc
+export SDC_FILE = $(DESIGN_DIR)/../../constraints/ild_top.flow.sdc
 # The flow drops SDC_FILE before the clock tree step, whose hook reads the constraints again
 export FLOW_SDC = $(SDC_FILE)
 
@@ -45,13 +45,16 @@ export POST_RESIZE_TCL = $(DESIGN_DIR)/../place_repair.tcl
 # The tiles' clock pins are sinks with the insertion delay of their views, so one bound covers the
 # band's registers and those inside the tiles.
 export PRE_CTS_TCL = $(DESIGN_DIR)/../clock_tree.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 50 \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/../post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# Hold in ps; 10 as in the tile took 2,400 hold buffers at global routing and overflowed the band
+export HOLD_SLACK_MARGIN = 5
 
-# Routing; fill cells alone, since decaps placed after routing can break spacing to the wires
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../top_routing.tcl
+# Fill cells alone, since decaps placed after routing can break spacing to the wires
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 
 # Final report
