@@ -2,6 +2,7 @@
 #
 # make place-tile, place-top       floorplan and placement of each level
 # make cts-tile, route-tile, ...    later stages, from the last database that is still current
+# make route-tile, route-top        detailed route, timing ECO on the routed database, fill cells
 # make final-tile, final-top        filled, extracted and streamed to GDS (the top with the tile's GDS)
 # make views-tile                   LEF and Liberty (slow, typical, fast) of the routed tile for the top
 # make views                        hand-off views of both levels in build/views/
@@ -76,8 +77,10 @@ $(2)/4_cts.odb: $(2)/3_place.odb flow/clock_tree.tcl flow/post_cts.tcl
 $(2)/5_1_grt.odb: $(2)/4_cts.odb
 	$(3) do-5_1_grt
 
-$(2)/5_route.odb: $(2)/5_1_grt.odb
-	$(3) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(2)/5_route.odb: $(2)/5_1_grt.odb tools/eco.tcl
+	$(3) do-5_2_route
+	$(3) run RUN_SCRIPT=$(abspath tools/eco.tcl) RUN_LOG_NAME_STEM=5_2_eco
+	$(3) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(2)/6_final.odb: $(2)/5_route.odb flow/final_layers.tcl flow/final_corners.tcl $(9)
 	$(3) do-finish do-gds
