@@ -1112,6 +1112,100 @@ module ild_tb;
     check_counters("virus");
   endtask
 
+  // Decoder sweep: each instruction form behind every prefix run that keeps it within 15 bytes,
+  // repeated through continuing streams whose entries put it at every byte of a block
+  localparam int SWEEP_FORMS = 44;
+  localparam logic [7:0] SWEEP_PREFIXES [14] = '{8'h2E, 8'h66, 8'hF3, 8'h3E, 8'h67, 8'h48, 8'hF2, 8'h26,
+                                                 8'h40, 8'h64, 8'h4F, 8'h65, 8'h36, 8'hF0};
+
+  function automatic void sweep_form(int kind, ref logic [7:0] body [$]);
+    body.delete();
+    case (kind)
+      0: body = '{8'h90};
+      1: body = '{8'h04, 8'h11};
+      2: body = '{8'h05, 8'h11, 8'h22, 8'h33, 8'h44};
+      3: body = '{8'hB8, 8'h11, 8'h22, 8'h33, 8'h44};
+      4: body = '{8'hA1, 8'h11, 8'h22, 8'h33, 8'h44, 8'h55, 8'h66, 8'h77, 8'h88};
+      5: body = '{8'hC2, 8'h11, 8'h22};
+      6: body = '{8'hC8, 8'h11, 8'h22, 8'h33};
+      7: body = '{8'hE8, 8'h11, 8'h22, 8'h33, 8'h44};
+      8: body = '{8'h6B, 8'hC0, 8'h11};
+      9: body = '{8'h69, 8'hC0, 8'h11, 8'h22, 8'h33, 8'h44};
+      10: body = '{8'h01, 8'h00};
+      11: body = '{8'h01, 8'h45, 8'h11};
+      12: body = '{8'h01, 8'h85, 8'h11, 8'h22, 8'h33, 8'h44};
+      13: body = '{8'h01, 8'h05, 8'h11, 8'h22, 8'h33, 8'h44};
+      14: body = '{8'h01, 8'h04, 8'h11};
+      15: body = '{8'h01, 8'h04, 8'h25, 8'h11, 8'h22, 8'h33, 8'h44};
+      16: body = '{8'h01, 8'h44, 8'h11, 8'h22};
+      17: body = '{8'h01, 8'h84, 8'h11, 8'h22, 8'h33, 8'h44, 8'h55};
+      18: body = '{8'hC6, 8'h00, 8'h11};
+      19: body = '{8'hC6, 8'h08};
+      20: body = '{8'hC7, 8'h00, 8'h11, 8'h22, 8'h33, 8'h44};
+      21: body = '{8'hC7, 8'hF8, 8'h11, 8'h22, 8'h33, 8'h44};
+      22: body = '{8'hF6, 8'h00, 8'h11};
+      23: body = '{8'hF6, 8'h10};
+      24: body = '{8'hF7, 8'hC0, 8'h11, 8'h22, 8'h33, 8'h44};
+      25: body = '{8'h0F, 8'h1F, 8'h00};
+      26: body = '{8'h0F, 8'h05};
+      27: body = '{8'h0F, 8'h84, 8'h11, 8'h22, 8'h33, 8'h44};
+      28: body = '{8'h0F, 8'h70, 8'hC0, 8'h11};
+      29: body = '{8'h0F, 8'hBA, 8'h60, 8'h11, 8'h22};
+      30: body = '{8'h0F, 8'h38, 8'h00, 8'hC0};
+      31: body = '{8'h0F, 8'h3A, 8'h0F, 8'hC0, 8'h11};
+      32: body = '{8'hC5, 8'hF8, 8'h77};
+      33: body = '{8'hC5, 8'hF9, 8'h70, 8'hC0, 8'h11};
+      34: body = '{8'hC5, 8'hF9, 8'h58, 8'h04, 8'h24};
+      35: body = '{8'hC4, 8'hE2, 8'h79, 8'h18, 8'h40, 8'h11};
+      36: body = '{8'hC4, 8'hE3, 8'h79, 8'h0F, 8'hC0, 8'h11};
+      37: body = '{8'hC4, 8'hE1, 8'h79, 8'hC2, 8'hC0, 8'h11};
+      38: body = '{8'h62, 8'hF1, 8'h7C, 8'h48, 8'h58, 8'h44, 8'h11, 8'h22};
+      39: body = '{8'h62, 8'hF3, 8'h7D, 8'h48, 8'h0F, 8'hC0, 8'h11};
+      40: body = '{8'h0F, 8'h0F, 8'hC0, 8'h11};
+      41: body = '{8'hA8, 8'h11};
+      42: body = '{8'h70, 8'h11};
+      default: body = '{8'hD8, 8'hC0};
+    endcase
+  endfunction
+
+  // For a length that shares a factor with 64, each stream reaches only some byte positions,
+  // so one stream is made per residue
+  task automatic sweep_decoders();
+    logic [7:0] body [$];
+    logic [7:0] instruction [$];
+    window_t window;
+    decode_result_t result;
+    int length;
+    int streams;
+    int blocks;
+    for (int kind = 0; kind < SWEEP_FORMS; kind++) begin
+      sweep_form(kind, body);
+      for (int run = 0; run + body.size() <= MAX_LENGTH; run++) begin
+        // operand and address size prefixes and REX.W resize some immediates
+        instruction.delete();
+        for (int k = 0; k < run; k++) instruction.push_back(SWEEP_PREFIXES[(k + run + kind) % 14]);
+        foreach (body[k]) instruction.push_back(body[k]);
+        for (int k = 0; k < MAX_LENGTH; k++) window[k] = (k < instruction.size()) ? instruction[k] : 8'h11;
+        result = decode_instruction(window, MAX_LENGTH, MAX_LENGTH);
+        while (instruction.size() > result.length) void'(instruction.pop_back());
+        while (instruction.size() < result.length) instruction.push_back(8'h11);
+        length = instruction.size();
+        streams = 1;
+        while (length % (2 * streams) == 0) streams *= 2;
+        blocks = length / streams + 1;
+        for (int stream = 0; stream < streams; stream++) begin
+          code.delete();
+          while (code.size() < BLOCK_BYTES * (blocks + 1))
+            foreach (instruction[k]) code.push_back(instruction[k]);
+          next_address = random_address();
+          push_block(code_block(stream, 0), next_address, stream, 1'b1);
+          for (int k = 1; k < blocks; k++) push_block(code_block(0, 0), next_address + 58'(k), 0, 1'b0);
+        end
+        while (items.size() > 64) @(negedge clk);
+      end
+    end
+  endtask
+
   // Long instructions at every position: the case file as one stream, then each pattern
   // behind a start at every entry, with a continuing successor at once, after a gap, or
   // with the next block a new stream
@@ -1143,18 +1237,22 @@ module ild_tb;
       end
       push_drain();
     end
-    // a 15-byte NOP at each position, with and without a successor in every way
+    // a 15-byte NOP at each position, with and without a successor in every way; a new stream
+    // after a drain must not wait for the resolver behind the crossing stop
     for (int position = 0; position < BLOCK_BYTES; position++) begin
-      for (int successor = 0; successor < 3; successor++) begin
+      for (int successor = 0; successor < 4; successor++) begin
         code.delete();
         code_pattern(0);
         next_address = random_address();
         push_block(code_block(position, 0), next_address, position, 1'b1);
-        if (successor == 1) push_drain();
-        if (successor != 2) push_block(code_block(0, 0), next_address + 1, 0, 1'b0);
+        if (successor == 1 || successor == 3) push_drain();
+        if (successor < 2) push_block(code_block(0, 0), next_address + 1, 0, 1'b0);
         else push_new_stream();
       end
     end
+    push_drain();
+    wait_items();
+    sweep_decoders();
     push_drain();
     wait_items();
     $display("long: longest latency %0d cycles", latency_any);
