@@ -4,30 +4,55 @@ Runs
 Each row is one run of the layout flow, from a synthesized netlist to the stage it reached, at the SS
 corner (0.63 V, 100 C) with ``clk`` at 1111 ps. Placed timing uses estimated wires and ideal clocks, so
 hold is only read there and is repaired after the clock tree. WNS is the worst setup slack and TNS the
-sum of the failing ones, both in ps. Overflow counts the tracks above the adjusted capacity when the
-placed design is routed globally as a trial (a dash where that was not done). DRC needs a detailed
-route. Area is the standard-cell area in um2 with taps, and for the tile its share of the core.
+sum of the failing ones, both in ps, at the last stage reached. From run 010 on, hold is the fast
+corner's (FF, 0.77 V), also in ps. Overflow counts the tracks above the adjusted capacity, at the end of
+the global-routing stage from run 010 on, and before that when the placed design was routed globally
+as a trial (a dash where that was not done). DRC counts the detailed router's violations. Area is the
+standard-cell area in um2 with taps, and for the tile its share of the core, and for the top its own
+cells without the tiles.
 
-===  =====  ======  =======  =======  =====  ========  ===  ============  ================================
-Run  Level  Stage   WNS      TNS      Hold   Overflow  DRC  Area          Record
-===  =====  ======  =======  =======  =====  ========  ===  ============  ================================
-001  tile   placed  -5.9     -5.9     -9.9   \-        \-   1,319 (58%)   `First placement`_
-001  top    placed  -604.1   -36,688  +5.7   4,596     \-   3,888         `First placement`_
-002  tile   placed  +25.9    0        -9.9   \-        \-   1,319 (58%)   `Setup repair at placement`_
-002  top    placed  -63.6    -565     +5.7   \-        \-   3,881         `Setup repair at placement`_
-003  top    placed  -154.7   -2,404   +5.8   \-        \-   3,933         `Wrap register region`_
-004  top    placed  -63.6    -565     +5.7   \-        \-   3,881         `Long nets on thick layers`_
-005  top    placed  -62.8    -334     +5.7   \-        \-   \-            `Long nets on thick layers`_
-006  top    placed  met      0        \-     3,682     \-   3,823         `Long nets on thick layers`_
-007  tile   placed  +27.0    0        -9.9   0         \-   1,314 (57%)   `Scan enable tree`_
-007  top    placed  +18.3    0        \-     3,409     \-   \-            `Scan enable tree`_
-008  tile   placed  +27.0    0        -9.9   0         \-   1,314 (57%)   `Current netlists`_
-008  top    placed  +42.4    0        +6.4   1,736     \-   3,697         `Current netlists`_
-009  tile   placed  +26.1    0        -9.9   \-        \-   1,557 (57%)   `Current netlists`_
-===  =====  ======  =======  =======  =====  ========  ===  ============  ================================
+===  =====  ======  ======  ========  =====  ========  ===  ===========  =================================
+Run  Level  Stage   WNS     TNS       Hold   Overflow  DRC  Area         Record
+===  =====  ======  ======  ========  =====  ========  ===  ===========  =================================
+001  tile   placed  -5.9    -5.9      -9.9   \-        \-   1,319 (58%)  `First placement`_
+001  top    placed  -604.1  -36,688   +5.7   4,596     \-   3,888        `First placement`_
+002  tile   placed  +25.9   0         -9.9   \-        \-   1,319 (58%)  `Setup repair at placement`_
+002  top    placed  -63.6   -565      +5.7   \-        \-   3,881        `Setup repair at placement`_
+003  top    placed  -154.7  -2,404    +5.8   \-        \-   3,933        `Wrap register region`_
+004  top    placed  -63.6   -565      +5.7   \-        \-   3,881        `Long nets on thick layers`_
+005  top    placed  -62.8   -334      +5.7   \-        \-   \-           `Long nets on thick layers`_
+006  top    placed  met     0         \-     3,682     \-   3,823        `Long nets on thick layers`_
+007  tile   placed  +27.0   0         -9.9   0         \-   1,314 (57%)  `Scan enable tree`_
+007  top    placed  +18.3   0         \-     3,409     \-   \-           `Scan enable tree`_
+008  tile   placed  +27.0   0         -9.9   0         \-   1,314 (57%)  `Current netlists`_
+008  top    placed  +42.4   0         +6.4   1,736     \-   3,697        `Current netlists`_
+009  tile   placed  +26.1   0         -9.9   \-        \-   1,557 (57%)  `Current netlists`_
+010  tile   final   +7.8    0         +11.4  0         0    1,081 (57%)  `Tile to GDS and sign-off`_
+011  top    placed  -212.8  -14,361   \-     \-        \-   \-           `Scan enable at the top`_
+012  top    tree    +26.1   0         +10.0  \-        \-   \-           `Tile pins off the top's tracks`_
+013  top    grt     -163.1  -16,466   +1.3   7,810     \-   \-           `Top congestion`_
+014  top    grt     -398.8  -110,997  +10.1  7,645     \-   \-           `Top congestion`_
+015  top    grt     -331.9  -63,633   +7.9   3,804     \-   \-           `Top congestion`_
+016  top    grt     -60.5   -2,060    +1.7   1,114     \-   \-           `Top congestion`_
+017  top    grt     +17.1   0         +10.6  954       \-   \-           `Top congestion`_
+018  tile   final   +8.6    0         +11.0  0         0    1,081 (57%)  `Top congestion`_
+018  top    grt     +0.5    0         +10.8  29        \-   \-           `Top congestion`_
+019  top    grt     -5.0    -8.9      +7.7   36        \-   \-           `Top congestion`_
+020  top    grt     +0.9    0         +9.2   53        \-   \-           `Top congestion`_
+021  top    grt     +10.3   0         +7.7   44        \-   \-           `Top congestion`_
+022  top    final   +3.5    0         +6.5   23        0    \-           `Top routed`_
+023  tile   signed  +27.8   0         +10.6  0         0    1,081 (57%)  `Top routed`_
+023  top    final   +19.6   0         +5.9   54        0    3,991        `Top routed`_
+===  =====  ======  ======  ========  =====  ========  ===  ===========  =================================
 
 Run 009 is the tile at ``FAST_LIMIT`` 15, placed for its cell count only. The tile sizing by
 ``FAST_LIMIT`` at synthesis is in `Tile sizing by FAST_LIMIT`_.
+
+From run 010 on the tile has the 15-byte window in every position decoder and no long resolution
+(8,390 cells at synthesis). Stage "tree" is after the clock tree and its repairs, "grt" after global
+routing and its repairs, "final" the extracted layout with fill and GDS, and "signed" a whole
+sign-off run, whose own figures then stand in the row. The sign-off reports' check lines are in
+``signoff-tile.txt`` and ``signoff-top.txt``.
 
 .. _First placement: 001-first-placement.rst
 .. _Setup repair at placement: 002-placement-repair.rst
@@ -36,3 +61,8 @@ Run 009 is the tile at ``FAST_LIMIT`` 15, placed for its cell count only. The ti
 .. _Scan enable tree: 007-scan-enable-tree.rst
 .. _Current netlists: 008-current-netlists.rst
 .. _Tile sizing by FAST_LIMIT: sizing.rst
+.. _Tile to GDS and sign-off: 010-tile-layout.rst
+.. _Scan enable at the top: 011-top-scan-enable.rst
+.. _Tile pins off the top's tracks: 012-top-pin-access.rst
+.. _Top congestion: 013-top-congestion.rst
+.. _Top routed: 022-top-routed.rst
