@@ -106,6 +106,7 @@ if {[llength $unclocked] > 0} {
   utl::error FLW 911 "[llength $unclocked] scan flops are in no chained clock domain, such as [lrange $unclocked 0 4]"
 }
 
+set port_buffers {}
 dict for {clock bits} [dict get $chain_ports $design] {
   set members {}
   foreach inst $scan_flops {
@@ -166,7 +167,23 @@ dict for {clock bits} [dict get $chain_ports $design] {
       $out disconnect
       remove_dead_cone $tied
     }
-    $out connect $previous
+
+    # The port gets a buffer of its own beside it, since the placer buffered the ports while scan_out
+    # was still tied
+    regexp {_ASAP7_75t_(\w+)$} [[[lindex $chain end] getMaster] getName] -> flavor
+    set buffer_master [$db findMaster BUFx4_ASAP7_75t_$flavor]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$bit"]
+    set pin [$out getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    set port_net [odb::dbNet_create $block "scan_out\[$bit\]"]
+    [$buffer findITerm Y] connect $port_net
+    $out connect $port_net
+    lappend port_buffers $buffer
     utl::info FLW 913 "Chain scan_in\[$bit\] to scan_out\[$bit\] ($clock): [llength $chain] flops"
   }
 }
@@ -267,8 +284,8 @@ while {[llength $sinks] > $limit} {
 }
 global_connect
 
-# scan_en is constant in the functional constraints, so timing repair would otherwise take the
-# tree apart again as buffers that gain nothing
-foreach buffer $tree {
+# Repairs would take the enable tree apart again and merge the port buffers into the chains' last
+# nets, so both stay as built
+foreach buffer [concat $tree $port_buffers] {
   set_dont_touch [sta::db_inst_to_sta $buffer]
 }
