@@ -9,11 +9,11 @@ gds = "build/ild_top/pnr/results/asap7/ild_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/ild_top.func.sdc", "constraints/scan_off.sdc"]
+sdc = ["constraints/ild_top.func.sdc", "constraints/scan_off.sdc", "constraints/ild_top.marks.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ild_top.shift.sdc"]
+sdc = ["constraints/ild_top.shift.sdc", "constraints/ild_top.marks.sdc"]
 
 # Hardened tile, built and characterised by the tile's own flow
 [[macro]]
@@ -28,6 +28,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the RTL ties scan_out to 0"
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = [
+  "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]",
+  "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]",
+  "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]",
+  "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]",
+  "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+  "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]",
+]
+reason = "CONTROL is the only writable register and holds two bits, so the register port keeps reg_wdata[1:0] alone"
 
 # Register port crossings
 [[crossing]]
