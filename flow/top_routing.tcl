@@ -1,8 +1,8 @@
 # Global routing capacity of the top's horizontal layers
 #
 # East-west wires can run only in the band and the strip, since the tiles take M1 to M6. The
-# platform keeps a quarter of every layer back for the detailed router; M4 and M6 carry no cell
-# pins, so they keep back less.
+# platform keeps a quarter of every layer back for the detailed router. M4 and M6 carry no cell
+# pins and keep back 15%, and M2, among the cells' pins, 20%.
 
 set_global_routing_layer_adjustment M2 0.20
 set_global_routing_layer_adjustment M3 0.25
