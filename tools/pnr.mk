@@ -95,6 +95,7 @@ $(eval $(call pnr_level,ild_tile,$(TILE_RESULTS),$(TILE_FLOW),$(TILE_NETLIST) $(
 $(eval $(call pnr_level,ild_top,$(TOP_RESULTS),$(TOP_FLOW),$(TOP_NETLIST) $(TOP_SDC),flow/top_outline.tcl flow/top_pins.tcl,flow/top_macros.tcl,flow/top_pdn.tcl,$(TILE_VIEW_FILES),$(TILE_RESULTS)/6_final.gds))
 
 $(TOP_RESULTS)/3_4_place_resized.odb: tools/long_nets.tcl
+$(TOP_RESULTS)/5_1_grt.odb: flow/top_routing.tcl
 
 # Timing views, one corner a session, from the stage's constraints without driving cells: a
 # driving cell on the clock port would be counted into every arc of the model. $(1) level,
