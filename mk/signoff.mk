@@ -1,0 +1,26 @@
+# make signoff        both levels from their sources to GDS, the whole sign-off of the tile and then of
+#                     the top, and the project's own checks of the layout (make checks)
+# make signoff-tile   the tile's layout and its whole sign-off alone
+# make signoff-top    the same for the top, after the tile's
+#
+# Every step runs even where an earlier one fails, and the target fails at the end if any did. The
+# layout restarts from the first stage whose inputs changed, so a clean checkout builds everything.
+
+SIGNOFF_CORES ?= 8
+
+signoff_step = $(1) || { echo "signoff: failed: $(1)"; status=1; }
+
+signoff-tile: final-tile views-tile
+	signoff run signoff/ild_tile.toml -j $(SIGNOFF_CORES)
+
+signoff-top: final-top
+	signoff run signoff/ild_top.toml -j $(SIGNOFF_CORES)
+
+signoff:
+	@status=0; \
+	$(call signoff_step,$(MAKE) --no-print-directory signoff-tile); \
+	$(call signoff_step,$(MAKE) --no-print-directory signoff-top); \
+	$(call signoff_step,$(MAKE) --no-print-directory -k checks); \
+	exit $$status
+
+.PHONY: signoff signoff-tile signoff-top
