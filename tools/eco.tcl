@@ -9,12 +9,15 @@ load_design 5_2_route.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 file copy -force $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route.unrepaired.odb
 
+# ECO_SETUP_MARGIN and ECO_HOLD_MARGIN, where a level sets them, take the place of the flow's margins
 set margins {}
-if {[info exists ::env(SETUP_SLACK_MARGIN)]} {
-  lappend margins -setup_margin $::env(SETUP_SLACK_MARGIN)
-}
-if {[info exists ::env(HOLD_SLACK_MARGIN)]} {
-  lappend margins -hold_margin $::env(HOLD_SLACK_MARGIN)
+foreach {option eco flow} {-setup_margin ECO_SETUP_MARGIN SETUP_SLACK_MARGIN -hold_margin ECO_HOLD_MARGIN HOLD_SLACK_MARGIN} {
+  foreach name [list $eco $flow] {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+      lappend margins $option $::env($name)
+      break
+    }
+  }
 }
 repair_routed_timing {*}$margins -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
