@@ -51,6 +51,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/../post_cts.tcl
 # Hold in ps; 10 as in the tile took 2,400 hold buffers at global routing and overflowed the band
 export HOLD_SLACK_MARGIN = 5
+# The routed database's repair aims further: sign-off read the hold of input ports 7 ps below the
+# flow's fast corner, and its typical corner, which the flow does not time, alike
+export ECO_HOLD_MARGIN = 12
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../top_routing.tcl
