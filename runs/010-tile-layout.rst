@@ -43,27 +43,29 @@ tile, so a byte forwarded from ``la_in`` to ``la_out`` had 5,000 + 5,000 ps outs
 The lookahead links join two tiles in shift mode too, so they now keep their functional budgets
 (190 and 320 ps in, 898 and 768 ps out), in the SDC and in the sign-off configuration.
 
-Second sign-off
----------------
+Later sign-off
+--------------
 
-Run 018 changed the tile's outline to 46.1 x 42.9 um (see `Top congestion`_) and the sign-off was run
-again on that layout, with the figures recorded in ``runs/signoff.csv``. It passed every check in
-20 minutes (``runs/signoff-tile.txt``).
+Run 018 changed the tile's outline to 46.1 x 42.9 um (see `Top congestion`_). The whole sign-off ran
+again on that layout in run 023, with the figures recorded in ``runs/signoff.csv``, and then in runs
+025 and 026, after the stitching step gave each ``scan_out`` port its own buffer. Each run passed every
+check, in 19 to 20 minutes on 4 threads (``runs/signoff-tile.txt`` has run 026).
 
-==========================  ===============  ===============
-Figure                      First sign-off   Second sign-off
-==========================  ===============  ===============
-Verdict                     FAIL             PASS
-Setup slack                 -113.8 ps        +27.8 ps
-Hold slack                  +10.9 ps         +10.6 ps
-Constant outputs listed     0 of 80          80 of 80
-Die                         45.5 x 43.7 um   46.1 x 42.9 um
-Cell area                   1,081 um2        1,081 um2
-Power (virus)               2.13 mW          2.14 mW
-==========================  ===============  ===============
+==========================  ===============  ===============  ===============
+Figure                      Run 010          Run 023          Run 026
+==========================  ===============  ===============  ===============
+Verdict                     FAIL             PASS             PASS
+Setup slack                 -113.8 ps        +27.8 ps         +23.1 ps
+Hold slack                  +10.9 ps         +10.6 ps         +10.0 ps
+Constant outputs listed     0 of 80          80 of 80         80 of 80
+Die                         45.5 x 43.7 um   46.1 x 42.9 um   46.1 x 42.9 um
+Cell area                   1,081 um2        1,081 um2        1,079 um2
+Power (virus)               2.13 mW          2.14 mW          2.13 mW
+Static IR drop              \-               \-               0.21% (of 0.7%)
+==========================  ===============  ===============  ===============
 
-Sign-off reads the setup slack 20 ps better than the flow's own final report (+7.8 ps), and the hold
-slack within 1 ps.
+Sign-off reads the setup slack 15 to 20 ps better than the flow's own final report (+7.3 ps in run
+026), and the hold slack within 1 ps.
 
 .. image:: 023-tile-routed.png
 

@@ -27,7 +27,7 @@ Run  Level  Stage   WNS     TNS       Hold   Overflow  DRC  Area         Record
 008  tile   placed  +27.0   0         -9.9   0         \-   1,314 (57%)  `Current netlists`_
 008  top    placed  +42.4   0         +6.4   1,736     \-   3,697        `Current netlists`_
 009  tile   placed  +26.1   0         -9.9   \-        \-   1,557 (57%)  `Current netlists`_
-010  tile   final   +7.8    0         +11.4  0         0    1,081 (57%)  `Tile to GDS and sign-off`_
+010  tile   final   +7.8    0         +11.4  0         0    1,093 (58%)  `Tile to GDS and sign-off`_
 011  top    placed  -212.8  -14,361   \-     \-        \-   \-           `Scan enable at the top`_
 012  top    tree    +26.1   0         +10.0  \-        \-   \-           `Tile pins off the top's tracks`_
 013  top    grt     -163.1  -16,466   +1.3   7,810     \-   \-           `Top congestion`_
@@ -35,14 +35,20 @@ Run  Level  Stage   WNS     TNS       Hold   Overflow  DRC  Area         Record
 015  top    grt     -331.9  -63,633   +7.9   3,804     \-   \-           `Top congestion`_
 016  top    grt     -60.5   -2,060    +1.7   1,114     \-   \-           `Top congestion`_
 017  top    grt     +17.1   0         +10.6  954       \-   \-           `Top congestion`_
-018  tile   final   +8.6    0         +11.0  0         0    1,081 (57%)  `Top congestion`_
+018  tile   final   +8.6    0         +11.0  0         0    \-           `Top congestion`_
 018  top    grt     +0.5    0         +10.8  29        \-   \-           `Top congestion`_
 019  top    grt     -5.0    -8.9      +7.7   36        \-   \-           `Top congestion`_
 020  top    grt     +0.9    0         +9.2   53        \-   \-           `Top congestion`_
 021  top    grt     +10.3   0         +7.7   44        \-   \-           `Top congestion`_
 022  top    final   +3.5    0         +6.5   23        0    \-           `Top routed`_
-023  tile   signed  +27.8   0         +10.6  0         0    1,081 (57%)  `Top routed`_
-023  top    final   +19.6   0         +5.9   54        0    3,991        `Top routed`_
+023  tile   signed  +27.8   0         +10.6  0         0    \-           `Top routed`_
+023  top    signed  +37.4   0         +7.5   54        0    3,991        `Top routed`_
+024  top    final   -99.1   -1,267    +7.8   33        0    \-           `Top routed`_
+025  tile   signed  +30.7   0         +10.7  0         0    \-           `Top routed`_
+025  top    final   +0.2    0         +5.6   59        0    \-           `Top routed`_
+026  tile   signed  +23.1   0         +10.0  0         0    1,091 (58%)  `Top routed`_
+026  top    signed  +17.3   0         -2.5   111       0    4,144        `Top routed`_
+027  top    signed  +17.3   0         +4.3   111       0    4,157        `Top routed`_
 ===  =====  ======  ======  ========  =====  ========  ===  ===========  =================================
 
 Run 009 is the tile at ``FAST_LIMIT`` 15, placed for its cell count only. The tile sizing by
