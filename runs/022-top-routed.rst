@@ -90,5 +90,23 @@ it the overflow and the cluster 1 path.
 
 .. image:: 023-top-routed.png
 
-Not checked here: the project's own flat timing, scan shift, SLVT share, power comparison and IR
-maps on the routed layout (``make checks``).
+The project's own checks (``make checks``) then ran on the layouts of runs 026 (tile) and 027 (top):
+
+==================  ========  ======================================================================
+Check               Result    Figures
+==================  ========  ======================================================================
+Four-state start    pass      no control output unknown after reset
+SLVT share          pass      8.3% of 106,472 cells, at most 32%
+Power comparison    pass      the virus draws 1.67 times the workload's power (26.4 against 15.8 mW)
+IR maps             pass      tile 0.27% (of 0.875%), top 1.25% (of 2.125%) at 1.25 times the virus
+Flat timing         fail      setup -18.2 ps (func, SS), hold +3.3 ps (FF), skew 39 to 40 ps over all
+                              10,694 registers, within 100 ps
+Scan shift          fail      the tile's four chains shift; the top's chains 27 and 38 stop at clock
+                              inverters (CKINVDC) that the band's repair put on the chain nets
+==================  ========  ======================================================================
+
+The flat setup miss is tile 7's ``scan_out[3]`` through the band to ``scan_out[31]`` on the west edge,
+against the scan ports' 556 ps in functional mode. Timed with the tile's view, as sign-off does, the
+same path meets. The scan shift script stops at the repair's CKINVDC cells, which are inverters:
+followed through them, chain 38 reaches ``u_output.g_lane[5].skid_lane[64]`` and chain 27 reaches
+``scan_out[27]``. Both stand in ``signoff/pending``.
