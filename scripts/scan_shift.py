@@ -17,7 +17,8 @@ from pathlib import Path
 HARNESS = Path(__file__).resolve().parent.parent / "tests" / "scan" / "scan_shift_tb.sv"
 PATTERN_BITS = 256
 BUFFERS = re.compile(r"^(BUF|HB)")
-INVERTERS = re.compile(r"^INV")
+# Clock inverters (CKINVDC) serve as repeaters too, where repair picked them for a chain net
+INVERTERS = re.compile(r"^(INV|CKINV)")
 SCAN_FLOPS = re.compile(r"^SDF")
 OTHER_FLOPS = re.compile(r"^(DFF|ASYNC_DFF)")
 
