@@ -53,6 +53,7 @@ Ports                           Edge      Clock             Budget (in and out)
 ``rst_n``                       west      ``clk``           610 ps
 ``reg_*``                       west      ``reg_clk``       4 ns
 ``scan_in``, ``scan_out``       west      chain's clock     half of the period
+                                and east
 ==============================  ========  ================  =======================================
 
 ``rst_n`` takes the budget of ``flush`` because the core's reset controller sits with the retirement
@@ -74,8 +75,10 @@ south        ``dec_data``, ``dec_start``, ``dec_end`` and ``dec_predecode`` of b
              ``dec_valid`` and ``dec_addr`` under tile 0, and ``clk`` and ``dec_ready`` at the middle of
              the edge, on M5
 west         from the south up: ``flush``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, the register port,
-             ``scan_en``, then ``scan_in`` and ``scan_out`` in pairs, on M4
-east         none
+             ``scan_en``, then ``scan_in`` and ``scan_out`` in pairs for chains 0 to 15, 32 to 35 and
+             40, on M4
+east         ``scan_in`` and ``scan_out`` in pairs for chains 16 to 31 and 36 to 39, beside the band,
+             on M4
 ===========  ============================================================================================
 
 The fetch unit should sit north of the block and the decode queues south of it, so that every byte lane

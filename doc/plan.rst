@@ -511,7 +511,10 @@ Pins
    predecode) sits on the south edge under the same lane, with ``dec_valid`` and ``dec_addr`` under
    tile 0. ``clk`` and ``dec_ready`` are at the middle of the south edge, in the channel between tiles 3
    and 4. The west edge holds, from the south up, ``flush``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, the
-   register port, ``scan_en`` and the scan pairs. On the tile, byte j's pins sit over lane j on the
+   register port, ``scan_en`` and the scan pairs of the west half (tiles 0 to 3, the band's chains 32
+   to 35 and the register port's chain). The scan pairs of the east half (tiles 4 to 7 and the band's
+   chains 36 to 39) sit on the east edge beside the band, so that no chain crosses the whole block to
+   its port. On the tile, byte j's pins sit over lane j on the
    north edge on M5, the results of entry, position or byte j under lane j on the south edge, the clock
    exactly at the middle of the south edge with the enables and scan beside it, and lookahead position
    i at the same height on the east and west edges on M4, so that facing pins line up across the channel.

@@ -1,4 +1,4 @@
-# Top pins: fetch north over each tile's lanes, decode south under them, the rest west
+# Top pins: fetch north over each tile's lanes, decode south under them, the rest west and east
 
 source [file join [file dirname [info script]] outline.tcl]
 source [file join [file dirname [info script]] pins.tcl]
@@ -50,10 +50,24 @@ set middle [expr {$width / 2}]
 place_pin -pin_name clk -layer M5 -location [list [expr {$middle - 0.5}] 0] -force_to_die_boundary
 place_pin -pin_name dec_ready -layer M5 -location [list [expr {$middle + 0.5}] 0] -force_to_die_boundary
 
+# Scan chains of the west half (tiles 0 to 3, the band's western columns and the register port)
+# leave on the west edge, those of the east half on the east edge. Tile 7's chains crossed the whole
+# band to the west edge and missed the scan ports' functional budget in flat timing.
+proc chain_pins {bits} {
+  set names {}
+  foreach bit $bits {
+    lappend names "scan_in\[$bit\]" "scan_out\[$bit\]"
+  }
+  return $names
+}
+set west_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 32 33 34 35 40}
+set east_chains {16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31 36 37 38 39}
+
 # West, from the south up: core controls and the register port beside the band, then test
 set names [concat flush rst_n reg_clk reg_rst_n reg_req reg_write [pins::bits reg_addr 0 6] \
-  [pins::bits reg_wdata 0 32] reg_ack [pins::bits reg_rdata 0 32] scan_en]
-for {set bit 0} {$bit < 41} {incr bit} {
-  lappend names "scan_in\[$bit\]" "scan_out\[$bit\]"
-}
+  [pins::bits reg_wdata 0 32] reg_ack [pins::bits reg_rdata 0 32] scan_en [chain_pins $west_chains]]
 pins::spread $names west M4 $outline::top_margin [expr {$height - $outline::top_margin}]
+
+# East, beside the band: the wrap register's fence fills the rows east of tile 7, and the port
+# buffers of the chains are placed next to their pins
+pins::spread [chain_pins $east_chains] east M4 $outline::top_margin [expr {$outline::top_margin + [outline::band_height]}]

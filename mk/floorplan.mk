@@ -19,7 +19,8 @@ check-floorplan: $(TILE_PLACED_DEF) $(TOP_PLACED_DEF)
 	$(CHECK_TILE) --def $(TILE_PLACED_DEF) --config flow/ild_tile/config.mk
 	$(CHECK_TOP) --def $(TOP_PLACED_DEF) --config flow/ild_top/config.mk
 
-# A mirrored tile, a clock pin off the middle and a tile routed up to M7 must each be caught
+# A mirrored tile, a clock pin off the middle, a tile routed up to M7 and tile 7's scan output on the
+# west edge must each be caught
 check-floorplan-fails: $(TILE_PLACED_DEF) $(TOP_PLACED_DEF)
 	mkdir -p $(CHECKS)
 	sed 's/\(- u_tile3 ild_tile .*\) N ;/\1 FS ;/' $(TOP_PLACED_DEF) > $(CHECKS)/mirrored_tile.def
@@ -31,7 +32,10 @@ check-floorplan-fails: $(TILE_PLACED_DEF) $(TOP_PLACED_DEF)
 	sed 's/^export MAX_ROUTING_LAYER = M6/export MAX_ROUTING_LAYER = M7/' flow/ild_tile/config.mk > $(CHECKS)/m7_config.mk
 	$(CHECK_TILE) --def $(TILE_PLACED_DEF) --config $(CHECKS)/m7_config.mk > $(CHECKS)/m7_config.log; \
 	  test $$? -eq 1 && grep -q '^FAIL routing_layers' $(CHECKS)/m7_config.log
-	@echo "check-floorplan rejected all three wrong inputs"
+	sed -E '/^ *- scan_out\[31\] \+ NET/,/;/s/(FIXED|PLACED) \( [0-9]+ /\1 ( 0 /' $(TOP_PLACED_DEF) > $(CHECKS)/scan_west.def
+	$(CHECK_TOP) --def $(CHECKS)/scan_west.def --config flow/ild_top/config.mk > $(CHECKS)/scan_west.log; \
+	  test $$? -eq 1 && grep -q '^FAIL pin_sides' $(CHECKS)/scan_west.log
+	@echo "check-floorplan rejected all four wrong inputs"
 
 # Pictures are cut to 16 colours, which keeps them small enough for the run records
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/pictures.tcl && convert $@ -colors 16 $@

@@ -26,6 +26,9 @@ LAYERS = {"tile": ("M2", "M6", "M6"), "top": ("M2", "M7", "M9")}
 CHAINS = {"tile": {"clk": range(0, 4)}, "top": {"clk": range(32, 40), "reg_clk": range(40, 41)}}
 TILES = 8
 
+# Top scan chains of tiles 4 to 7 and of the band's eastern columns
+EAST_CHAINS = set(range(16, 32)) | set(range(36, 40))
+
 misses = []
 
 
@@ -174,7 +177,7 @@ class Netlist:
         return [(inst, pin) for inst, pin in self.design.nets.get(net, []) if self.direction(inst, pin) != "OUTPUT"]
 
     def is_repeater(self, inst):
-        return inst != "PIN" and re.match(r"(BUF|INV|HB)", self.master(inst)) is not None
+        return inst != "PIN" and re.match(r"(BUF|INV|HB|CKINV)", self.master(inst)) is not None
 
     def input_pins(self, inst):
         pins = self.lef.direction.get(self.master(inst), {})
@@ -319,7 +322,7 @@ def check_scan_enable(netlist):
 
 
 def expect_side(level, name):
-    bus, _ = bus_bit(name)
+    bus, bit = bus_bit(name)
     if level == "tile":
         if bus == "fetch_data":
             return "north"
@@ -332,6 +335,8 @@ def expect_side(level, name):
         return "north"
     if bus.startswith("dec_") or bus == "clk":
         return "south"
+    if bus in ("scan_in", "scan_out") and bit in EAST_CHAINS:
+        return "east"
     return "west"
 
 
