@@ -11,9 +11,9 @@ test-function: tools-check model-check model-check-fault cases-check unit-decode
 test: test-function place-tile eqcheck-placed-tile early-tile place-top early-top check-floorplan check-floorplan-fails
 	@echo "test: every check passed"
 
-# Lock, design, the bench's twelve runs and the mutants, on the RTL
+# Lock, design, the bench's twelve runs, coverage and the mutants, on the RTL
 function-signoff:
-	signoff run signoff/ild_top.toml --only lock,design,bench,mutants --out $(CI_SIGNOFF)/function
+	signoff run signoff/ild_top.toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)/function
 
 # The placed tile, with scan swapped and stitched, equals its RTL in functional mode
 $(CI_NETLISTS)/ild_tile_placed.v: $(CI_TILE_DEF)
