@@ -1,6 +1,7 @@
 # make check-floorplan         placed tile and top against the floorplan and scan targets
 # make check-floorplan-fails   the same check on wrong inputs, which it must reject
 # make pictures                pictures of both placed levels
+# make routed-pictures         pictures of both routed levels, as in runs/
 
 FLOW_HOME ?= /opt/orfs/flow
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -50,6 +51,15 @@ $(BUILD)/ild_top/pnr/placed.png: $(TOP_PLACED_DEF) scripts/pictures.tcl
 	mkdir -p $(@D)
 	PICTURE_LEFS="$(PICTURE_CELL_LEFS) $(TILE_RESULTS)/ild_tile.lef" PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1600 $(PICTURE)
 
-pictures: $(BUILD)/ild_tile/pnr/placed.png $(BUILD)/ild_top/pnr/placed.png
+$(BUILD)/ild_tile/pnr/routed.png: $(TILE_RESULTS)/6_final.odb.def scripts/pictures.tcl
+	mkdir -p $(@D)
+	PICTURE_LEFS="$(PICTURE_CELL_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=400 $(PICTURE)
 
-.PHONY: check-floorplan check-floorplan-fails pictures
+$(BUILD)/ild_top/pnr/routed.png: $(TOP_RESULTS)/6_final.odb.def scripts/pictures.tcl
+	mkdir -p $(@D)
+	PICTURE_LEFS="$(PICTURE_CELL_LEFS) $(TILE_RESULTS)/ild_tile.lef" PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1600 $(PICTURE)
+
+pictures: $(BUILD)/ild_tile/pnr/placed.png $(BUILD)/ild_top/pnr/placed.png
+routed-pictures: $(BUILD)/ild_tile/pnr/routed.png $(BUILD)/ild_top/pnr/routed.png
+
+.PHONY: check-floorplan check-floorplan-fails pictures routed-pictures
