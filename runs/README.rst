@@ -49,6 +49,8 @@ Run  Level  Stage   WNS     TNS       Hold   Overflow  DRC  Area         Record
 026  tile   signed  +23.1   0         +10.0  0         0    1,091 (58%)  `Top routed`_
 026  top    signed  +17.3   0         -2.5   111       0    4,144        `Top routed`_
 027  top    signed  +17.3   0         +4.3   111       0    4,157        `Top routed`_
+028  tile   signed  +23.1   0         +10.0  0         0    1,091 (58%)  `Scan ports east`_
+029  top    signed  +49.3   0         +10.6  21        0    4,010        `Scan ports east`_
 ===  =====  ======  ======  ========  =====  ========  ===  ===========  =================================
 
 Run 009 is the tile at ``FAST_LIMIT`` 15, placed for its cell count only. The tile sizing by
@@ -72,3 +74,4 @@ sign-off run, whose own figures then stand in the row. The sign-off reports' che
 .. _Tile pins off the top's tracks: 012-top-pin-access.rst
 .. _Top congestion: 013-top-congestion.rst
 .. _Top routed: 022-top-routed.rst
+.. _Scan ports east: 028-scan-ports-east.rst
