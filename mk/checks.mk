@@ -151,7 +151,7 @@ xcheck-fails:
 # The modes and their constraints are sign-off's, from the top's configuration.
 FLAT = $(CHECKS_OUT)/flat
 FLAT_CLOCK_TREE = $(if $(filter 1_% 2_% 3_%,$(CHECK_STAGE)),0,1)
-FLAT_CORNERS := slow:SS fast:FF
+FLAT_CORNERS := slow:SS typical:TT fast:FF
 CHECK_MODES := $(shell python3 -c 'import tomllib; print(" ".join(mode["name"] for mode in tomllib.load(open("signoff/ild_top.toml", "rb"))["mode"]))' 2>/dev/null)
 mode_sdc = $(shell python3 -c 'import sys, tomllib; print(" ".join(next(mode["sdc"] for mode in tomllib.load(open("signoff/ild_top.toml", "rb"))["mode"] if mode["name"] == sys.argv[1])))' $(1) 2>/dev/null)
 flat_run = FLAT_LIBS="$$(echo $(CHECKS_OUT)/liberty/$(3)/*.lib)" \
@@ -163,7 +163,7 @@ flat_step = status=0; $(call flat_run,$(1),$(2),$(3),$(call mode_sdc,$(1)),$(1).
   grep -h -e '^FLAT' -e '^  earliest' -e 'cannot run' $(FLAT)/$(1).$(2).log || echo "$(1) $(2): no result; see $(FLAT)/$(1).$(2).log"; \
   [ $$status -eq 0 ] || failed=1;
 
-flat-timing: check-netlists-tile check-netlists-top $(CHECKS_OUT)/liberty/SS.done $(CHECKS_OUT)/liberty/FF.done
+flat-timing: check-netlists-tile check-netlists-top $(foreach corner,SS TT FF,$(CHECKS_OUT)/liberty/$(corner).done)
 	@$(check_tools)
 	@test -n "$(CHECK_MODES)" || { echo "$@: signoff/ild_top.toml gives no mode"; exit 1; }
 	@$(call check_need,$(CHECK_TILE_SPEF) $(CHECK_TOP_SPEF))
