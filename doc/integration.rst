@@ -17,7 +17,9 @@ LEF               abstract of ``ild_top`` for placement and routing, and of ``il
 Liberty           timing models of ``ild_top`` at the SS, TT and FF corners of the kit, one file each
 netlist           Verilog of ``ild_top`` with the tile as a module of its own, after scan and repair
 SPEF              extracted parasitics of each level
-SDC               the constraints of both modes, ``func`` and ``shift``, for each level
+SDC               the functional constraints of each level as the layout flow wrote them, with
+                  ``scan_en`` left free so that the shift paths are timed too (the sign-off
+                  constraints of both modes are in constraints/)
 ================  ======================================================================================
 
 The block is signed off from its own routed databases. Its results and any open items are listed in
@@ -89,7 +91,8 @@ Scan
 ----
 
 The block has 41 scan chains, each with its own port pair. Every flop is a scan flop, and every chain
-holds at most 700 flops.
+holds at most 700 flops. The ports of chains 16 to 31 and 36 to 39 sit on the east edge, the rest on
+the west edge.
 
 =================  ===========  =========================================
 Ports              Clock        Chains
@@ -114,9 +117,8 @@ square under it, so the chip places the block with its origin on the bump grid.
 
 The static IR limit of 3% at 1.25 times the power-virus load is 2.4% at the virus load. The block takes
 1.7% at the top and 0.7% inside the tiles, on VDD and on VSS, counted from the bumps. The chip's own
-drop down to the bumps is not part of that budget. Power at the virus load and at the sustained workload
-is to be measured on the routed block (bench runs ``+test=virus`` and ``+test=workload``), and runs/
-reports it.
+drop down to the bumps is not part of that budget. On the routed block of run 029, the virus run (``+test=virus``)
+draws 26.1 mW and the sustained workload (``+test=workload``) 15.7 mW at the typical corner.
 
 Layers
 ------
