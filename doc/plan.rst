@@ -609,3 +609,24 @@ The workload run prints ``latency_cycles`` (the longest latency of a block witho
 stop, goal 0) and ``max_latency_cycles`` (any block, no bound). A crossing stop costs two cycles, so
 each one in the stream would show as one excess cycle, but a stream at full rate has none. The figures
 of every run are to be measured and are reported in runs/.
+
+Sign-off draws 30 mutants of the RTL, and the bench catches 26 of them. The other four change no
+output of the block, so no run can catch them. ``make mutant-proofs`` shows this for each, and
+``make mutant-proofs-fails`` shows that its controls fail.
+
+======  ==================================================  ================================================
+Mutant  Change                                              Why no output changes
+======  ==================================================  ================================================
+3       tile 2's chain loses the term ``reach4[0][3] &&     a chain from position 0 to 6 that passes 3 also
+        reach4[3][6]`` of ``reach8[0][6]``                  passes 2 or 4, or is four steps at most, so
+                                                            another term holds; a SAT proof of the module
+6       ``resolver_waiting`` loses ``!start5``              a start block clears ``known_stop`` as it enters
+                                                            stage 5 and holds it clear while it waits; the
+                                                            bench asserts this in every run
+12      one bit of the verifier's ``upper_selected`` OR     the known entry never has more than one bit set;
+        for entry 4 is held at 0                            SAT proofs of the chain and the resolver, and a
+                                                            bench assertion at every verifier load
+25      ``two_imm8`` of window byte 14 held at 0 in tile    only the candidate at byte 13 reads it, whose
+        6's position 4 decoder (the 0F 70 to 73 compare)    ModRM lies past the window, so it is over-long
+                                                            whatever its immediate; a SAT proof
+======  ==================================================  ================================================

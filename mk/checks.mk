@@ -1,4 +1,5 @@
-# make checks          scan shift, four-state start, flat timing, SLVT share, power and IR maps of the layout
+# make checks          scan shift, four-state start, flat timing, SLVT share, power and IR maps of the layout,
+#                      and the proofs of the surviving mutants
 # make checks-fails    each of them on a broken input, which it must reject
 # make scan-shift, xcheck, flat-timing, slvt-share, power-compare, ir-maps, and each with -fails
 # make scan-shift-tile, power-tile, ir-maps-tile   the tile's part alone, before the top is laid out
@@ -263,9 +264,10 @@ ir-maps-fails: power-tile
 	@$(call ir_run,fails/ild_tile,$(CHECK_LEFS),$(CHECK_TILE_DEF),TILE,,,12.5)
 	@$(call expect_failure,$(call ir_judge,ild_tile,tile,$(IR_SCALE),fails/ild_tile),$(IR)/fails/ild_tile.judge.log,^ir map tile: FAIL)
 
-checks: scan-shift xcheck flat-timing slvt-share power-compare ir-maps
+checks: scan-shift xcheck flat-timing slvt-share power-compare ir-maps mutant-proofs
 
-checks-fails: scan-shift-fails xcheck-fails flat-timing-fails slvt-share-fails power-compare-fails ir-maps-fails
+checks-fails: scan-shift-fails xcheck-fails flat-timing-fails slvt-share-fails power-compare-fails ir-maps-fails \
+  mutant-proofs-fails
 	@echo "checks-fails: every check rejected its broken input"
 
 .PHONY: checks checks-fails check-defs-tile check-defs-top check-netlists-tile check-netlists-top scan-shift \
