@@ -73,4 +73,17 @@ figures of run 027 (setup, cell area and wire length differed by more than 2%). 
 ``--record`` wrote the new figures, and gave SIGNOFF PASS. The clean clone had no locked limits beside
 it, so ``lock`` read N/A in both runs; ``signoff lock`` in the working tree passed.
 
+Runs 030 and 031
+----------------
+
+Runs 030 (tile) and 031 (top) are ``make signoff`` once more, from a clean checkout of commit 950901e,
+which adds the proofs of the surviving mutants to the project's checks and the typical corner to flat
+timing. This time the clone sat beside the locked limits, so ``lock`` was compared. Both levels gave
+SIGNOFF PASS with ``lock`` and ``record`` passed. The layouts and every figure but the simulation time came out as in runs
+028 and 029. Flat timing read at the typical corner::
+
+    FLAT func  typical setup    147.1 ps  hold    18.6 ps  skew   24.9 ps over 10694 registers (6560 in the 8 ild_tile copies)  PASS
+
+The excerpts in ``signoff-tile.txt`` and ``signoff-top.txt`` are from these two runs.
+
 .. image:: 029-top-routed.png

@@ -51,6 +51,8 @@ Run  Level  Stage   WNS     TNS       Hold   Overflow  DRC  Area         Record
 027  top    signed  +17.3   0         +4.3   111       0    4,157        `Top routed`_
 028  tile   signed  +23.1   0         +10.0  0         0    1,091 (58%)  `Scan ports east`_
 029  top    signed  +49.3   0         +10.6  21        0    4,010        `Scan ports east`_
+030  tile   signed  +23.1   0         +10.0  0         0    1,091 (58%)  `Scan ports east`_
+031  top    signed  +49.3   0         +10.6  21        0    4,010        `Scan ports east`_
 ===  =====  ======  ======  ========  =====  ========  ===  ===========  =================================
 
 Run 009 is the tile at ``FAST_LIMIT`` 15, placed for its cell count only. The tile sizing by
