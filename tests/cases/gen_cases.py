@@ -558,6 +558,8 @@ LONG_PATTERNS = [
     ("20 prefixes: 15 over-long, then 5 and a NOP", [0x66] * 20 + [NOP]),
     ("13 prefixes and 0F 38 (undecided within 15)", [0x66] * 13 + [0x0F, 0x38, 0x00, 0xC0]),
     ("14 prefixes and mov r16, imm16 (over-long)", [0x66] * 14 + [0xB8, NOP, NOP]),
+    ("11 prefixes and adc al, imm8", MIXED[:11] + [0x14, 0x7F]),
+    ("5 segment prefixes and VEX vpextrw with imm8", [0x2E, 0x3E, 0x26, 0x64, 0x65, 0xC5, 0xF9, 0xC5, 0xC1, 0x07]),
 ]
 
 
