@@ -589,8 +589,9 @@ Run                       Content
 ``+test=workload``        sustained stream of compiled code at full rate, the throughput and
                           activity run
 ``+test=virus``           the power-virus stream
-``+test=long``            long prefix runs and the 15-byte NOP at every position, with a continuing
-                          successor at once, after a gap, or a new stream next
+``+test=long``            long prefix runs, the 15-byte NOP and directed long forms at every
+                          position, with a continuing successor at once, after a gap, or a new
+                          stream next
 ``+test=random``          random code, entries, gaps, flushes and ``dec_ready`` patterns
 ``+test=flush``           flushes at every offset into a stream, back to back and at random
 ``+test=redirect``        taken branches to every entry after blocks whose last instruction crosses
@@ -610,8 +611,10 @@ stop, goal 0) and ``max_latency_cycles`` (any block, no bound). A crossing stop 
 each one in the stream would show as one excess cycle, but a stream at full rate has none. The figures
 of every run are to be measured and are reported in runs/.
 
-Sign-off draws 30 mutants of the RTL, and the bench catches 26 of them. The other four change no
-output of the block, so no run can catch them. ``make mutant-proofs`` shows this for each, and
+Sign-off draws 30 mutants at each level. The bench catches all 30 of the tile's draw. Two of them
+(``adc al, imm8`` behind 11 prefixes, and ``vpextrw`` behind five segment prefixes, both starting at a
+tile's last position) are caught only by the long run's directed patterns of these forms. It catches 26
+of the top's draw. The other four change no output of the block, so no run can catch them. ``make mutant-proofs`` shows this for each, and
 ``make mutant-proofs-fails`` shows that its controls fail.
 
 ======  ==================================================  ================================================

@@ -86,4 +86,12 @@ SIGNOFF PASS with ``lock`` and ``record`` passed. The layouts and every figure b
 
 The excerpts in ``signoff-tile.txt`` and ``signoff-top.txt`` are from these two runs.
 
+The tile's mutants check passed at 28 of 30 in runs 028 and 030. Its survivors were
+``one_byte_immediate`` of the window byte that holds opcode 0x14 behind 11 prefixes, and the 0xC5 compare
+of ``vector_imm8`` behind a two-byte VEX and five prefixes, both in the decoder of a tile's last
+position. The long run never placed these forms there. Two directed patterns of exactly these forms
+(commit 38833b1) catch both in the long run, so the tile's draw is caught 30 of 30, with the bench's
+figures unchanged. The top's draw is unchanged at 26 of 30, its four survivors explained in the
+specification's Verification section.
+
 .. image:: 029-top-routed.png
