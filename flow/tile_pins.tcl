@@ -26,12 +26,14 @@ pins::spread [concat {load_d load_t load_5 load_6 scan_en} [pins::bits scan_out 
 # South: results of entry, position or byte j under lane j, lanes squeezed beside the middle
 set result_lane [expr {($middle - $gap) / 4}]
 for {set lane 0} {$lane < 8} {incr lane} {
+  # entry e sends its marks of bytes e+1 to 7 only
+  set marks_from [expr {$lane * (15 - $lane) / 2}]
   set names [concat \
     [pins::bits res4_exit [expr {5 * $lane}] 5] \
-    [pins::bits res5_marks [expr {8 * $lane}] 8] \
+    [pins::bits res5_marks $marks_from [expr {7 - $lane}]] \
     [pins::bits res5_exit [expr {5 * $lane}] 5] \
     [pins::bits res5_data [expr {8 * $lane}] 8] \
-    [pins::bits res6_marks [expr {8 * $lane}] 8] \
+    [pins::bits res6_marks $marks_from [expr {7 - $lane}]] \
     [pins::bits res6_exit [expr {5 * $lane}] 5] \
     [pins::bits res6_predecode [expr {4 * $lane}] 4] \
     [pins::bits res6_data [expr {8 * $lane}] 8]]

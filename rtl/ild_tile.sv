@@ -24,10 +24,10 @@ module ild_tile (
   output logic [111:0]     la_out,
   output logic [13:0]      la_valid_out,
   output logic [39:0]      res4_exit,
-  output logic [63:0]      res5_marks,
+  output logic [27:0]      res5_marks,
   output logic [39:0]      res5_exit,
   output logic [63:0]      res5_data,
-  output logic [63:0]      res6_marks,
+  output logic [27:0]      res6_marks,
   output logic [39:0]      res6_exit,
   output logic [31:0]      res6_predecode,
   output logic [63:0]      res6_data
@@ -201,22 +201,8 @@ module ild_tile (
     end
   end
 
-  always_comb begin
-    for (int e = 0; e < OWN; e++) begin
-      for (int j = 0; j < OWN; j++) begin
-        if (j < e) begin
-          res5_marks[8*e + j] = 1'b0;
-          res6_marks[8*e + j] = 1'b0;
-        end else if (j == e) begin
-          res5_marks[8*e + j] = 1'b1;
-          res6_marks[8*e + j] = 1'b1;
-        end else begin
-          res5_marks[8*e + j] = t5_marks[mark_index(e, j)];
-          res6_marks[8*e + j] = t6_marks[mark_index(e, j)];
-        end
-      end
-    end
-  end
+  assign res5_marks = t5_marks;
+  assign res6_marks = t6_marks;
 
   // stage 4
   always_ff @(posedge clk_t) begin

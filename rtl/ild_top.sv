@@ -36,9 +36,11 @@ module ild_top (
   logic [111:0]     lookahead [7];
   logic [13:0]      lookahead_valid [7];
   logic [39:0]      res4_exit [8];
+  logic [27:0]      res5_varying [8];
   logic [63:0]      res5_marks [8];
   logic [39:0]      res5_exit [8];
   logic [63:0]      res5_data [8];
+  logic [27:0]      res6_varying [8];
   logic [63:0]      res6_marks [8];
   logic [39:0]      res6_exit [8];
   logic [31:0]      res6_predecode [8];
@@ -118,6 +120,31 @@ module ild_top (
   // the band's scan chains are stitched by the flow
   assign scan_out[40:32] = 9'd0;
 
+  // A chain entered at byte e never marks a byte before e and always marks byte e, so the tiles send
+  // only the marks above that diagonal
+  function automatic logic [63:0] entry_marks(input logic [27:0] varying);
+    logic [63:0] marks;
+    for (int e = 0; e < 8; e++) begin
+      for (int j = 0; j < 8; j++) begin
+        if (j < e) begin
+          marks[8*e + j] = 1'b0;
+        end else if (j == e) begin
+          marks[8*e + j] = 1'b1;
+        end else begin
+          marks[8*e + j] = varying[e * (15 - e) / 2 + j - e - 1];
+        end
+      end
+    end
+    return marks;
+  endfunction
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      res5_marks[k] = entry_marks(res5_varying[k]);
+      res6_marks[k] = entry_marks(res6_varying[k]);
+    end
+  end
+
   // tiles, west to east
   ild_tile u_tile0 (
     .clk(clk),
@@ -138,10 +165,10 @@ module ild_top (
     .la_out(),
     .la_valid_out(),
     .res4_exit(res4_exit[0]),
-    .res5_marks(res5_marks[0]),
+    .res5_marks(res5_varying[0]),
     .res5_exit(res5_exit[0]),
     .res5_data(res5_data[0]),
-    .res6_marks(res6_marks[0]),
+    .res6_marks(res6_varying[0]),
     .res6_exit(res6_exit[0]),
     .res6_predecode(res6_predecode[0]),
     .res6_data(res6_data[0])
@@ -166,10 +193,10 @@ module ild_top (
     .la_out(lookahead[0]),
     .la_valid_out(lookahead_valid[0]),
     .res4_exit(res4_exit[1]),
-    .res5_marks(res5_marks[1]),
+    .res5_marks(res5_varying[1]),
     .res5_exit(res5_exit[1]),
     .res5_data(res5_data[1]),
-    .res6_marks(res6_marks[1]),
+    .res6_marks(res6_varying[1]),
     .res6_exit(res6_exit[1]),
     .res6_predecode(res6_predecode[1]),
     .res6_data(res6_data[1])
@@ -194,10 +221,10 @@ module ild_top (
     .la_out(lookahead[1]),
     .la_valid_out(lookahead_valid[1]),
     .res4_exit(res4_exit[2]),
-    .res5_marks(res5_marks[2]),
+    .res5_marks(res5_varying[2]),
     .res5_exit(res5_exit[2]),
     .res5_data(res5_data[2]),
-    .res6_marks(res6_marks[2]),
+    .res6_marks(res6_varying[2]),
     .res6_exit(res6_exit[2]),
     .res6_predecode(res6_predecode[2]),
     .res6_data(res6_data[2])
@@ -222,10 +249,10 @@ module ild_top (
     .la_out(lookahead[2]),
     .la_valid_out(lookahead_valid[2]),
     .res4_exit(res4_exit[3]),
-    .res5_marks(res5_marks[3]),
+    .res5_marks(res5_varying[3]),
     .res5_exit(res5_exit[3]),
     .res5_data(res5_data[3]),
-    .res6_marks(res6_marks[3]),
+    .res6_marks(res6_varying[3]),
     .res6_exit(res6_exit[3]),
     .res6_predecode(res6_predecode[3]),
     .res6_data(res6_data[3])
@@ -250,10 +277,10 @@ module ild_top (
     .la_out(lookahead[3]),
     .la_valid_out(lookahead_valid[3]),
     .res4_exit(res4_exit[4]),
-    .res5_marks(res5_marks[4]),
+    .res5_marks(res5_varying[4]),
     .res5_exit(res5_exit[4]),
     .res5_data(res5_data[4]),
-    .res6_marks(res6_marks[4]),
+    .res6_marks(res6_varying[4]),
     .res6_exit(res6_exit[4]),
     .res6_predecode(res6_predecode[4]),
     .res6_data(res6_data[4])
@@ -278,10 +305,10 @@ module ild_top (
     .la_out(lookahead[4]),
     .la_valid_out(lookahead_valid[4]),
     .res4_exit(res4_exit[5]),
-    .res5_marks(res5_marks[5]),
+    .res5_marks(res5_varying[5]),
     .res5_exit(res5_exit[5]),
     .res5_data(res5_data[5]),
-    .res6_marks(res6_marks[5]),
+    .res6_marks(res6_varying[5]),
     .res6_exit(res6_exit[5]),
     .res6_predecode(res6_predecode[5]),
     .res6_data(res6_data[5])
@@ -306,10 +333,10 @@ module ild_top (
     .la_out(lookahead[5]),
     .la_valid_out(lookahead_valid[5]),
     .res4_exit(res4_exit[6]),
-    .res5_marks(res5_marks[6]),
+    .res5_marks(res5_varying[6]),
     .res5_exit(res5_exit[6]),
     .res5_data(res5_data[6]),
-    .res6_marks(res6_marks[6]),
+    .res6_marks(res6_varying[6]),
     .res6_exit(res6_exit[6]),
     .res6_predecode(res6_predecode[6]),
     .res6_data(res6_data[6])
@@ -334,10 +361,10 @@ module ild_top (
     .la_out(lookahead[6]),
     .la_valid_out(lookahead_valid[6]),
     .res4_exit(res4_exit[7]),
-    .res5_marks(res5_marks[7]),
+    .res5_marks(res5_varying[7]),
     .res5_exit(res5_exit[7]),
     .res5_data(res5_data[7]),
-    .res6_marks(res6_marks[7]),
+    .res6_marks(res6_varying[7]),
     .res6_exit(res6_exit[7]),
     .res6_predecode(res6_predecode[7]),
     .res6_data(res6_data[7])

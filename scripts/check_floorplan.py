@@ -348,6 +348,14 @@ def check_pin_sides(level, design):
            f"{len(wrong)} on the wrong edge{' such as ' + ', '.join(wrong[:3]) if wrong else ''}, {len(unplaced)} unplaced")
 
 
+def mark_lane(bit):
+    """Entry of a varying mark: entry e holds bits e(15-e)/2 up to 7-e of them."""
+    entry = 0
+    while bit >= (entry + 1) * (14 - entry) // 2:
+        entry += 1
+    return entry
+
+
 def lane_misses(design, buses, lanes, slack=0.5):
     """Pins of entry or byte j that lie outside lane j, given as (x from, x to)."""
     wrong = []
@@ -355,7 +363,7 @@ def lane_misses(design, buses, lanes, slack=0.5):
         for name, pin in design.pins.items():
             found, bit = bus_bit(name)
             if found == bus and pin["xy"]:
-                low, high = lanes[bit // width]
+                low, high = lanes[width(bit) if callable(width) else bit // width]
                 if not low - slack <= pin["xy"][0] <= high + slack:
                     wrong.append(name)
     return wrong
@@ -384,7 +392,7 @@ def check_tile(design, lef):
     gap = 1.5
     squeezed = [(j * (middle - gap) / 4, (j + 1) * (middle - gap) / 4) for j in range(4)]
     squeezed += [(middle + gap + j * (middle - gap) / 4, middle + gap + (j + 1) * (middle - gap) / 4) for j in range(4)]
-    results = [("res4_exit", 5), ("res5_marks", 8), ("res5_exit", 5), ("res5_data", 8), ("res6_marks", 8),
+    results = [("res4_exit", 5), ("res5_marks", mark_lane), ("res5_exit", 5), ("res5_data", 8), ("res6_marks", mark_lane),
                ("res6_exit", 5), ("res6_predecode", 4), ("res6_long", 1), ("res6_data", 8)]
     wrong = lane_misses(design, results, squeezed)
     report("result_lanes", not wrong, f"{len(wrong)} result pins outside their lane")

@@ -31,27 +31,6 @@ names = [
 ]
 reason = "the tile's own lookahead bytes are always valid, so la_valid_out[7:0] is tied to 1"
 
-[[allow]]
-what = "constant_output"
-names = [
-  "res5_marks[0]", "res5_marks[8]", "res5_marks[9]", "res5_marks[16]", "res5_marks[17]",
-  "res5_marks[18]", "res5_marks[24]", "res5_marks[25]", "res5_marks[26]", "res5_marks[27]",
-  "res5_marks[32]", "res5_marks[33]", "res5_marks[34]", "res5_marks[35]", "res5_marks[36]",
-  "res5_marks[40]", "res5_marks[41]", "res5_marks[42]", "res5_marks[43]", "res5_marks[44]",
-  "res5_marks[45]", "res5_marks[48]", "res5_marks[49]", "res5_marks[50]", "res5_marks[51]",
-  "res5_marks[52]", "res5_marks[53]", "res5_marks[54]", "res5_marks[56]", "res5_marks[57]",
-  "res5_marks[58]", "res5_marks[59]", "res5_marks[60]", "res5_marks[61]", "res5_marks[62]",
-  "res5_marks[63]", "res6_marks[0]", "res6_marks[8]", "res6_marks[9]", "res6_marks[16]",
-  "res6_marks[17]", "res6_marks[18]", "res6_marks[24]", "res6_marks[25]", "res6_marks[26]",
-  "res6_marks[27]", "res6_marks[32]", "res6_marks[33]", "res6_marks[34]", "res6_marks[35]",
-  "res6_marks[36]", "res6_marks[40]", "res6_marks[41]", "res6_marks[42]", "res6_marks[43]",
-  "res6_marks[44]", "res6_marks[45]", "res6_marks[48]", "res6_marks[49]", "res6_marks[50]",
-  "res6_marks[51]", "res6_marks[52]", "res6_marks[53]", "res6_marks[54]", "res6_marks[56]",
-  "res6_marks[57]", "res6_marks[58]", "res6_marks[59]", "res6_marks[60]", "res6_marks[61]",
-  "res6_marks[62]", "res6_marks[63]",
-]
-reason = "a chain entered at byte e never marks a byte before e and always marks byte e, so only the marks above the diagonal are registered"
-
 # Port budgets
 # The tile's budgets come from the top's: a path between two levels, or between two tiles, gets the
 # period less setup uncertainty (1078 ps), shared out as in the tables of Port budgets (Tile). Every

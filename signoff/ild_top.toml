@@ -9,11 +9,11 @@ gds = "build/ild_top/pnr/results/asap7/ild_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/ild_top.func.sdc", "constraints/scan_off.sdc", "constraints/ild_top.marks.sdc"]
+sdc = ["constraints/ild_top.func.sdc", "constraints/scan_off.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ild_top.shift.sdc", "constraints/ild_top.marks.sdc"]
+sdc = ["constraints/ild_top.shift.sdc"]
 
 # Hardened tile, built and characterised by the tile's own flow
 [[macro]]
