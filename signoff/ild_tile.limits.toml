@@ -25,3 +25,9 @@ top_supply_layer = "M6"
 
 [power]
 workload = "test=virus"
+
+# Outline at RTL freeze: 46.116 x 42.930 um, which gives the specified 58% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 1960
+max = 1980

@@ -77,3 +77,8 @@ max = 7
 [[goal]]
 figure = "bench_workload_excess_cycles"
 max = 0
+
+# Outline at RTL freeze: 440.91 x 62.91 um, eight tiles at 58% utilization in one row with the band
+[[goal]]
+figure = "die_area_um2"
+max = 27740
