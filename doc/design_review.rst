@@ -73,8 +73,8 @@ Findings of the first review
        cycle 8.
      - medium
      - Latency is 7 for a block with no contention. With a 15-byte window no instruction is long, and a
-       misprediction does not delay its own block, so no block has two stalls of its own. Only a block
-       behind a crossing stop leaves later, in cycle 9 (see the departures below).
+       misprediction does not delay its own block, so no block has two stalls of its own. A block
+       behind a crossing stop left in cycle 9 until the resolver moved into its stage 4 (DP-2, DR-14).
      - ``latency_cycles`` and ``max_latency_cycles`` of ``+test=workload``, ``+test=predictor``
    * - DR-9
      - A full 15-byte slow decoder behind a registered stop position did not fit one cycle.
@@ -152,6 +152,111 @@ Findings of the second review
      - medium
      - A low-word read copies the upper bits to HOLD, and the high word reads HOLD.
      - ``+test=regs``
+
+Findings on the crossing stop
+-----------------------------
+
+The crossing-stop change (the resolver moved into the next block's stage 4, see DP-2) was reviewed in
+two rounds: DR-12 to DR-15 on the plan, and R3-1 to R3-7 by a reviewer who had no part in it, on the
+changed specification and the RTL as it stood. Cycles count from the fetch handshake of M, the block that
+ends in the STOP, and a gap of one cycle puts M+1's handshake in cycle 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR-12
+     - M mispredicts (cold guess 32, a ``call`` at 29 to 33, a 5-byte ``mov`` at 34 and ``B8 66 66 66
+       66`` at 59). Cluster 1 chains from 32 to a STOP at 62, but the true chain ends at 64. With a
+       one-cycle gap the resolver wrote entry 3 over stage 6's correction to 0.
+     - high
+     - The resolver works only when no mismatch is registered for M, and then from the corrected stop.
+     - ``+test=crossing``: a mispredicted M whose guessed chain stops and whose true chain does not, and
+       the reverse, with gaps of 1 to 5 cycles
+   * - DR-13
+     - M stops at 60 and M+1, a cycle later, starts a new stream at entry 20. The resolver's write beat
+       the stream-start bit, so M+1 was marked from byte 1. After flush or ``rst_n`` the stop flag was
+       kept or unknown.
+     - high
+     - The resolver is gated by M+1's start bit (also the one forced after flush or reset), and flush
+       and reset clear the stop flag.
+     - ``+test=crossing``: ``fetch_start`` at M+1, flush in each cycle around the resolve, ``rst_n`` in
+       mid-resolve; the four-state reset check (``make xcheck``)
+   * - DR-14
+     - In cycle 6 M+1's first 14 bytes exist only in tiles 0 and 1, 300 to 380 um west of the STOP and
+       M's last bytes, and the wrap register already holds a later block. A crossing of the band cannot
+       arrive in time for a one-cycle cut and decode.
+     - high
+     - The resolver sits beside cluster 1. A copy of each block's first 14 bytes (H2 to H4) follows the
+       block at the east end, and the cut register drives the cut.
+     - placed timing of the resolver at SS (run record in runs/), and the bench's cycle count for gaps of
+       1, 2, 3 and 5 cycles in ``+test=crossing``
+   * - DR-15
+     - M stops at 60 with the window ``66 66 66 66 0F B6 C0`` (7 bytes, predecode 0101) while
+       ``dec_ready`` is low in cycles 5 to 7, so M waits in stage 6 until cycle 9. M's hold of its
+       stop position's predecode (0000) overwrote the resolved predecode.
+     - medium
+     - The resolved predecode has its own register, selected for a block whose entry came from the
+       resolver. A block waiting in stage 6 keeps its own carried predecode.
+     - ``+test=crossing``: ``dec_ready`` low during the resolve and across M's stage 6
+   * - R3-1
+     - The cut register was written only when M left stage 5, so after a misprediction of M the
+       resolver cut from the stage-5 chain's STOP. M with bytes 32 to 61 of ``04``, ``0F B6`` at 62 and
+       a guess of 33 chains to exit 65, while the verified chain from 32 stops at 62. The resolver cut
+       from 50 and gave M+1 no entry.
+     - high
+     - The cut register follows every write of the known entry from cluster 1, the stage-6 correction
+       included.
+     - ``+test=crossing`` (mispredicted M with the two chains differing both ways), and the bench
+       assertion that the known entry has at most one bit at each verifier load
+   * - R3-2
+     - The one-cycle cut and decode may not fit the cycle. The old decode alone, from its window
+       register to the known entry, arrived at 927 ps in run 008, and the cut adds a 15-way select of
+       120 bits driven by 15 bits with about 120 loads each.
+     - high
+     - Placed timing at SS decides. If it misses, a gap of one cycle keeps a stall of one cycle (M+1
+       leaves in cycle 8) and the miss is listed; longer gaps can cut in stage 3 and decode in stage 4.
+     - placed and routed timing of the top at SS, with the resolver's worst path in the run record
+   * - R3-3
+     - A start block S right behind a mispredicted, stopped M. If the stage-6 correction of M were
+       written while S is in stage 5, it would set the stop flag under S, and S would verify against
+       the wrong entry.
+     - medium
+     - The correction is not written while a start block is in stage 5 (this was already so in the RTL,
+       and the specification now says it), and the resolver also needs stage 5 to be empty.
+     - ``+test=crossing`` (stopped, mispredicted M followed at once by a new stream and its continuing
+       block), and the bench assertion that no stage-5 block finds the stop flag set
+   * - R3-4
+     - The constant marks' case analysis in the top's sign-off constraints would hold real marks of
+       the 28-bit ports at constants.
+     - medium
+     - The case analysis is removed with the constant ports, so layout and sign-off time one design.
+     - sign-off's constraint checks on the top; the top's routed timing run
+   * - R3-5
+     - A flush in cycle 5 after a STOP let the resolver work in cycle 6 and count INCOMPLETE, although
+       M+1 was dropped.
+     - low
+     - INCOMPLETE counts a resolved block when the output stage takes it, like MISPREDICTS.
+     - ``+test=crossing`` (flush in each cycle around the resolve, with the counters read after)
+   * - R3-6
+     - The interface, the mutant table and this review still described the two-cycle resolver, and the
+       plan placed the head copy's source at the east end, where the wrap register is not.
+     - low
+     - The documents were brought to the new design. The head copy is taken from the wrap register
+       wherever the placer puts it.
+     - reading of the documents
+   * - R3-7
+     - At full rate the resolver's decoder switched every cycle, and H2 to H4 loaded on every block,
+       which raised the virus power for nothing.
+     - low
+     - The cut register holds 0 without a STOP, and each H register loads only when its block moves
+       into an empty stage.
+     - ``+test=virus`` power against the workload, and the toggle table of the virus run
 
 Departures from the plan
 ------------------------

@@ -23,7 +23,8 @@ every length by itself. The statement of work calls this window the fast-path li
 planned at 11 and accepted from 8 to 15, and it is set by the tile's size (see Floorplan). The sizing
 runs put it at 15, which leaves no instruction longer than the limit and no need for a slow path. Only
 an instruction that crosses out of a block whose successor had not arrived in time is left open, and a
-resolver in the band finishes it at a cost of two cycles to the next block.
+resolver in the band finishes it while the next block is in stage 4, so that the next block still
+leaves in its cycle 7.
 
 The ports, the register map and every rule that a testbench checks at the ports are given in the
 Shad-ILD interface specification. This document describes how the block works.
@@ -81,13 +82,13 @@ bits, addresses and all control state are in the band.
      - OUT
      - ``dec_valid`` and the ``dec_*`` outputs are driven from the output register.
 
-A block without contention and without a wait for the resolver therefore leaves in cycle 7, whether or
-not its guess was wrong. The output register never loads before the compare that decides it has been
+A block without contention therefore leaves in cycle 7, whether or not its guess was wrong, and whether
+or not the block before it ended in a crossing stop. The output register never loads before the compare that decides it has been
 registered, so no block is sent twice.
 
 T6 is the hold copy. It loads only when stage 5 passes a block on, so it keeps block N through every
 stall of N, and it also serves the resolver with the last bytes of the block that left stage 5 most
-recently.
+recently: T6 loads again only when the next block leaves stage 5, and the resolver is done before that.
 
 Length function
 ---------------
@@ -233,10 +234,10 @@ Port                 Dir    Edge        Content
 ``la_out``           out    west        ``{la_in[47:0], B}``
 ``la_valid_out``     out    west        ``{la_valid_in[5:0], 8'hFF}``
 ``res4_exit``        out    south       T: exit of entry e at [5e+4:5e]
-``res5_marks``       out    south       T5: marks of entry e at [8e+7:8e], bit j for byte j
+``res5_marks``       out    south       T5: the marks that can vary, mark j of entry e (j > e) at
+                                        bit e(15-e)/2 + j-e-1 (28 bits)
 ``res5_exit``        out    south       T5: exits
-``res5_data``        out    south       T5: bytes
-``res6_marks``       out    south       T6: marks
+``res6_marks``       out    south       T6: marks, as ``res5_marks``
 ``res6_exit``        out    south       T6: exits
 ``res6_predecode``   out    south       T6: predecode of position j at [4j+3:4j]
 ``res6_data``        out    south       T6: bytes
@@ -299,19 +300,59 @@ timing, never the marks.
 Crossing stop and resolver
 --------------------------
 
-When a block M ends its chain on a STOP at position p, M leaves on time with its marks, with a start at
-p and no end for that instruction. The next block M+1, if it continues the stream, finds the STOP in
-its known-entry register when it reaches stage 5 and waits there for the resolver.
+When a block M ends its chain on a STOP at position p (50 to 63), M leaves on time with its marks, with a
+start at p and no end for that instruction. When M leaves stage 5, cluster 1 writes p less 49 into the
+known-entry register with the stop flag set, and the same value into the cut register, which drives
+only the resolver and keeps that load off the verifier's path. The cut register follows every write of
+the known entry from cluster 1 (a block leaving stage 5, and the correction in stage 6), and it holds 0
+whenever there is no STOP, so that the resolver's decoder stands still at full rate.
 
-1. In its first cycle in stage 5 the resolver cuts the 15-byte window from p out of M's bytes 49 to 63,
-   which are still in T6, and M+1's first 14 bytes from T5, and registers it.
-2. In the second cycle a full-window decoder gives the length, and the known entry becomes
-   p + length - 64. The crossing instruction's predecode is registered for M+1's output.
-3. In the third cycle M+1 goes through stage 5 as usual.
+A STOP needs the wrap register to be invalid when M left stage 2, so no block continuing the stream was
+in A then. Stages 2 to 5 move together and never close a gap, so the next block M+1 is at least two
+stages behind M: it reaches stage 4 only after M has left stage 5, when the stop flag is already set.
+A copy of a block's first 14 bytes (H) is taken from the wrap register as the block leaves stage 1, and
+moves with the block through H2, H3 and H4 (336 flops) beside cluster 1, because M+1's own bytes lie in
+tiles 0 and 1, 300 um away. Only a block that moves into an empty stage can follow a STOP, so each H
+register loads only then, and not at all at full rate.
 
-A crossing stop thus costs M+1 two cycles. If M also mispredicted, the resolver starts only after M's
-stage-6 correction, which adds the usual cycle. A block that starts a stream needs no resolver, and
-the cut-off instruction of M then keeps its start mark without an end mark or predecode.
+The resolver sits beside cluster 1. It works in a cycle in which
+
+* the stop flag is set,
+* stage 4 holds a block that continues the stream (its start bit, the one forced after flush or reset
+  included, is 0),
+* stage 5 is empty, and
+* no mismatch is registered for the block in stage 6.
+
+In that one cycle it cuts the 15-byte window from p out of M's bytes 49 to 63 (T6 of tiles 6 and 7,
+which keep M until M+1 leaves stage 5) and M+1's first 14 bytes (H4), all from registers, decodes it with
+a full-window decoder and writes the known entry p + length - 64, with the stop flag cleared. It also
+writes the crossing instruction's predecode into a register of its own, and marks the known entry as
+resolved. That mark travels with M+1 into stage 6, where the output stage takes M+1's carried predecode
+from the resolver's register instead of from the register that the previous block's take loads. A block
+waiting in stage 6 (behind the skid) therefore keeps its own carried predecode, and M+1 gets the right
+one however long M waits.
+
+With a gap of one cycle after M, M+1 is in stage 4 in cycle 6 (counted from M's handshake), which is
+M's stage 6, and the resolver's write is in place when M+1 enters stage 5 in cycle 7. With longer gaps
+it is done as soon as M+1 reaches stage 4. M+1 leaves in its own cycle 7 in both cases. The resolver is
+placed and timed as one stage at the slow corner; the window cut must be done within about 200 ps of
+the clock edge for the decode (about 680 ps) and the entry select to fit.
+
+If M mispredicted, the stop flag from the stage-5 chain may be wrong. Stage 6 corrects the known entry
+and the stop flag from the verified chain while stages 1 to 5 stall, and the resolver starts only when
+no mismatch is registered, from the corrected stop, in the cycle after M is taken. M+1 loses only the
+misprediction's cycle, like any block behind a misprediction. If the corrected chain has no STOP, the
+resolver does nothing, and if only the corrected chain stops, it resolves that stop.
+
+A block that starts a stream needs no resolver: it sets the known entry to its own start as it enters
+stage 5, which also clears the stop flag, and the cut-off instruction of M then keeps its start mark
+without an end mark or predecode. Such a block can follow M at once, since a start block leaves the wrap
+register invalid. While it is in stage 5, the stage-6 correction after a mismatch of M is not written,
+so that the start block keeps its own known entry and the flag stays clear. Flush and ``rst_n`` clear the stop flag. No stage-5 block can find
+the stop flag set, since M+1 leaves stage 4 only in a cycle with no mismatch registered, which is a
+cycle in which the resolver works. The bench asserts this in every run. The INCOMPLETE counter counts
+a resolved block when the output stage takes it, like MISPREDICTS, so a block that a flush drops
+before then is not counted.
 
 A STOP appears only when the next block had not arrived when M left stage 2 (a fetch bubble), so that
 the bytes after M were invalid and the last instruction needed one of them to decide its length. With
@@ -334,8 +375,9 @@ Stages 1 to 5 stall together, and only on registered conditions, so that no stal
 block in the cycle in which it arises:
 
 * a registered mismatch of the block in stage 6 (one cycle),
-* a stage-5 block that continues a stream whose known entry is a STOP (until the resolver is done),
 * a block waiting in the output skid, which also holds stage 6.
+
+The resolver never stalls the pipeline.
 
 ``dec_ready`` drives the output register's load enable straight from its pin. A block taken in a cycle
 with ``dec_ready`` low goes into the one-entry skid, and the skid's full bit stalls the pipeline from
@@ -350,7 +392,7 @@ Flush
 -----
 
 ``flush`` is registered at the west edge. The registered flush clears every valid bit at the end of the
-cycle after ``flush`` (stages, A, spare, wrap, skid, output register and the resolver), blocks the output
+cycle after ``flush`` (stages, A, spare, wrap, skid, output register and the stop flag), blocks the output
 stage in that cycle and stops the predictor write. The first block after a flush is taken as the start
 of a stream whatever ``fetch_start`` says. The rule for transfers around a flush is in the Shad-ILD
 interface specification, section Flush.
@@ -369,24 +411,22 @@ Event                                                    Cost
 =======================================================  ==============================================
 misprediction                                            1 cycle, on the blocks behind it
 instruction of any length inside the block               none (every decoder sees 15 bytes)
-crossing stop (after a fetch bubble)                     2 cycles, on the next block, which leaves in
-                                                         cycle 9 at the earliest
-misprediction of a block with a crossing stop            3 cycles on the next block
+crossing stop (after a fetch bubble)                     none: the next block leaves in its cycle 7
+misprediction of a block with a crossing stop            1 cycle on the blocks behind it
 ``dec_ready`` low                                        1 cycle per cycle low
 =======================================================  ==============================================
 
 With the fetch link at full rate the throughput is one block per cycle, less one cycle per
 misprediction, which meets the statement of work with no instruction longer than the fast-path limit.
-After a fetch bubble that leaves the last instruction of a block open, the next block pays two cycles
-for the resolver on top of the bubble. Under the planned limit of 11 the same cost applied to a long
-instruction that crossed the block end, one cycle more than the statement of work allows for it. The
-15-byte window removes that case.
+After a fetch bubble that leaves the last instruction of a block open, the resolver finishes that
+instruction while the next block is in stage 4, at no cost to it. An earlier version resolved it in two
+cycles once the next block had reached stage 5, so that block left in cycle 9 (run 031 and before).
 
 Blocks with two stalls of their own left in cycle 8 under the first plan (a misprediction and a long
 instruction, or two long instructions). Here such blocks leave in cycle 7, because no instruction is
-long and a misprediction does not delay its own block. The blocks that leave later than cycle 7 without
-contention are the ones behind a crossing stop: cycle 9 behind a crossing stop alone, and cycle 10 when
-the stopped block also mispredicted (that cycle is counted as contention).
+long and a misprediction does not delay its own block. No block without contention leaves later than
+cycle 7; a block behind a stopped block that also mispredicted leaves in cycle 8, and that cycle is the
+misprediction's, counted as contention.
 
 Worked example. A stream starts at address 0x4000 (``fetch_addr[63:6]`` = 0x100, index 0x01) at entry
 0, with a cold predictor, so the guess is 32. Bytes 29 to 33 hold a ``call rel32`` (E8), so the first
@@ -600,15 +640,21 @@ Run                       Content
                           ``dec_ready``
 ``+test=predictor``       training, loops, mispredictions together with long prefix runs, and a
                           misprediction of a block that ends in a crossing stop
+``+test=crossing``        blocks that end in a crossing instruction at each STOP position from 50
+                          to 63, followed after gaps of 1, 2, 3 and 5 cycles by the next block; with
+                          M mispredicted, M+1 mispredicted, a flush in each cycle around the
+                          resolve, ``fetch_start`` at M+1, ``dec_ready`` low during the resolve and
+                          across M's stage 6, and ``rst_n`` in mid-resolve
 ``+test=regs``            every address, CONTROL, STATUS, HOLD and the counters
 ``+test=resets``          each reset alone, idle and in mid-handshake, under traffic, with an access
                           in the first cycle after it ends
 ========================  ==========================================================================
 
-The workload run prints ``latency_cycles`` (the longest latency of a block without contention, goal 7),
-``workload_excess_cycles`` (cycles beyond one per block, one per misprediction and one per crossing
-stop, goal 0) and ``max_latency_cycles`` (any block, no bound). A crossing stop costs two cycles, so
-each one in the stream would show as one excess cycle, but a stream at full rate has none. The figures
+The workload run prints ``latency_cycles`` (the longest latency of a block offered without
+backpressure and not behind a misprediction, those behind a crossing stop included; goal 7),
+``workload_excess_cycles`` (cycles beyond one per block and one per misprediction, goal 0) and
+``max_latency_cycles`` (any block, no bound). The bench expects every block offered without
+backpressure in the cycle that these rules give, after fetch gaps as well as at full rate. The figures
 of every run are to be measured and are reported in runs/.
 
 Sign-off draws 30 mutants at each level. The bench catches all 30 of the tile's draw. Two of them
