@@ -53,7 +53,7 @@ budget output 768 [port_bits la_out 64 111]
 budget output 768 [port_bits la_valid_out 8 13]
 
 # South: results to the band
-budget output 898 [get_ports {res4_exit[*] res5_marks[*] res5_exit[*] res5_data[*]}]
+budget output 898 [get_ports {res4_exit[*] res5_marks[*] res5_exit[*]}]
 budget output 898 [get_ports {res6_marks[*] res6_exit[*] res6_predecode[*] res6_data[*]}]
 
 # South: scan enable and chains

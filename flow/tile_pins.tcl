@@ -32,7 +32,6 @@ for {set lane 0} {$lane < 8} {incr lane} {
     [pins::bits res4_exit [expr {5 * $lane}] 5] \
     [pins::bits res5_marks $marks_from [expr {7 - $lane}]] \
     [pins::bits res5_exit [expr {5 * $lane}] 5] \
-    [pins::bits res5_data [expr {8 * $lane}] 8] \
     [pins::bits res6_marks $marks_from [expr {7 - $lane}]] \
     [pins::bits res6_exit [expr {5 * $lane}] 5] \
     [pins::bits res6_predecode [expr {4 * $lane}] 4] \

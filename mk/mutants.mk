@@ -28,20 +28,20 @@ mutant-invariants: BENCH_BUILD = $(MUTANT_WORK)
 mutant-proofs: mutant-sat mutant-invariants
 	@echo "mutant proofs: PASS"
 
-# A start block that enters stage 5 with known_stop set, and a known entry that starts with two bits
+# A stop flag that the resolver leaves set, and a known entry that starts with two bits
 mutant-proofs-fails: $(BENCH_RTL) $(BENCH_FILES) $(MUTANT_INVARIANTS)
 	rm -rf $(MUTANT_WORK)/fails && mkdir -p $(MUTANT_WORK)/fails/stop/rtl $(MUTANT_WORK)/fails/start/rtl
 	cp $(MUTANT_RTL) $(MUTANT_WORK)/fails/stop/rtl/
 	cp $(MUTANT_RTL) $(MUTANT_WORK)/fails/start/rtl/
-	sed -i '/end else if (enter_start) begin/,/known_stop/s/known_stop <= 1.b0;/known_stop <= 1'"'"'b1;/' \
+	sed -i 's/if (clear || resolved || enter_start) begin/if (clear || enter_start) begin/' \
 	  $(MUTANT_WORK)/fails/stop/rtl/ild_cluster1.sv
 	sed -i "s/KNOWN_START = 16'h8000;/KNOWN_START = 16'h8001;/" $(MUTANT_WORK)/fails/start/rtl/ild_cluster1.sv
 	! cmp -s rtl/ild_cluster1.sv $(MUTANT_WORK)/fails/stop/rtl/ild_cluster1.sv
 	! cmp -s rtl/ild_cluster1.sv $(MUTANT_WORK)/fails/start/rtl/ild_cluster1.sv
 	$(call mutant_bench,$(MUTANT_WORK)/fails/stop/build,$(addprefix $(MUTANT_WORK)/fails/stop/rtl/,$(notdir $(MUTANT_RTL))))
 	$(call mutant_bench,$(MUTANT_WORK)/fails/start/build,$(addprefix $(MUTANT_WORK)/fails/start/rtl/,$(notdir $(MUTANT_RTL))))
-	@$(call expect_failure,$(MUTANT_WORK)/fails/stop/build/ild_tb +test=random +seed=1 +period_ns=$(BENCH_PERIOD_NS),\
-	  $(MUTANT_WORK)/fails/stop.log,INVARIANT start block in stage 5)
+	@$(call expect_failure,$(MUTANT_WORK)/fails/stop/build/ild_tb +test=long +period_ns=$(BENCH_PERIOD_NS),\
+	  $(MUTANT_WORK)/fails/stop.log,INVARIANT block in stage 5)
 	@$(call expect_failure,$(MUTANT_WORK)/fails/start/build/ild_tb +test=random +seed=1 +period_ns=$(BENCH_PERIOD_NS),\
 	  $(MUTANT_WORK)/fails/start.log,INVARIANT known entry)
 	@echo "mutant-proofs-fails: both broken invariants were caught"

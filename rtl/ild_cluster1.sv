@@ -3,9 +3,11 @@
 // bits 0 to 14 hold the next block's entry (the exit less 64), or the STOP position less 49 with
 // known_stop set, and bit 15 marks a block in stage 5 that has its own start entry. In stage 6 it chains
 // again from the verified start on the hold copy, which gives the block's marks of bytes 32 to 63 and,
-// after a mismatch, corrects the known-entry register.
+// after a mismatch, corrects the known-entry register. A copy of bits 0 to 14, the cut register, drives
+// only the resolver, which keeps that load off the verifier's path.
 module ild_cluster1 (
   input  logic         clk,
+  input  logic         clear,
   input  logic [255:0] marks5,
   input  logic [159:0] exits5,
   input  logic [4:0]   guess,
@@ -19,6 +21,8 @@ module ild_cluster1 (
   input  logic [14:0]  resolved_entry,
   output logic [15:0]  known,
   output logic         known_stop,
+  output logic [14:0]  cut,
+  output logic         resolved6,
   output logic [31:0]  starts,
   output logic         exit_64,
   output logic         stop,
@@ -33,6 +37,7 @@ module ild_cluster1 (
   logic [14:0] exit6;
   logic [14:0] link5;
   logic [14:0] link6;
+  logic        known_resolved;
 
   // stage 5 chain from the guess
   ild_chain u_chain5 (
@@ -62,21 +67,55 @@ module ild_cluster1 (
   assign exit_64 = exit6[0];
 
   // known entry of the next block; the first block after reset or flush is a start, which sets it.
-  // The resolver only finishes while stages 1 to 5 stand still with no mismatch pending, so its result
-  // goes first, on the shortest way into the register.
+  // The resolver works only while stage 5 is empty and no mismatch is pending, so its write never meets
+  // a block leaving stage 5 or a re-chain.
   always_ff @(posedge clk) begin
     if (resolved) begin
       known <= {1'b0, resolved_entry};
-      known_stop <= 1'b0;
     end else if (enter_start) begin
       known <= KNOWN_START;
-      known_stop <= 1'b0;
     end else if (leave) begin
       known <= {1'b0, link5};
-      known_stop <= stop5;
     end else if (rechain) begin
       known <= {1'b0, link6};
+    end
+  end
+
+  // zero without a STOP, so that the resolver's decoder stands still at full rate
+  always_ff @(posedge clk) begin
+    if (resolved || enter_start) begin
+      cut <= 15'd0;
+    end else if (leave) begin
+      cut <= stop5 ? crossing5 : 15'd0;
+    end else if (rechain) begin
+      cut <= stop ? crossing : 15'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear || resolved || enter_start) begin
+      known_stop <= 1'b0;
+    end else if (leave) begin
+      known_stop <= stop5;
+    end else if (rechain) begin
       known_stop <= stop;
+    end
+  end
+
+  // the block that leaves stage 5 takes its carried predecode from the resolver
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      known_resolved <= 1'b0;
+    end else if (resolved) begin
+      known_resolved <= 1'b1;
+    end else if (enter_start || leave || rechain) begin
+      known_resolved <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (leave) begin
+      resolved6 <= known_resolved;
     end
   end
 

@@ -1,6 +1,5 @@
 // Pipeline control of stages 2 to 6. Stages 1 to 5 move together unless a register says stall: a
-// mismatch of the block in stage 6, a stage 5 block that waits for the resolver, or a block waiting in
-// the output skid, which also holds stage 6. The registered flush and the reset clear every valid bit
+// mismatch of the block in stage 6, or a block waiting in the output skid, which also holds stage 6. The registered flush and the reset clear every valid bit
 // here, and the stage metadata follows its block through clock-gated registers.
 module ild_control (
   input  logic        clk,
@@ -13,7 +12,6 @@ module ild_control (
   input  logic [5:0]  a_entry,
   input  logic        a_start,
   input  logic        mismatch,
-  input  logic        known_stop,
   input  logic        skid_valid,
   output logic        move,
   output logic        load_b,
@@ -33,7 +31,6 @@ module ild_control (
   output logic [7:0]  index4,
   output logic [5:0]  entry5,
   output logic        start5,
-  output logic        resolver_waiting,
   output logic [63:6] addr6,
   output logic        start6,
   output logic [7:0]  index6
@@ -69,8 +66,7 @@ module ild_control (
 
   // stall from registers only
   assign mismatch_pending = valid6 && mismatch;
-  assign resolver_waiting = valid5 && !start5 && known_stop;
-  assign move = !(skid_valid || mismatch_pending || resolver_waiting);
+  assign move = !(skid_valid || mismatch_pending);
 
   assign load_b = move && a_valid;
   assign load_d = move && valid2;

@@ -2,7 +2,8 @@
 // fields, and loads them into the output register or, while the decode link is not ready, into the
 // one-entry skid buffer. dec_ready drives these load enables directly, and the pipeline stalls on the
 // skid's full bit, a register, never on the pin. The last instruction of a block that crosses into the
-// next block loses its predecode here, which then goes out with the next block at its end byte.
+// next block loses its predecode here, which then goes out with the next block at its end byte. After a
+// crossing stop the resolver's own register gives that predecode instead.
 module ild_output (
   input  logic         clk,
   input  logic         rst_n,
@@ -37,6 +38,7 @@ module ild_output (
   logic [63:0]  crossing_mask;
   logic [3:0]   crossing_predecode;
   logic [3:0]   carried;
+  logic [3:0]   carried_in;
   logic         out_load;
   logic         out_enable;
   logic         skid_enable;
@@ -57,6 +59,8 @@ module ild_output (
   // predecode fields; the crossing instruction's goes out with the next block
   assign crossing_mask = {crossing_starts, 49'd0};
 
+  assign carried_in = resolved ? resolved_predecode : carried;
+
   always_comb begin
     fields = 256'd0;
     for (int i = 0; i < 64; i++) begin
@@ -64,7 +68,7 @@ module ild_output (
         fields[4*i +: 4] = predecode[4*i +: 4];
       end
       if (!start && entry == 6'(i + 1)) begin
-        fields[4*i +: 4] = carried;
+        fields[4*i +: 4] = carried_in;
       end
     end
   end
@@ -79,9 +83,7 @@ module ild_output (
   end
 
   always_ff @(posedge clk) begin
-    if (resolved) begin
-      carried <= resolved_predecode;
-    end else if (take && !stop) begin
+    if (take && !stop) begin
       carried <= crossing_predecode;
     end
   end

@@ -26,7 +26,6 @@ module ild_tile (
   output logic [39:0]      res4_exit,
   output logic [27:0]      res5_marks,
   output logic [39:0]      res5_exit,
-  output logic [63:0]      res5_data,
   output logic [27:0]      res6_marks,
   output logic [39:0]      res6_exit,
   output logic [31:0]      res6_predecode,
@@ -223,7 +222,6 @@ module ild_tile (
   end
 
   assign res5_exit = t5_exits;
-  assign res5_data = t5_bytes;
 
   // stage 6, the hold copy for the re-chain
   always_ff @(posedge clk_6) begin

@@ -39,7 +39,6 @@ module ild_top (
   logic [27:0]      res5_varying [8];
   logic [63:0]      res5_marks [8];
   logic [39:0]      res5_exit [8];
-  logic [63:0]      res5_data [8];
   logic [27:0]      res6_varying [8];
   logic [63:0]      res6_marks [8];
   logic [39:0]      res6_exit [8];
@@ -81,7 +80,6 @@ module ild_top (
   logic [7:0]   index4;
   logic [5:0]   entry5;
   logic         start5;
-  logic         resolver_waiting;
   logic [63:6]  addr6;
   logic         start6;
   logic [7:0]   index6;
@@ -100,6 +98,8 @@ module ild_top (
   logic         exit_64;
   logic         stop6;
   logic [14:0]  crossing6;
+  logic [14:0]  cut;
+  logic         resolved6;
   logic         resolved;
   logic [14:0]  resolved_entry;
   logic [3:0]   resolved_predecode;
@@ -167,7 +167,6 @@ module ild_top (
     .res4_exit(res4_exit[0]),
     .res5_marks(res5_varying[0]),
     .res5_exit(res5_exit[0]),
-    .res5_data(res5_data[0]),
     .res6_marks(res6_varying[0]),
     .res6_exit(res6_exit[0]),
     .res6_predecode(res6_predecode[0]),
@@ -195,7 +194,6 @@ module ild_top (
     .res4_exit(res4_exit[1]),
     .res5_marks(res5_varying[1]),
     .res5_exit(res5_exit[1]),
-    .res5_data(res5_data[1]),
     .res6_marks(res6_varying[1]),
     .res6_exit(res6_exit[1]),
     .res6_predecode(res6_predecode[1]),
@@ -223,7 +221,6 @@ module ild_top (
     .res4_exit(res4_exit[2]),
     .res5_marks(res5_varying[2]),
     .res5_exit(res5_exit[2]),
-    .res5_data(res5_data[2]),
     .res6_marks(res6_varying[2]),
     .res6_exit(res6_exit[2]),
     .res6_predecode(res6_predecode[2]),
@@ -251,7 +248,6 @@ module ild_top (
     .res4_exit(res4_exit[3]),
     .res5_marks(res5_varying[3]),
     .res5_exit(res5_exit[3]),
-    .res5_data(res5_data[3]),
     .res6_marks(res6_varying[3]),
     .res6_exit(res6_exit[3]),
     .res6_predecode(res6_predecode[3]),
@@ -279,7 +275,6 @@ module ild_top (
     .res4_exit(res4_exit[4]),
     .res5_marks(res5_varying[4]),
     .res5_exit(res5_exit[4]),
-    .res5_data(res5_data[4]),
     .res6_marks(res6_varying[4]),
     .res6_exit(res6_exit[4]),
     .res6_predecode(res6_predecode[4]),
@@ -307,7 +302,6 @@ module ild_top (
     .res4_exit(res4_exit[5]),
     .res5_marks(res5_varying[5]),
     .res5_exit(res5_exit[5]),
-    .res5_data(res5_data[5]),
     .res6_marks(res6_varying[5]),
     .res6_exit(res6_exit[5]),
     .res6_predecode(res6_predecode[5]),
@@ -335,7 +329,6 @@ module ild_top (
     .res4_exit(res4_exit[6]),
     .res5_marks(res5_varying[6]),
     .res5_exit(res5_exit[6]),
-    .res5_data(res5_data[6]),
     .res6_marks(res6_varying[6]),
     .res6_exit(res6_exit[6]),
     .res6_predecode(res6_predecode[6]),
@@ -363,7 +356,6 @@ module ild_top (
     .res4_exit(res4_exit[7]),
     .res5_marks(res5_varying[7]),
     .res5_exit(res5_exit[7]),
-    .res5_data(res5_data[7]),
     .res6_marks(res6_varying[7]),
     .res6_exit(res6_exit[7]),
     .res6_predecode(res6_predecode[7]),
@@ -421,7 +413,6 @@ module ild_top (
     .a_entry(a_entry),
     .a_start(a_start),
     .mismatch(mismatch),
-    .known_stop(known_stop),
     .skid_valid(skid_valid),
     .move(move),
     .load_b(load_b),
@@ -441,7 +432,6 @@ module ild_top (
     .index4(index4),
     .entry5(entry5),
     .start5(start5),
-    .resolver_waiting(resolver_waiting),
     .addr6(addr6),
     .start6(start6),
     .index6(index6)
@@ -494,6 +484,7 @@ module ild_top (
 
   ild_cluster1 u_cluster1 (
     .clk(clk),
+    .clear(clear),
     .marks5({res5_marks[7], res5_marks[6], res5_marks[5], res5_marks[4]}),
     .exits5({res5_exit[7], res5_exit[6], res5_exit[5], res5_exit[4]}),
     .guess(guess),
@@ -507,6 +498,8 @@ module ild_top (
     .resolved_entry(resolved_entry),
     .known(known),
     .known_stop(known_stop),
+    .cut(cut),
+    .resolved6(resolved6),
     .starts(starts_high),
     .exit_64(exit_64),
     .stop(stop6),
@@ -516,13 +509,20 @@ module ild_top (
   ild_resolver u_resolver (
     .clk(clk),
     .scan_en(scan_en),
-    .clear(clear),
-    .waiting(resolver_waiting),
-    .mismatch(mismatch_pending),
-    .position(known[14:0]),
+    .load_b(load_b),
+    .load_d(load_d),
+    .load_t(load_t),
+    .valid2(valid2),
+    .valid3(valid3),
+    .valid4(valid4),
+    .valid5(valid5),
+    .wrap(wrap),
+    .known_stop(known_stop),
+    .start4(start4),
+    .mismatch_pending(mismatch_pending),
+    .position(cut),
     .tail({res6_data[7], res6_data[6][63:8]}),
-    .head({res5_data[1][47:0], res5_data[0]}),
-    .done(resolved),
+    .resolve(resolved),
     .entry(resolved_entry),
     .predecode(resolved_predecode)
   );
@@ -545,7 +545,7 @@ module ild_top (
                  res6_predecode[3], res6_predecode[2], res6_predecode[1], res6_predecode[0]}),
     .data({res6_data[7], res6_data[6], res6_data[5], res6_data[4],
            res6_data[3], res6_data[2], res6_data[1], res6_data[0]}),
-    .resolved(resolved),
+    .resolved(resolved6),
     .resolved_predecode(resolved_predecode),
     .dec_ready(dec_ready),
     .dec_valid(dec_valid),
@@ -578,7 +578,7 @@ module ild_top (
     .pipeline_busy(pipeline_busy),
     .block_sent(block_sent),
     .mispredict(take && mismatch),
-    .incomplete(resolved),
+    .incomplete(take && resolved6),
     .backpressure(backpressure)
   );
 

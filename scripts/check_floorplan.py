@@ -392,7 +392,7 @@ def check_tile(design, lef):
     gap = 1.5
     squeezed = [(j * (middle - gap) / 4, (j + 1) * (middle - gap) / 4) for j in range(4)]
     squeezed += [(middle + gap + j * (middle - gap) / 4, middle + gap + (j + 1) * (middle - gap) / 4) for j in range(4)]
-    results = [("res4_exit", 5), ("res5_marks", mark_lane), ("res5_exit", 5), ("res5_data", 8), ("res6_marks", mark_lane),
+    results = [("res4_exit", 5), ("res5_marks", mark_lane), ("res5_exit", 5), ("res6_marks", mark_lane),
                ("res6_exit", 5), ("res6_predecode", 4), ("res6_long", 1), ("res6_data", 8)]
     wrong = lane_misses(design, results, squeezed)
     report("result_lanes", not wrong, f"{len(wrong)} result pins outside their lane")

@@ -1,15 +1,15 @@
 // Invariants behind two mutants of the sign-off draw that no run can catch
 
-// A start block never waits in stage 5 with known_stop set, so resolver_waiting needs no !start5
-module ild_control_invariant (
+// No block in stage 5 finds the stop flag set: the resolver is done before a continuing block leaves
+// stage 4, and a start block clears the flag as it enters
+module ild_stop_invariant (
   input logic clk,
   input logic valid5,
-  input logic start5,
   input logic known_stop
 );
   always @(posedge clk) begin
-    if (valid5 && start5 && known_stop) begin
-      $error("INVARIANT start block in stage 5 with known_stop set");
+    if (valid5 && known_stop) begin
+      $error("INVARIANT block in stage 5 with known_stop set");
     end
   end
 endmodule
@@ -27,10 +27,9 @@ module ild_verifier_invariant (
   end
 endmodule
 
-bind ild_control ild_control_invariant u_control_invariant (
+bind ild_top ild_stop_invariant u_stop_invariant (
   .clk(clk),
   .valid5(valid5),
-  .start5(start5),
   .known_stop(known_stop)
 );
 

@@ -54,28 +54,39 @@ endmodule
 // A one-hot STOP position gives the resolver a one-hot entry, whatever its decoder's length
 module ild_resolver_one_hot (
   input  logic         clk,
-  input  logic         clear,
-  input  logic         waiting,
-  input  logic         mismatch,
+  input  logic         load_b,
+  input  logic         load_d,
+  input  logic         load_t,
+  input  logic [3:0]   valid,
+  input  logic [111:0] wrap,
+  input  logic         known_stop,
+  input  logic         start4,
+  input  logic         mismatch_pending,
   input  logic [14:0]  position,
   input  logic [119:0] tail,
-  input  logic [111:0] head,
   output logic         bad
 );
-  logic        done;
+  logic        resolve;
   logic [14:0] entry;
   logic [3:0]  predecode;
 
   ild_resolver u_resolver (
     .clk(clk),
     .scan_en(1'b0),
-    .clear(clear),
-    .waiting(waiting),
-    .mismatch(mismatch),
+    .load_b(load_b),
+    .load_d(load_d),
+    .load_t(load_t),
+    .valid2(valid[0]),
+    .valid3(valid[1]),
+    .valid4(valid[2]),
+    .valid5(valid[3]),
+    .wrap(wrap),
+    .known_stop(known_stop),
+    .start4(start4),
+    .mismatch_pending(mismatch_pending),
     .position(position),
     .tail(tail),
-    .head(head),
-    .done(done),
+    .resolve(resolve),
     .entry(entry),
     .predecode(predecode)
   );
