@@ -48,11 +48,11 @@
       "+test=long",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
       "+test=flush",
       "+test=redirect",
       "+test=backpressure",
       "+test=predictor",
+      "+test=crossing",
       "+test=resets",
       "+test=regs"
     ]

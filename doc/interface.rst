@@ -141,7 +141,7 @@ Redirects
 A taken branch is sent as a block with ``fetch_start`` = 1 at the target's entry. It needs no flush and
 costs no cycle. The last instruction of the block before it, if it crossed out of that block, keeps its
 start mark and gets no end mark and no predecode. The new block has no crossing-in end mark or predecode,
-and it does not wait for the resolver.
+and INCOMPLETE does not count the cut-off instruction.
 
 Flush
 -----
@@ -202,9 +202,10 @@ A write to any address but CONTROL is ignored, and a write to CONTROL takes only
 The counters are 48 bits wide and wrap. Only ``rst_n`` clears them, and a read never does. They count
 only while ``counters_enable`` is 1. MISPREDICTS counts a block when it reaches the output stage, so a
 block that a flush then drops stays counted. INCOMPLETE counts only crossing stops whose next block
-continues the stream. Addresses 0x08 and 0x09 were planned for a count of instructions longer than the
-decoders' window. With a 15-byte window there are none, so the two addresses are left free and the other
-counters keep their places.
+continues the stream, and counts each one in the same way, when that next block reaches the output
+stage. Addresses 0x08 and 0x09 were planned for a count of instructions longer than the decoders'
+window. With a 15-byte window there are none, so the two addresses are left free and the other counters
+keep their places.
 
 A read of a low word (0x04, 0x06, 0x0A or 0x0C) returns bits 31:0 of the counter and, in the same core
 cycle, copies its bits 47:32 into HOLD. A read of a high word (0x05, 0x07, 0x0B or 0x0D) returns HOLD, not
@@ -256,42 +257,83 @@ invents an access: the core performs one only while a request level from the fro
 Requests that meet
 ------------------
 
-=============================================  ==========================================================
-Case                                           Outcome
-=============================================  ==========================================================
-Predictor read and write of one entry in the   The read returns the old value. A write happens only in a
-same cycle                                     cycle in which stages 1 to 5 stall, so no guess is taken
-                                               in that cycle. In a full pipeline block N's guess sees the
-                                               training of blocks up to N-2 but not of N-1 (Shad-ILD
-                                               specification, section Predictor).
-Register write and counter increment in the    Counters cannot be written, so a write to a counter
-same cycle                                     address is ignored and the increment takes place. A
-                                               write to CONTROL takes effect at the end of the core cycle
-                                               that performs it, and an increment in that cycle follows
-                                               the old ``counters_enable``.
-Events during a write of ``counters_enable``   Events before the rise of ``reg_req`` follow the old
-                                               value, and events after the rise of ``reg_ack`` the new
-                                               one. Events in between may follow either: the order is
-                                               free.
-Read of a counter in the cycle it increments   The read returns the value before the increment, and HOLD
-                                               gets the upper bits of the same value. The increment is
-                                               not lost. Events while the access is in progress may or
-                                               may not be included: the order is free.
-CONTROL write while traffic runs               The marks, ends, predecode and order of every block are
-                                               unaffected. ``predictor_enable`` changes only which guess
-                                               later blocks get and whether they train the predictor,
-                                               so only the cycle count and MISPREDICTS depend on when the
-                                               write lands, which is free within the access.
-Flush in the same cycle as a fetch transfer    The block belongs to the old stream and is dropped.
-Flush in the same cycle as a decode transfer   The transfer takes place, belongs to the old stream and is
-                                               counted in BLOCKS. The queues discard it.
-Flush while a block waits for the resolver     The waiting block is dropped with the others. The next
-                                               block starts a stream, so it has no crossing-in end mark or
-                                               predecode and does not wait.
-Flush while the skid is full                   Both the skid's block and the output register's block are
-                                               dropped at the end of t+1.
-Flush and ``rst_n`` in the same cycle          The reset decides. It has every effect of a flush.
-``rst_n`` in mid-traffic                       As in Resets above. Blocks in flight are dropped, and the
-                                               first block after the reset starts a stream.
-Two register accesses                          They cannot meet: the handshake orders them.
-=============================================  ==========================================================
+The table gives the outcome wherever two requests can meet on one address or resource, or says that
+the order is free, and names the testbench run that checks it. A cycle of a block is counted from its
+fetch handshake, as in the Shad-ILD specification (section Latency and throughput).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Case
+     - Outcome
+     - Checked by
+   * - Predictor read and write of one entry in the same cycle
+     - The read returns the old value. A write happens only in a cycle in which stages 1 to 5 stall,
+       so no guess is taken in that cycle. In a full pipeline block N's guess sees the training of
+       blocks up to N-2 but not of N-1 (Shad-ILD specification, section Predictor).
+     - ``+test=workload`` and ``+test=predictor``: the cycle of every block and MISPREDICTS
+   * - Register write and counter increment in the same cycle
+     - Counters cannot be written, so a write to a counter address is ignored and the increment takes
+       place. A write to CONTROL takes effect at the end of the core cycle that performs it, and an
+       increment in that cycle follows the old ``counters_enable``.
+     - ``+test=regs``: counter addresses written under traffic, then every count compared
+   * - Events during a write of ``counters_enable``
+     - Events before the rise of ``reg_req`` follow the old value, and events after the rise of
+       ``reg_ack`` the new one. Events in between may follow either: the order is free.
+     - ``+test=regs``: BLOCKS stopped and started again under traffic lies within these bounds
+   * - Read of a counter in the cycle it increments
+     - The read returns the value before the increment, and HOLD gets the upper bits of the same
+       value. The increment is not lost. Events while the access is in progress may or may not be
+       included: the order is free.
+     - ``+test=carry``: reads against the counts at the request and at the acknowledge
+   * - Carry into bit 32 between the reads of a counter's two words
+     - The high word returns HOLD, which the low-word read loaded in the same cycle as its value, so a
+       low read followed by a high read gives one 48-bit value even when the counter carries between
+       them. A high word read first returns what the last low-word read left in HOLD, whichever
+       counter that was.
+     - ``+test=carry``: low then high, high then low, and HOLD, around the carry of BACKPRESSURE and
+       BLOCKS
+   * - ``rst_n`` and a counter event in the same cycle
+     - The reset decides: every counter reads 0 after it and counts only events of the cycles that
+       begin at or after the first edge at which ``rst_n`` is sampled high.
+     - ``+test=resets`` and ``+test=crossing``: counters read after each reset
+   * - CONTROL write while traffic runs
+     - The marks, ends, predecode and order of every block are unaffected. ``predictor_enable``
+       changes only which guess later blocks get and whether they train the predictor, so only the
+       cycle count and MISPREDICTS depend on when the write lands, which is free within the access.
+     - ``+test=regs`` (both bits written under traffic) and ``+test=resets``: every block's marks
+   * - Flush in the same cycle as a fetch transfer
+     - The block belongs to the old stream and is dropped, as is a block taken in the cycle after the
+       flush.
+     - ``+test=flush``: the fetch unit offers blocks in both cycles, and none of them comes out
+   * - Flush in the same cycle as a decode transfer
+     - The transfer takes place, belongs to the old stream and is counted in BLOCKS. So does a transfer
+       in the cycle after the flush. The queues discard both. ``dec_valid`` is 0 from the second
+       cycle after the flush.
+     - ``+test=flush`` and ``+test=random``: the blocks of both cycles, BLOCKS, and ``dec_valid``
+   * - Flush around the resolve of a crossing stop
+     - The resolver finishes the instruction in the next block's cycle 4, and INCOMPLETE counts it when
+       that block reaches the output stage in its cycle 6 (later if a stall holds the block). A flush
+       raised in that cycle 6 or later leaves the count, even if the block is then dropped. A flush
+       raised earlier drops the block first, and the stop is not counted. The first block after the
+       flush starts a stream, so it has no crossing-in end mark or predecode.
+     - ``+test=crossing``: a flush in each cycle from 2 before to 3 after the resolve, INCOMPLETE read
+       after each
+   * - Flush while the skid is full
+     - Both the skid's block and the output register's block are dropped at the end of t+1.
+     - ``+test=flush`` with ``dec_ready`` low, and ``+test=random``
+   * - Flush and ``rst_n`` in the same cycle
+     - The reset decides. It has every effect of a flush.
+     - ``+test=crossing``: a flush in the first cycle of ``rst_n``, just before a resolve
+   * - ``rst_n`` in mid-traffic
+     - As in Resets above. Blocks in flight are dropped, and the first block after the reset starts a
+       stream.
+     - ``+test=resets``, and ``+test=crossing`` with ``rst_n`` around the resolve
+   * - ``rst_n`` or ``reg_rst_n`` during a register access
+     - As in Resets above, which gives for each reset alone whether the access is performed before or
+       after it, and that ``reg_ack`` rises at most once for it.
+     - ``+test=resets``
+   * - Two register accesses
+     - They cannot meet: the handshake orders them.
+     - (none needed)

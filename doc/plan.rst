@@ -350,7 +350,8 @@ without an end mark or predecode. Such a block can follow M at once, since a sta
 register invalid. While it is in stage 5, the stage-6 correction after a mismatch of M is not written,
 so that the start block keeps its own known entry and the flag stays clear. Flush and ``rst_n`` clear the stop flag. No stage-5 block can find
 the stop flag set, since M+1 leaves stage 4 only in a cycle with no mismatch registered, which is a
-cycle in which the resolver works. The bench asserts this in every run. The INCOMPLETE counter counts
+cycle in which the resolver works. An assertion bound into every bench run of ``make mutant-proofs``
+checks this. The INCOMPLETE counter counts
 a resolved block when the output stage takes it, like MISPREDICTS, so a block that a flush drops
 before then is not counted.
 
@@ -626,8 +627,10 @@ block of a full-rate stream comes out, and checks the counters. Its runs:
 ========================  ==========================================================================
 Run                       Content
 ========================  ==========================================================================
-``+test=workload``        sustained stream of compiled code at full rate, the throughput and
-                          activity run
+``+test=workload``        sustained workload at full rate, the throughput and activity run: the
+                          project's own compiled code fetched as loops, each iteration a new stream
+                          at the loop head, so that the predictor sees every block again
+``+test=straight``        the same code as one straight stream that never returns to an address
 ``+test=virus``           the power-virus stream
 ``+test=long``            long prefix runs, the 15-byte NOP and directed long forms at every
                           position, with a continuing successor at once, after a gap, or a new
@@ -645,10 +648,18 @@ Run                       Content
                           M mispredicted, M+1 mispredicted, a flush in each cycle around the
                           resolve, ``fetch_start`` at M+1, ``dec_ready`` low during the resolve and
                           across M's stage 6, and ``rst_n`` in mid-resolve
-``+test=regs``            every address, CONTROL, STATUS, HOLD and the counters
+``+test=regs``            every address, CONTROL, STATUS, HOLD and the counters, and the rules for
+                          requests that meet (interface specification, section Registers)
+``+test=carry``           two counters preset just below 2^32 under traffic and read in both orders
+                          across the carry; the preset reaches into the design, so this run is
+                          built only into the project's own bench (``make bench``), not sign-off's
 ``+test=resets``          each reset alone, idle and in mid-handshake, under traffic, with an access
                           in the first cycle after it ends
 ========================  ==========================================================================
+
+Sign-off's bench is limited to twelve runs and takes all of these but ``+test=straight``,
+``+test=carry`` and the third seed of ``+test=random``, which ``make bench`` and ``make mutant-proofs``
+run as well.
 
 The workload run prints ``latency_cycles`` (the longest latency of a block offered without
 backpressure and not behind a misprediction, those behind a crossing stop included; goal 7),

@@ -8,6 +8,10 @@ BENCH_RTL = tests/models/ICGx1_ASAP7_75t_R.v \
 BENCH_FILES = tb/ild_tb_pkg.sv tb/ild_tb.sv
 BENCH_RUNS = tb/runs.txt
 
+# The project's own bench may preset a counter inside the design (+test=carry); sign-off's bench may not,
+# so that code is built only with this define
+BENCH_DEFINES = -DILD_COUNTER_PRESET
+
 # One line of the run list: log name, run, time and verdict. A run passes when its last line
 # is BENCH PASS and nothing failed before it.
 define BENCH_LOOP
@@ -34,12 +38,12 @@ endef
 
 $(BENCH_BUILD)/verilator/ild_tb: $(BENCH_RTL) $(BENCH_FILES)
 	@mkdir -p $(BENCH_BUILD)/verilator
-	verilator --binary --timing -Wno-fatal --build-jobs $(BENCH_JOBS) --top-module ild_tb \
+	verilator --binary --timing -Wno-fatal --build-jobs $(BENCH_JOBS) --top-module ild_tb $(BENCH_DEFINES) \
 	  --Mdir $(BENCH_BUILD)/verilator -o ild_tb $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_BUILD)/verilator.log 2>&1
 
 $(BENCH_BUILD)/files.f: $(BENCH_RTL) $(BENCH_FILES)
 	@mkdir -p $(BENCH_BUILD)
-	printf '%s\n' $(BENCH_RTL) $(BENCH_FILES) > $@
+	printf '%s\n' $(patsubst -D%,+define+%,$(BENCH_DEFINES)) $(BENCH_RTL) $(BENCH_FILES) > $@
 
 # Every run in Verilator, as sign-off builds and runs them
 bench: $(BENCH_BUILD)/verilator/ild_tb

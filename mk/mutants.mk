@@ -9,7 +9,7 @@ MUTANT_INVARIANTS = tests/mutants/invariants.sv
 # Bench with the invariants, built in Verilator from a list of RTL files: $(1) folder, $(2) RTL files
 define mutant_bench
 	@mkdir -p $(1)
-	verilator --binary --timing -Wno-fatal --build-jobs $(BENCH_JOBS) --top-module ild_tb --Mdir $(1) -o ild_tb \
+	verilator --binary --timing -Wno-fatal --build-jobs $(BENCH_JOBS) --top-module ild_tb $(BENCH_DEFINES) --Mdir $(1) -o ild_tb \
 	  tests/models/ICGx1_ASAP7_75t_R.v $(2) $(BENCH_FILES) $(MUTANT_INVARIANTS) > $(1)/verilator.log 2>&1 \
 	  || { tail -n 20 $(1)/verilator.log; exit 1; }
 endef

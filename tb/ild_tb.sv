@@ -140,15 +140,21 @@ module ild_tb;
     logic [511:0] data;
     logic [63:6] address;
     int entry;
+    bit starts_stream;
     logic [63:0] start;
     logic [63:0] end_mark;
     logic [255:0] predecode;
     longint handshake;
-    longint offered;
-    bit timed;
-    bit follows_timed;
+    logic [7:0] index;
+    int first_after_32;
+    bit guessed;
     bit mispredict;
-    bit crossing_wait;
+    bit stop_before;
+    int resolve_wait;
+    int held;
+    int mismatch_held;
+    logic [7:0][31:0] stage_cycle;
+    longint model_output;
     int tag;
   } expected_t;
 
@@ -163,17 +169,11 @@ module ild_tb;
 
   item_t offer;
   bit offering = 1'b0;
-  bit offer_back_to_back = 1'b0;
-  bit offer_drained = 1'b1;
-  longint offer_cycle = 0;
-  longint ready_from = 0;
-  bit drained = 1'b1;
   longint last_handshake = -10;
   int idle_left = 0;
   int flush_left = 0;
   longint discard_from = -1;
   longint discard_to = -1;
-  bit flush_busy = 1'b0;
   bit junk_enabled = 1'b0;
   bit junk_driving = 1'b0;
 
@@ -190,21 +190,48 @@ module ild_tb;
   bit segment_open = 1'b0;
   logic [511:0] previous_data = '0;
   int previous_last_start = 0;
+  int previous_serial = -1;
+  bit previous_left_b = 1'b1;
   int serial = 0;
   logic [3:0] predictor_table [PREDICTOR_ENTRIES];
-  bit pending_write = 1'b0;
-  logic [7:0] pending_index = '0;
-  logic [3:0] pending_value = '0;
   bit predictor_known = 1'b1;
   logic [1:0] control = CONTROL_RESET;
 
-  // Counter model
+  // Counter model; events_seen counts every event, enabled or not
   longint counts [5];
   bit counts_known [5];
+  longint events_seen [5];
+  longint event_cycle [5];
   logic [15:0] hold_model = '0;
+  bit hold_known = 1'b1;
+
+  // A write of CONTROL may land in any core cycle of its access, so until the bench takes its value
+  // the bits that it changes are not known
+  bit control_pending = 1'b0;
+  logic [1:0] control_pending_value = '0;
+  bit enable_writing = 1'b0;
+
+  // Pipeline model: the serial of the block in the spare entry, in A (1) to R (6), in the output
+  // register (7) and in the skid, as the stall rules move them
+  localparam int EMPTY = -1;
+  localparam int PHANTOM = -2;
+  int model_place [8];
+  int model_spare = EMPTY;
+  int model_skid = EMPTY;
+  bit model_flushing = 1'b0;
+  bit model_fetch_ready = 1'b0;
+  bit model_clear;
+  bit model_move;
+  bit model_take;
+  bit model_out_load;
+  bit model_a_accept;
+  bit model_mismatch_stall;
+  int handshake_id = EMPTY;
+
+  // Stage 5 wait behind a crossing stop; the earlier resolver's 2 is a control that must fail
+  int crossing_stall = 0;
 
   // Timing and figures
-  bit previous_timed = 1'b0;
   longint last_output_cycle = -100;
   bit last_output_mispredict = 1'b0;
   int latency_clean = 0;
@@ -219,33 +246,50 @@ module ild_tb;
   longint stat_outputs = 0;
   longint timed_outputs = 0;
 
+  // Directed cases: name, latency and misprediction that a tagged block must show (-1: any)
+  string case_names [int];
+  int case_latencies [int];
+  int case_mispredicts [int];
+  int case_latencies_checked = 0;
+
   // Model
 
-  function automatic void apply_pending();
-    if (pending_write) predictor_table[pending_index] = pending_value;
-    pending_write = 1'b0;
+  function automatic void count_event(counter_t counter, int amount);
+    events_seen[counter] += amount;
+    if (amount != 0) event_cycle[counter] = cycle;
+    if (amount != 0 && enable_writing) counts_known[counter] = 1'b0;
+    if (control[0]) counts[counter] += amount;
   endfunction
 
-  function automatic void count_event(counter_t counter, int amount);
-    if (control[0]) counts[counter] += amount;
+  // The predictor's contents, and with them every stall, are no longer known
+  function automatic void model_lost();
+    predictor_known = 1'b0;
+    counts_known[COUNTER_MISPREDICTS] = 1'b0;
+    counts_known[COUNTER_INCOMPLETE] = 1'b0;
+  endfunction
+
+  function automatic void clear_places();
+    for (int p = 0; p < 8; p++) model_place[p] = EMPTY;
+    model_spare = EMPTY;
+    model_skid = EMPTY;
   endfunction
 
   function automatic void reset_model();
     expected.delete();
     segment_open = 1'b0;
+    previous_serial = EMPTY;
+    previous_left_b = 1'b1;
     for (int k = 0; k < PREDICTOR_ENTRIES; k++) predictor_table[k] = 4'd0;
-    pending_write = 1'b0;
     predictor_known = 1'b1;
     control = CONTROL_RESET;
     hold_model = '0;
+    hold_known = 1'b1;
     for (int k = 0; k < 5; k++) begin
       counts[k] = 0;
       counts_known[k] = 1'b1;
     end
-    drained = 1'b1;
-    offer_back_to_back = 1'b0;
-    offer_drained = 1'b1;
-    previous_timed = 1'b0;
+    clear_places();
+    model_flushing = 1'b0;
     discard_from = -1;
     discard_to = -1;
     flush_left = 0;
@@ -265,43 +309,31 @@ module ild_tb;
     segment_open = 1'b0;
   endfunction
 
+  // Marks of a block taken on the fetch link. The previous block saw this one as lookahead
+  // if it had not yet left stage 2; its guess is read later, as it leaves stage 4.
   function automatic void accept(item_t item, longint handshake);
     expected_t entry_record;
     block_model_t model;
     last_model_t last;
-    last_model_t other;
     bit continuing;
     int entry;
     logic [3:0] crossing;
-    bit wait_resolver;
-    bit lookahead_known;
-    bit mismatch;
-    int guess;
-    logic [7:0] index;
+    bit stop_before;
 
     continuing = segment_open && !item.start;
-    lookahead_known = offer_back_to_back || offer_drained;
     entry = item.entry;
     crossing = 4'd0;
-    wait_resolver = 1'b0;
+    stop_before = 1'b0;
 
     // the previous block's last instruction
     if (segment_open) begin
-      last = finish_block(previous_data, item.data, continuing, offer_back_to_back, previous_last_start);
-      if (!lookahead_known) begin
-        other = finish_block(previous_data, item.data, continuing, 1'b0, previous_last_start);
-        if (other.stop != last.stop || other.long_position != last.long_position) begin
-          counts_known[COUNTER_LONG] = 1'b0;
-          counts_known[COUNTER_INCOMPLETE] = 1'b0;
-        end
-      end
+      last = finish_block(previous_data, item.data, continuing, !previous_left_b, previous_last_start);
       count_event(COUNTER_LONG, last.long_position);
       stat_long += last.long_position;
       if (continuing) begin
         entry = last.exit - BLOCK_BYTES;
         if (last.exit > BLOCK_BYTES) crossing = last.predecode;
-        wait_resolver = last.stop;
-        count_event(COUNTER_INCOMPLETE, last.stop);
+        stop_before = last.stop;
         stat_stops += last.stop;
         stat_long_instructions += last.long_instruction;
       end
@@ -311,24 +343,6 @@ module ild_tb;
     count_event(COUNTER_LONG, model.long_positions);
     stat_long += model.long_positions;
     stat_long_instructions += model.long_instructions;
-
-    // predictor, read before the previous block's write when the pipeline is full
-    index = predictor_index(item.address);
-    if (!offer_back_to_back) begin
-      if (!offer_drained) predictor_known = 1'b0;
-      apply_pending();
-    end
-    guess = control[1] ? 32 + int'(predictor_table[index]) : 32;
-    if (offer_back_to_back) apply_pending();
-    mismatch = entry < 32 && model.first_after_32 != guess;
-    if (mismatch && control[1]) begin
-      pending_write = 1'b1;
-      pending_index = index;
-      pending_value = 4'(model.first_after_32 - 32);
-    end
-    if (!predictor_known) counts_known[COUNTER_MISPREDICTS] = 1'b0;
-    count_event(COUNTER_MISPREDICTS, mismatch);
-    stat_mispredicts += mismatch;
     stat_blocks++;
     if (first_handshake < 0) first_handshake = handshake;
 
@@ -336,24 +350,185 @@ module ild_tb;
     entry_record.data = item.data;
     entry_record.address = item.address;
     entry_record.entry = entry;
+    entry_record.starts_stream = !continuing;
     entry_record.start = model.start;
     entry_record.end_mark = model.end_mark;
     entry_record.predecode = model.predecode;
     entry_record.handshake = handshake;
-    entry_record.offered = (offer_cycle > ready_from) ? offer_cycle : ready_from;
-    entry_record.mispredict = mismatch;
-    entry_record.crossing_wait = wait_resolver;
+    entry_record.index = predictor_index(item.address);
+    entry_record.first_after_32 = model.first_after_32;
+    entry_record.guessed = 1'b0;
+    entry_record.mispredict = 1'b0;
+    entry_record.stop_before = stop_before;
+    entry_record.resolve_wait = 0;
+    entry_record.held = 0;
+    entry_record.mismatch_held = 0;
+    entry_record.stage_cycle = '0;
+    entry_record.model_output = -1;
     entry_record.tag = item.count;
-    entry_record.follows_timed = offer_back_to_back && previous_timed && expected.size() != 0;
-    entry_record.timed = ready_mode == READY_ALWAYS && predictor_known && lookahead_known
-                         && (entry_record.follows_timed || expected.size() == 0);
-    previous_timed = entry_record.timed;
     expected.push_back(entry_record);
+    handshake_id = serial;
+    previous_serial = serial;
+    previous_left_b = 1'b0;
     serial++;
 
     segment_open = 1'b1;
     previous_data = item.data;
     previous_last_start = model.last_start;
+  endfunction
+
+  // Pipeline model
+
+  function automatic bit model_busy();
+    if (expected.size() != 0 || model_spare != EMPTY || model_skid != EMPTY) return 1'b1;
+    for (int p = 1; p < 8; p++) if (model_place[p] != EMPTY) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void control_window();
+    enable_writing = control_pending && control_pending_value[0] != control[0];
+    if (control_pending && control_pending_value[1] != control[1] && (model_busy() || fetch_valid === 1'b1))
+      model_lost();
+  endfunction
+
+  // Place of a block in the queue of expected blocks, which holds consecutive serials
+  function automatic int record_slot(int id);
+    int slot;
+    if (id < 0 || expected.size() == 0) return -1;
+    slot = id - expected[0].serial;
+    if (slot < 0 || slot >= expected.size()) return -1;
+    return slot;
+  endfunction
+
+  function automatic void read_guess(int slot);
+    int guess;
+    if (expected[slot].guessed) return;
+    expected[slot].guessed = 1'b1;
+    if (expected[slot].starts_stream && expected[slot].entry >= 32) guess = expected[slot].entry;
+    else guess = control[1] ? 32 + int'(predictor_table[expected[slot].index]) : 32;
+    expected[slot].mispredict = expected[slot].entry < 32 && expected[slot].first_after_32 != guess;
+    stat_mispredicts += expected[slot].mispredict;
+  endfunction
+
+  function automatic void hold_block(int id);
+    int slot;
+    slot = record_slot(id);
+    if (slot < 0) return;
+    expected[slot].held++;
+    if (model_mismatch_stall) expected[slot].mismatch_held++;
+  endfunction
+
+  function automatic void enter_place(int id, int place);
+    int slot;
+    slot = record_slot(id);
+    if (slot < 0) return;
+    expected[slot].stage_cycle[place] = 32'(cycle + 1);
+    if (place == 7) expected[slot].model_output = cycle + 1;
+    if (place == 5 && crossing_stall > 0 && expected[slot].stop_before) expected[slot].resolve_wait = crossing_stall;
+  endfunction
+
+  // What the registers of the cycle decide: the stall, the take, and the predictor's read and write
+  function automatic void model_decide();
+    int slot;
+    bit stall;
+    model_clear = rst_n !== 1'b1 || model_flushing;
+    slot = record_slot(model_place[6]);
+    model_mismatch_stall = slot >= 0 && expected[slot].mispredict;
+    stall = model_skid != EMPTY || model_mismatch_stall;
+
+    slot = record_slot(model_place[5]);
+    if (slot >= 0 && expected[slot].resolve_wait > 0) begin
+      stall = 1'b1;
+      if (!model_clear) expected[slot].resolve_wait--;
+    end
+
+    model_move = !stall;
+    model_take = model_place[6] != EMPTY && model_skid == EMPTY && !model_flushing;
+    model_out_load = dec_ready === 1'b1 || model_place[7] == EMPTY;
+    model_a_accept = model_place[1] == EMPTY || model_move;
+
+    if (model_clear) return;
+
+    // the guess is read as a block leaves stage 4; MISPREDICTS, the training and INCOMPLETE follow
+    // the output stage's take
+    slot = record_slot(model_place[4]);
+    if (model_move && slot >= 0) read_guess(slot);
+    slot = record_slot(model_place[6]);
+    if (model_take && slot >= 0) begin
+      if (expected[slot].stop_before) count_event(COUNTER_INCOMPLETE, 1);
+      if (expected[slot].mispredict) begin
+        count_event(COUNTER_MISPREDICTS, 1);
+        if (control[1]) predictor_table[expected[slot].index] = 4'(expected[slot].first_after_32 - 32);
+      end
+    end
+
+    if (stall) begin
+      for (int p = 1; p <= 5; p++) hold_block(model_place[p]);
+      hold_block(model_spare);
+      if (!model_take) hold_block(model_place[6]);
+    end
+    if (model_move && model_place[2] >= 0 && model_place[2] == previous_serial) previous_left_b = 1'b1;
+  endfunction
+
+  // The places at the end of the cycle, with the block handshaken in it
+  function automatic void model_commit();
+    int next_place [8];
+    int next_spare;
+    int next_skid;
+    next_place = model_place;
+    next_spare = model_spare;
+    next_skid = model_skid;
+    if (model_clear) begin
+      for (int p = 0; p < 8; p++) next_place[p] = EMPTY;
+      next_spare = EMPTY;
+      next_skid = EMPTY;
+    end else begin
+      // output register and skid
+      if (model_out_load) begin
+        if (model_skid != EMPTY) begin
+          next_place[7] = model_skid;
+          next_skid = EMPTY;
+        end else begin
+          next_place[7] = model_take ? model_place[6] : EMPTY;
+        end
+      end else if (model_take) begin
+        next_skid = model_place[6];
+      end
+
+      // stages 1 to 6
+      if (model_move) begin
+        for (int p = 6; p >= 2; p--) next_place[p] = model_place[p - 1];
+      end else if (model_take) begin
+        next_place[6] = EMPTY;
+      end
+
+      // A and the spare entry
+      if (model_spare != EMPTY) begin
+        if (model_a_accept) begin
+          next_place[1] = model_spare;
+          next_spare = EMPTY;
+        end
+      end else if (handshake_id != EMPTY) begin
+        if (model_a_accept) begin
+          next_place[1] = handshake_id;
+        end else begin
+          next_spare = handshake_id;
+          hold_block(handshake_id);
+        end
+      end else if (model_a_accept) begin
+        next_place[1] = EMPTY;
+      end
+
+      for (int p = 1; p <= 7; p++)
+        if (next_place[p] >= 0 && next_place[p] != model_place[p]) enter_place(next_place[p], p);
+    end
+
+    model_place = next_place;
+    model_spare = next_spare;
+    model_skid = next_skid;
+    model_fetch_ready = rst_n === 1'b1 && (model_clear || next_spare == EMPTY);
+    model_flushing = rst_n === 1'b1 && flush === 1'b1;
+    handshake_id = EMPTY;
   endfunction
 
   // Output checks
@@ -390,10 +565,17 @@ module ild_tb;
     return text;
   endfunction
 
+  function automatic string model_trace(expected_t record);
+    return $sformatf("the model had it in A from cycle %0d, B %0d, D %0d, T %0d, S5 %0d, R %0d, output register %0d, held %0d cycles (%0d by a mismatch)",
+                     record.stage_cycle[1], record.stage_cycle[2], record.stage_cycle[3], record.stage_cycle[4],
+                     record.stage_cycle[5], record.stage_cycle[6], record.model_output, record.held,
+                     record.mismatch_held);
+  endfunction
+
   function automatic void check_output();
     expected_t record;
-    longint predicted;
-    bit clean;
+    bit timed;
+    int latency;
 
     if (expected.size() == 0) begin
       fail($sformatf("cycle %0d: block with address %h sent, none outstanding", cycle, dec_addr));
@@ -420,37 +602,45 @@ module ild_tb;
         && failures <= FAILURE_LIMIT)
       $display("  block %0d bytes 0 to 63: %s", record.serial, byte_string(record.data));
 
-    // Cycle count of a full pipeline. A block offered without a break leaves as if taken in
-    // the first cycle of its offer, since fetch_ready may only fall while stages 1 to 5 hold.
-    if (last_ready_low >= record.offered) record.timed = 1'b0;
-    timed_outputs += record.timed;
-    if (record.timed) begin
-      predicted = record.offered + LATENCY;
-      clean = 1'b1;
-      if (record.follows_timed && last_output_cycle + 1 + last_output_mispredict > predicted) begin
-        predicted = last_output_cycle + 1 + last_output_mispredict;
-        clean = 1'b0;
-      end
-      if (record.crossing_wait) begin
-        predicted += 2;
-        clean = 1'b0;
-      end
-      if (cycle != predicted)
-        fail($sformatf("cycle %0d: block %0d (address %h) offered in cycle %0d, taken in %0d, sent %0d cycles later, expected in cycle %0d%s%s",
-                       cycle, record.serial, record.address, record.offered, record.handshake,
-                       cycle - record.handshake, predicted,
-                       note(record.crossing_wait, " (behind a crossing stop)"),
-                       note(record.follows_timed && last_output_mispredict, " (behind a misprediction)")));
-      else if (clean && record.handshake == record.offered && cycle - record.handshake > latency_clean)
-        latency_clean = int'(cycle - record.handshake);
+    // Cycle of a block with dec_ready high from its handshake on: the model's, whatever gaps came
+    // before it. The model needs the predictor's contents for the stalls.
+    latency = int'(cycle - record.handshake);
+    timed = predictor_known && last_ready_low < record.handshake;
+    timed_outputs += timed;
+    if (timed) begin
+      if (cycle != record.model_output)
+        fail($sformatf("cycle %0d: block %0d (address %h%s%s%s) taken in cycle %0d, sent %0d cycles later, expected in cycle %0d: %s",
+                       cycle, record.serial, record.address, note(record.tag != 0, $sformatf(", case %0d", record.tag)),
+                       note(record.mispredict, ", mispredicted"), note(record.stop_before, ", behind a crossing stop"),
+                       record.handshake, latency, record.model_output, model_trace(record)));
+      else if (record.held == 0 && latency > latency_clean)
+        latency_clean = latency;
     end
-    if (cycle - record.handshake > latency_any) latency_any = int'(cycle - record.handshake);
-    if (record.tag != 0)
-      $display("block %0d (case %0d%s%s): latency %0d cycles", record.serial, record.tag,
-               note(record.mispredict, ", mispredicted"), note(record.crossing_wait, ", behind a crossing stop"),
-               cycle - record.handshake);
+    if (latency > latency_any) latency_any = latency;
+    if (record.tag != 0) check_case(record, timed, latency);
     last_output_cycle = cycle;
     last_output_mispredict = record.mispredict;
+  endfunction
+
+  // A tagged block against what its directed case was built for
+  function automatic void check_case(expected_t record, bit timed, int latency);
+    string name;
+    name = case_names.exists(record.tag) ? case_names[record.tag] : "";
+    $display("block %0d (case %0d%s%s%s): latency %0d cycles", record.serial, record.tag,
+             note(name != "", {", ", name}), note(record.mispredict, ", mispredicted"),
+             note(record.stop_before, ", behind a crossing stop"), latency);
+    if (case_mispredicts.exists(record.tag) && case_mispredicts[record.tag] >= 0
+        && int'(record.mispredict) != case_mispredicts[record.tag])
+      fail($sformatf("case %0d (%s): block %0d %s, the case is built for the opposite", record.tag, name,
+                     record.serial, record.mispredict ? string'("mispredicted") : string'("was predicted")));
+    if (case_latencies.exists(record.tag) && case_latencies[record.tag] >= 0) begin
+      if (!timed)
+        fail($sformatf("case %0d (%s): block %0d was not timed", record.tag, name, record.serial));
+      else if (crossing_stall == 0 && latency != case_latencies[record.tag])
+        fail($sformatf("case %0d (%s): block %0d sent %0d cycles after its handshake, the specification gives %0d",
+                       record.tag, name, record.serial, latency, case_latencies[record.tag]));
+      case_latencies_checked++;
+    end
   endfunction
 
   // Per-cycle work of the core clock, in a fixed order: checks, decode link, fetch link,
@@ -470,56 +660,51 @@ module ild_tb;
       if (dec_valid === 1'b1)
         assert (!$isunknown({dec_addr, dec_data, dec_start, dec_end, dec_predecode}))
           else fail($sformatf("cycle %0d: unknown bits on the decode link", cycle));
+      // fetch_ready is low only in reset and while the spare entry is full
+      if (predictor_known && fetch_ready !== model_fetch_ready)
+        fail($sformatf("cycle %0d: fetch_ready is %b, the model gives %b%s", cycle, fetch_ready, model_fetch_ready,
+                       note(model_spare != EMPTY, " (the spare entry holds a block)")));
     end
   endtask
 
+  // Transfers up to cycle t+1 of a flush raised in cycle t belong to the old stream and are checked
+  // as such; from cycle t+2 the link is quiet
   task automatic decode_side();
     if (!reset_acted) return;
+    if (dec_valid === 1'b1 && cycle > discard_from && cycle <= discard_to)
+      fail($sformatf("cycle %0d: dec_valid high %0d cycles after a flush", cycle, cycle - discard_from + 1));
     if (dec_valid === 1'b1 && dec_ready === 1'b1) begin
       count_event(COUNTER_BLOCKS, 1);
       last_progress = cycle;
-      if (cycle >= discard_from && cycle <= discard_to) begin
-        // the decode queues drop a transfer in the cycle after a flush
-        counts_known[COUNTER_BLOCKS] = 1'b0;
-      end else begin
-        check_output();
-      end
+      if (cycle <= discard_from || cycle > discard_to) check_output();
     end
     if (rst_n === 1'b1 && dec_valid === 1'b1 && dec_ready === 1'b0) count_event(COUNTER_BACKPRESSURE, 1);
     if (dec_ready !== 1'b1) last_ready_low = cycle;
   endtask
 
+  // A handshake that the bench does not track (noise offered during a flush) still fills A or
+  // the spare until the flush clears it
   task automatic fetch_side();
     if (!reset_acted || fetch_valid !== 1'b1 || fetch_ready !== 1'b1) return;
-    if (junk_driving) return;
-    if (!offering) return;
+    if (junk_driving || !offering) begin
+      handshake_id = PHANTOM;
+      return;
+    end
     offering = 1'b0;
     last_handshake = cycle;
     last_progress = cycle;
     if (rst_n === 1'b1) accept(offer, cycle);
-    drained = 1'b0;
+    else handshake_id = PHANTOM;
   endtask
 
   task automatic resets_and_flushes();
     if (rst_n === 1'b0) begin
       reset_model();
       last_progress = cycle;
-      ready_from = cycle + 2;
     end
     if (cycle == discard_to) begin
       expected.delete();
-      if (flush_busy) begin
-        predictor_known = 1'b0;
-        counts_known[COUNTER_MISPREDICTS] = 1'b0;
-        counts_known[COUNTER_LONG] = 1'b0;
-        counts_known[COUNTER_INCOMPLETE] = 1'b0;
-        segment_open = 1'b0;
-      end else begin
-        close_segment();
-      end
-      apply_pending();
-      previous_timed = 1'b0;
-      drained = 1'b1;
+      close_segment();
     end
   endtask
 
@@ -543,7 +728,6 @@ module ild_tb;
       flush_left = flush_request - 1;
       discard_from = next + 1;
       discard_to = next + flush_request;
-      flush_busy = expected.size() != 0;
       junk_enabled = flush_request_junk;
       flush_request = 0;
     end
@@ -568,7 +752,6 @@ module ild_tb;
         if (head.kind == ITEM_DRAIN) begin
           if (expected.size() != 0 || next <= discard_to + 2) break;
           void'(items.pop_front());
-          drained = 1'b1;
           continue;
         end
         if (head.kind == ITEM_FLUSH) begin
@@ -576,7 +759,6 @@ module ild_tb;
           flush_left = head.count - 1;
           discard_from = next + 1;
           discard_to = next + head.count;
-          flush_busy = expected.size() != 0;
           junk_enabled = head.start;
           junk_driving = junk_enabled && draw_fetch(2) == 0;
           void'(items.pop_front());
@@ -584,9 +766,6 @@ module ild_tb;
         end
         offer = items.pop_front();
         offering = 1'b1;
-        offer_cycle = next;
-        offer_back_to_back = last_handshake == cycle;
-        offer_drained = drained;
       end
     end
 
@@ -625,9 +804,12 @@ module ild_tb;
   endtask
 
   always @(posedge clk) begin
+    control_window();
     core_checks();
     decode_side();
+    model_decide();
     fetch_side();
+    model_commit();
     resets_and_flushes();
     drive_fetch();
     drive_decode();
@@ -668,7 +850,11 @@ module ild_tb;
     end
     if (register_reset_acted) begin
       assert (!$isunknown(reg_ack)) else fail($sformatf("%0t: reg_ack unknown", $realtime));
-      if (reg_req === 1'b1 && previous_req === 1'b0) ack_seen = 1'b0;
+      if (reg_req === 1'b1 && previous_req === 1'b0) begin
+        ack_seen = 1'b0;
+        control_pending = reg_write === 1'b1 && reg_addr === ADDRESS_CONTROL;
+        control_pending_value = reg_wdata[1:0];
+      end
       if (reg_ack === 1'b1 && previous_ack === 1'b0) begin
         assert (reg_req === 1'b1) else fail($sformatf("%0t: reg_ack rose with no request", $realtime));
         assert (!ack_seen) else fail($sformatf("%0t: a second reg_ack for one request", $realtime));
@@ -704,6 +890,12 @@ module ild_tb;
   int register_done = 0;
   logic [31:0] register_result = '0;
 
+  // The bench's counts when the last request rose and when its acknowledge was seen
+  longint request_counts [5];
+  longint request_events [5];
+  longint acknowledge_counts [5];
+  longint acknowledge_events [5];
+
   initial begin : register_master
     register_request_t request;
     int waited;
@@ -711,6 +903,8 @@ module ild_tb;
       wait (register_requests.size() != 0);
       request = register_requests.pop_front();
       if (!request.at_edge) @(negedge reg_clk);
+      request_counts = counts;
+      request_events = events_seen;
       reg_req <= 1'b1;
       reg_write <= request.write;
       reg_addr <= request.address;
@@ -720,6 +914,8 @@ module ild_tb;
         @(posedge reg_clk);
         waited++;
       end while (reg_ack !== 1'b1 && waited < REGISTER_TIMEOUT);
+      acknowledge_counts = counts;
+      acknowledge_events = events_seen;
       register_result = reg_rdata;
       if (reg_ack !== 1'b1) begin
         fail($sformatf("%0t: no reg_ack for the %s of address %h", $realtime,
@@ -754,17 +950,9 @@ module ild_tb;
     read_data = register_result;
   endtask
 
-  // A change of CONTROL with blocks in flight leaves the counters and the predictor
-  // unpredicted, since the block that first sees it is not known
   function automatic void set_control(logic [1:0] value);
-    if (expected.size() != 0 || items.size() != 0) begin
-      if (value[1] != control[1]) begin
-        predictor_known = 1'b0;
-        counts_known[COUNTER_MISPREDICTS] = 1'b0;
-      end
-      if (value[0] != control[0]) for (int k = 0; k < 5; k++) counts_known[k] = 1'b0;
-    end
     control = value;
+    control_pending = 1'b0;
   endfunction
 
   task automatic register_write(logic [5:0] address, logic [31:0] data);
@@ -779,23 +967,33 @@ module ild_tb;
   endtask
 
   // Counters are read once the pipeline is empty; the low word loads HOLD
-  task automatic check_counters(string when);
+  function automatic string counter_name(counter_t counter);
+    string names [5] = '{"BLOCKS", "MISPREDICTS", "LONG", "INCOMPLETE", "BACKPRESSURE"};
+    return names[counter];
+  endfunction
+
+  task automatic check_counter(counter_t counter, string when);
     logic [31:0] data;
     longint value;
-    string names [5] = '{"BLOCKS", "MISPREDICTS", "LONG", "INCOMPLETE", "BACKPRESSURE"};
+    value = counts[counter] & 64'hFFFF_FFFF_FFFF;
+    if (counter == COUNTER_LONG) value += pending_long();
+    register_access(1'b0, counter_address(counter), '0, 1'b0, data);
+    if (counts_known[counter] && data !== value[31:0])
+      fail($sformatf("%s: %s counter is %0d, expected %0d", when, counter_name(counter), data, value[31:0]));
+    $display("%s: %s %0d%s", when, counter_name(counter), data, note(!counts_known[counter], " (not predicted)"));
+    hold_model = value[47:32];
+    hold_known = counts_known[counter];
+  endtask
+
+  task automatic check_counters(string when);
+    logic [31:0] data;
     for (int k = 0; k < 5; k++) begin
-      value = counts[k];
-      if (k == COUNTER_LONG) value += pending_long();
-      register_access(1'b0, counter_address(counter_t'(k)), '0, 1'b0, data);
-      if (counts_known[k] && data !== value[31:0])
-        fail($sformatf("%s: %s counter is %0d, expected %0d", when, names[k], data, value));
-      $display("%s: %s %0d%s", when, names[k], data, note(!counts_known[k], " (not predicted)"));
-      hold_model = value[47:32];
+      check_counter(counter_t'(k), when);
       register_access(1'b0, counter_address(counter_t'(k)) + 6'd1, '0, 1'b0, data);
       if (counts_known[k] && data !== {16'd0, hold_model})
-        fail($sformatf("%s: %s high word is %h, expected %h", when, names[k], data, hold_model));
+        fail($sformatf("%s: %s high word is %h, expected %h", when, counter_name(counter_t'(k)), data, hold_model));
     end
-    register_check(ADDRESS_HOLD, {16'd0, hold_model}, "HOLD after the counters");
+    if (hold_known) register_check(ADDRESS_HOLD, {16'd0, hold_model}, "HOLD after the counters");
   endtask
 
   // Stimulus
@@ -1001,6 +1199,66 @@ module ild_tb;
       push_block(file_block(file_words[i]), base[63:6] + 58'(i), 0, i == 0);
   endtask
 
+  function automatic int hex_digit(byte character);
+    if (character >= "0" && character <= "9") return character - "0";
+    if (character >= "a" && character <= "f") return character - "a" + 10;
+    if (character >= "A" && character <= "F") return character - "A" + 10;
+    return -1;
+  endfunction
+
+  // Hex digits of a line from a position on; false if any is not a digit
+  function automatic bit hex_field(string line, int from, int digits, output logic [511:0] value);
+    int digit;
+    value = '0;
+    for (int k = 0; k < digits; k++) begin
+      digit = hex_digit(line[from + k]);
+      if (digit < 0) return 1'b0;
+      value = (value << 4) | 512'(digit);
+    end
+    return 1'b1;
+  endfunction
+
+  // Loads a file of blocks that each carry their own address, entry and start bit:
+  // "AAAAAAAAAAAAAAA EE S" and the 64 bytes in hex, byte 0 leftmost, one block a line
+  localparam int BLOCK_LINE = 15 + 1 + 2 + 1 + 1 + 1 + 128;
+
+  task automatic load_blocks(string path, output int count);
+    int fd;
+    int line_number;
+    string line;
+    logic [511:0] address;
+    logic [511:0] entry;
+    logic [511:0] bytes;
+    logic [511:0] data;
+    bit good;
+    fd = $fopen(path, "r");
+    count = 0;
+    if (fd == 0) begin
+      fail($sformatf("cannot read %s", path));
+      return;
+    end
+    line_number = 0;
+    while ($fgets(line, fd) > 0) begin
+      line_number++;
+      while (line.len() > 0 && (line[line.len() - 1] == "\n" || line[line.len() - 1] == "\r"))
+        line = line.substr(0, line.len() - 2);
+      if (line.len() >= 3 && line.substr(0, 2) == "// ") continue;
+      good = line.len() == BLOCK_LINE && line[15] == " " && line[18] == " " && line[20] == " "
+             && (line[19] == "0" || line[19] == "1");
+      if (good) good = hex_field(line, 0, 15, address) && hex_field(line, 16, 2, entry) && hex_field(line, 21, 128, bytes);
+      if (good) good = address < 512'(64'h0400_0000_0000_0000) && entry < 64;
+      if (!good) begin
+        fail($sformatf("%s line %0d is neither a comment nor a block", path, line_number));
+        continue;
+      end
+      for (int i = 0; i < BLOCK_BYTES; i++) data[8 * i +: 8] = bytes[8 * (63 - i) +: 8];
+      push_block(data, address[57:0], int'(entry), line[19] == "1");
+      count++;
+    end
+    $fclose(fd);
+    if (count == 0) fail($sformatf("%s holds no blocks", path));
+  endtask
+
   task automatic load_vectors(bit check_model);
     int fd;
     string line;
@@ -1077,12 +1335,13 @@ module ild_tb;
 
   // Tests
 
-  task automatic run_stream_file(string name, string path, string figures_path);
+  task automatic run_stream_file(string name, string path, string figures_path, bit own_addresses);
     int count;
     longint cycles;
     figures_t figures;
     clear_statistics();
-    load_stream(path, count);
+    if (own_addresses) load_blocks(path, count);
+    else load_stream(path, count);
     push_drain();
     wait_items();
     // the last block's own re-chain holds stage 5 for a cycle after it, so that cycle counts
@@ -1095,20 +1354,25 @@ module ild_tb;
     compare_figures(name, figures, int'(cycles));
     if (name == "workload") begin
       $display("FIGURE latency_cycles %0d", latency_clean);
-      $display("FIGURE workload_excess_cycles %0d",
-               cycles - LATENCY - (stat_blocks + stat_mispredicts + stat_long + stat_stops));
+      $display("FIGURE workload_excess_cycles %0d", cycles - LATENCY - (stat_blocks + stat_mispredicts));
       $display("FIGURE cycles %0d", cycles);
       $display("FIGURE max_latency_cycles %0d", latency_any);
     end
   endtask
 
+  // Loops of compiled code, each iteration a stream of its own from the loop head
   task automatic test_workload();
-    run_stream_file("workload", "tests/cases/workload.hex", "tests/cases/workload.expect");
+    run_stream_file("workload", "tests/cases/loop.hex", "tests/cases/loop.hex", 1'b1);
     check_counters("workload");
   endtask
 
+  task automatic test_straight();
+    run_stream_file("straight", "tests/cases/workload.hex", "tests/cases/workload.expect", 1'b0);
+    check_counters("straight");
+  endtask
+
   task automatic test_virus();
-    run_stream_file("virus", "tests/cases/virus.hex", "tests/cases/virus.hex");
+    run_stream_file("virus", "tests/cases/virus.hex", "tests/cases/virus.hex", 1'b0);
     check_counters("virus");
   endtask
 
@@ -1212,7 +1476,7 @@ module ild_tb;
   task automatic test_long();
     int count;
     load_vectors(1'b1);
-    run_stream_file("long", "tests/cases/long.hex", "tests/cases/long.hex");
+    run_stream_file("long", "tests/cases/long.hex", "tests/cases/long.hex", 1'b0);
     // near the end of the block every pattern meets every kind of successor
     for (int pattern = 0; pattern < PATTERNS; pattern++) begin
       for (int step = 0; step < BLOCK_BYTES + 48; step++) begin
@@ -1382,6 +1646,7 @@ module ild_tb;
     push_ready(READY_ALWAYS, 100);
     push_drain();
     wait_items();
+    check_counters("flush");
   endtask
 
   // Taken branches to non-zero entries after blocks whose last instruction crosses byte 63
@@ -1607,10 +1872,363 @@ module ild_tb;
   endtask
 
 
+  // Crossing stops: blocks built from a byte stream, with predictor entries chosen by address
+
+  logic [7:0] stream [$];
+  int groups_used = 0;
+  int case_count = 0;
+  int case_latencies_set = 0;
+
+  function automatic void stream_clear(int blocks);
+    stream.delete();
+    repeat (BLOCK_BYTES * blocks) stream.push_back(8'h90);
+  endfunction
+
+  function automatic void stream_noise(int from, int to);
+    for (int i = from; i < to; i++) stream[i] = 8'(draw(256));
+  endfunction
+
+  function automatic void stream_put(int position, logic [7:0] bytes [$]);
+    foreach (bytes[k]) stream[position + k] = bytes[k];
+  endfunction
+
+  function automatic void stream_code(int from, int to);
+    code.delete();
+    code_fill(to - from, 0);
+    for (int i = from; i < to; i++) stream[i] = code.pop_front();
+  endfunction
+
+  function automatic logic [511:0] stream_block(int index);
+    logic [511:0] block;
+    for (int i = 0; i < BLOCK_BYTES; i++) block[8 * i +: 8] = stream[BLOCK_BYTES * index + i];
+    return block;
+  endfunction
+
+  // An address whose block and the three after it index predictor entries 4 group to 4 group + 3.
+  // Group 0 only holds blocks that a cold entry predicts, so it never trains, and every other
+  // group serves one case.
+  function automatic logic [63:6] group_address(int group);
+    logic [63:6] address;
+    address = random_address();
+    address[21:6] = '0;
+    address[21:14] = predictor_index(address);
+    address[13:6] = 8'(4 * group);
+    return address;
+  endfunction
+
+  function automatic int fresh_group();
+    groups_used++;
+    if (groups_used > 63) fail("crossing: more than 63 predictor groups");
+    return groups_used;
+  endfunction
+
+  function automatic int case_tag(string name, int latency, int mispredict);
+    case_count++;
+    case_names[case_count] = name;
+    case_latencies[case_count] = latency;
+    case_mispredicts[case_count] = mispredict;
+    if (latency >= 0) case_latencies_set++;
+    return case_count;
+  endfunction
+
+  // The chain of a block from an entry ends on a STOP at the position when the next block is missing
+  function automatic bit stops_at(logic [511:0] block, int entry, int position);
+    block_model_t model;
+    model = chain_block(block, entry, 1'b0, 4'd0);
+    return model.last_start == position && hardware_stop(block, '0, 1'b0, position);
+  endfunction
+
+  // Stream of M, M+1 and M+2: M starts at an entry, runs NOPs to the crossing instruction at the
+  // position, M+1 runs NOPs to byte 31 and code after it, M+2 is NOPs. A mispredicted block has a
+  // 5-byte instruction at byte 30, so that its first start after 32 is 35.
+  function automatic bit build_stop(int position, logic [7:0] crossing [$], int length, int entry,
+                                    bit mispredict_m, bit mispredict_next);
+    decode_result_t result;
+    stream_clear(3);
+    stream_noise(0, entry);
+    if (mispredict_m) stream_put(30, '{8'hB8, 8'h01, 8'h01, 8'h01, 8'h01});
+    stream_put(position, crossing);
+    if (mispredict_next) stream_put(BLOCK_BYTES + 30, '{8'hB8, 8'h02, 8'h02, 8'h02, 8'h02});
+    else stream_code(BLOCK_BYTES + 32, 2 * BLOCK_BYTES);
+    result = decode_at(stream_block(0), stream_block(1), 1'b1, position, MAX_LENGTH);
+    return stops_at(stream_block(0), entry, position) && result.length == length;
+  endfunction
+
+  function automatic string relative_cycle(int offset);
+    if (offset == 0) return "in the cycle of";
+    return $sformatf("%0d cycle%s %s%s", offset < 0 ? -offset : offset, note(offset != 1 && offset != -1, "s"),
+                     note(offset < 0, "before"), note(offset > 0, "after"));
+  endfunction
+
+  // Latency of M+1 when M mispredicted: one cycle more if it was taken before M's stall cycle
+  function automatic int after_mispredict(int gap);
+    return LATENCY + ((gap + 1 < LATENCY - 1) ? 1 : 0);
+  endfunction
+
+  task automatic test_crossing();
+    int gaps [4] = '{1, 2, 3, 5};
+    int starts [9] = '{0, 1, 9, 14, 15, 31, 32, 40, 63};
+    logic [7:0] crossing [$];
+    logic [7:0] second [$];
+    logic [63:6] address;
+    block_model_t true_chain;
+    block_model_t guessed_chain;
+    string name;
+    int position;
+    int length;
+    int gap;
+    int entry;
+    int first;
+
+    // every STOP position and crossing length: each form behind one gap, the prefix form behind all
+    for (position = 50; position < BLOCK_BYTES; position++)
+      for (length = 65 - position; length <= MAX_LENGTH; length++)
+        for (int form = 0; form < CROSSING_FORMS; form++)
+          for (int g = 0; g < 4; g++) begin
+            if (form != 0 && g != (position + length + form) % 4) continue;
+            if (!crossing_form(form, length, position + g, crossing)) continue;
+            name = $sformatf("stop at %0d, length %0d, form %0d, gap %0d", position, length, form, gaps[g]);
+            entry = (7 * position + length + g) % 30;
+            if (!build_stop(position, crossing, length, entry, 1'b0, 1'b0)) begin
+              if (form == 0) fail({"crossing: no stop of that length in case ", name});
+              continue;
+            end
+            address = group_address(0);
+            push_tagged(stream_block(0), address, entry, 1'b1, case_tag({name, ", M"}, LATENCY, 0));
+            push_idle(gaps[g]);
+            push_tagged(stream_block(1), address + 1, 0, 1'b0, case_tag({name, ", M+1"}, LATENCY, 0));
+            push_drain();
+            while (items.size() > 64) @(negedge clk);
+          end
+    wait_items();
+
+    // M mispredicted, with a cold entry
+    for (int k = 0; k < 12; k++) begin
+      position = (k % 3 == 0) ? 50 : (k % 3 == 1) ? 57 : 63;
+      length = (k % 3 == 0) ? 15 : (k % 3 == 1) ? 10 : 3;
+      gap = gaps[k / 3];
+      void'(crossing_form(0, length, k, crossing));
+      name = $sformatf("M mispredicted, stop at %0d, length %0d, gap %0d", position, length, gap);
+      if (!build_stop(position, crossing, length, 0, 1'b1, 1'b0)) fail({"crossing: case not built: ", name});
+      address = group_address(fresh_group());
+      push_tagged(stream_block(0), address, 0, 1'b1, case_tag({name, ", M"}, LATENCY, 1));
+      push_idle(gap);
+      push_tagged(stream_block(1), address + 1, 0, 1'b0, case_tag({name, ", M+1"}, after_mispredict(gap), 0));
+      push_drain();
+    end
+
+    // M+1 mispredicted, with M+2 right behind it
+    for (int k = 0; k < 12; k++) begin
+      position = (k % 3 == 0) ? 63 : (k % 3 == 1) ? 54 : 50;
+      length = (k % 3 == 0) ? 2 : (k % 3 == 1) ? 12 : 15;
+      gap = gaps[k / 3];
+      void'(crossing_form(0, length, k, crossing));
+      name = $sformatf("M+1 mispredicted, stop at %0d, length %0d, gap %0d", position, length, gap);
+      if (!build_stop(position, crossing, length, 0, 1'b0, 1'b1)) fail({"crossing: case not built: ", name});
+      address = group_address(fresh_group());
+      push_tagged(stream_block(0), address, 0, 1'b1, case_tag({name, ", M"}, LATENCY, 0));
+      push_idle(gap);
+      push_tagged(stream_block(1), address + 1, 0, 1'b0, case_tag({name, ", M+1"}, LATENCY, 1));
+      push_tagged(stream_block(2), address + 2, 0, 1'b0, case_tag({name, ", M+2"}, LATENCY + 1, 0));
+      push_drain();
+    end
+
+    // M mispredicted where only the guessed chain stops, or only the true one. The true chain
+    // runs through the odd bytes from 33, the guess of a cold entry through the even ones.
+    for (int k = 0; k < 8; k++) begin
+      bit guessed_stops;
+      guessed_stops = k < 4;
+      gap = gaps[k % 4];
+      stream_clear(3);
+      for (int i = 31; i < 63; i++) stream[i] = 8'h04;
+      if (guessed_stops) begin
+        stream[62] = 8'h0F;
+        stream[63] = 8'h90;
+      end else begin
+        stream_put(63, '{8'h0F, 8'h1F, 8'h00});
+      end
+      true_chain = chain_block(stream_block(0), 0, 1'b0, 4'd0);
+      guessed_chain = chain_block(stream_block(0), 32, 1'b0, 4'd0);
+      name = $sformatf("M mispredicted, %s chain stops, gap %0d", guessed_stops ? string'("only the guessed") : string'("only the true"), gap);
+      if (true_chain.first_after_32 != 33
+          || hardware_stop(stream_block(0), '0, 1'b0, guessed_chain.last_start) != guessed_stops
+          || hardware_stop(stream_block(0), '0, 1'b0, true_chain.last_start) == guessed_stops)
+        fail({"crossing: case not built: ", name});
+      address = group_address(fresh_group());
+      push_tagged(stream_block(0), address, 0, 1'b1, case_tag({name, ", M"}, LATENCY, 1));
+      push_idle(gap);
+      push_tagged(stream_block(1), address + 1, 0, 1'b0, case_tag({name, ", M+1"}, after_mispredict(gap), 0));
+      push_drain();
+    end
+
+    // M+1 starts a new stream; M's crossing instruction stays open
+    for (int k = 0; k < 18; k++) begin
+      position = 63 - (3 * k) % 14;
+      length = MAX_LENGTH - k % (position - 49);
+      gap = gaps[k % 4];
+      entry = starts[k % 9];
+      void'(crossing_form(k % 2 == 0 ? 0 : 3, length, k, crossing));
+      name = $sformatf("new stream at %0d after a stop at %0d, length %0d, gap %0d", entry, position, length, gap);
+      if (!build_stop(position, crossing, length, 0, 1'b0, 1'b0)) void'(crossing_form(0, length, k, crossing));
+      if (!build_stop(position, crossing, length, 0, 1'b0, 1'b0)) fail({"crossing: case not built: ", name});
+      for (int i = BLOCK_BYTES; i < 2 * BLOCK_BYTES; i++) stream[i] = 8'h90;
+      stream_noise(BLOCK_BYTES, BLOCK_BYTES + entry);
+      address = group_address(0);
+      push_tagged(stream_block(0), address, 0, 1'b1, case_tag({name, ", M"}, LATENCY, 0));
+      push_idle(gap);
+      push_tagged(stream_block(1), address + 1, entry, 1'b1, case_tag({name, ", M+1"}, LATENCY, 0));
+      if (k % 2 == 1) push_tagged(stream_block(2), address + 2, 0, 1'b0, case_tag({name, ", M+2"}, LATENCY, 0));
+      push_drain();
+    end
+
+    // two stops in a row: M+1 ends in a stop too, and M+2 follows after a gap
+    for (int k = 0; k < 12; k++) begin
+      int second_position;
+      int second_length;
+      int second_gap;
+      position = 50 + (5 * k) % 14;
+      length = MAX_LENGTH - k % (position - 49);
+      second_position = 63 - (3 * k) % 14;
+      second_length = MAX_LENGTH - (k + 1) % (second_position - 49);
+      gap = gaps[k % 4];
+      second_gap = gaps[(k / 4 + k) % 4];
+      void'(crossing_form(0, length, k, crossing));
+      void'(crossing_form(0, second_length, k + 5, second));
+      stream_clear(3);
+      stream_put(position, crossing);
+      stream_put(BLOCK_BYTES + second_position, second);
+      name = $sformatf("stops at %0d and %0d, lengths %0d and %0d, gaps %0d and %0d", position, second_position,
+                       length, second_length, gap, second_gap);
+      if (!stops_at(stream_block(0), 0, position)
+          || !stops_at(stream_block(1), position + length - BLOCK_BYTES, second_position))
+        fail({"crossing: case not built: ", name});
+      address = group_address(0);
+      push_tagged(stream_block(0), address, 0, 1'b1, case_tag({name, ", M"}, LATENCY, 0));
+      push_idle(gap);
+      push_tagged(stream_block(1), address + 1, 0, 1'b0, case_tag({name, ", M+1"}, LATENCY, 0));
+      push_idle(second_gap);
+      push_tagged(stream_block(2), address + 2, 0, 1'b0, case_tag({name, ", M+2"}, LATENCY, 0));
+      push_drain();
+    end
+    wait_items();
+
+    // a flush in each cycle from 2 before to 3 after the resolve, which is M+1's cycle 4; INCOMPLETE
+    // counts the stop only if M+1 reaches the output stage before the flush acts
+    for (int k = 0; k < 24; k++) begin
+      int offset;
+      gap = gaps[k % 4];
+      offset = k / 4 - 2;
+      position = 50 + (5 * k) % 14;
+      length = MAX_LENGTH - k % (position - 49);
+      void'(crossing_form(0, length, k, crossing));
+      name = $sformatf("flush %s the resolve, stop at %0d, length %0d, gap %0d", relative_cycle(offset), position,
+                       length, gap);
+      if (!build_stop(position, crossing, length, 0, 1'b0, 1'b0)) fail({"crossing: case not built: ", name});
+      address = group_address(0);
+      push_tagged(stream_block(0), address, 0, 1'b1, case_tag({name, ", M"}, -1, 0));
+      push_idle(gap);
+      push_tagged(stream_block(1), address + 1, 0, 1'b0, case_tag({name, ", M+1"}, -1, 0));
+      push_idle(offset + 3);
+      push_flush(1, k % 2);
+      push_drain();
+      wait_items();
+      check_counter(COUNTER_INCOMPLETE, name);
+    end
+
+    // dec_ready low from the first block's output on, so that the skid fills and M waits in stage 6
+    // while the resolver works; M's own carried predecode (from the E8 at byte 61 of the block before)
+    // must stay with M
+    for (int k = 0; k < 12; k++) begin
+      int low_cycles;
+      low_cycles = (k % 3 == 0) ? 2 : (k % 3 == 1) ? 4 : 7;
+      position = (k % 3 == 0) ? 57 : (k % 3 == 1) ? 60 : 63;
+      length = (k % 3 == 0) ? 12 : (k % 3 == 1) ? 9 : 8;
+      gap = gaps[k / 3];
+      void'(crossing_form(1, length, k, crossing));
+      stream_clear(5);
+      stream_put(BLOCK_BYTES + 61, '{8'hE8, 8'h11, 8'h22, 8'h33, 8'h44});
+      stream_put(2 * BLOCK_BYTES + position, crossing);
+      name = $sformatf("dec_ready low for %0d cycles from the first block's output, stop at %0d, gap %0d", low_cycles,
+                       position, gap);
+      if (!stops_at(stream_block(2), 2, position)) fail({"crossing: case not built: ", name});
+      address = group_address(0);
+      wait_items();
+      ready_program.delete();
+      repeat (LATENCY) ready_program.push_back(1'b1);
+      repeat (low_cycles) ready_program.push_back(1'b0);
+      ready_mode = READY_PROGRAM;
+      push_block(stream_block(0), address, 0, 1'b1);
+      push_block(stream_block(1), address + 1, 0, 1'b0);
+      push_tagged(stream_block(2), address + 2, 0, 1'b0, case_tag({name, ", M"}, -1, 0));
+      push_idle(gap);
+      push_tagged(stream_block(3), address + 3, 0, 1'b0, case_tag({name, ", M+1"}, -1, 0));
+      push_drain();
+      wait_items();
+      ready_mode = READY_ALWAYS;
+    end
+
+    // dec_ready low in the cycles around the resolve
+    for (int k = 0; k < 4; k++) begin
+      gap = gaps[k];
+      position = 55 + 2 * k;
+      length = MAX_LENGTH;
+      void'(crossing_form(4, length, k, crossing));
+      name = $sformatf("dec_ready low around the resolve, stop at %0d, gap %0d", position, gap);
+      if (!build_stop(position, crossing, length, 0, 1'b0, 1'b0)) fail({"crossing: case not built: ", name});
+      address = group_address(0);
+      wait_items();
+      ready_program.delete();
+      repeat (gap + 4) ready_program.push_back(1'b1);
+      repeat (3) ready_program.push_back(1'b0);
+      ready_mode = READY_PROGRAM;
+      push_tagged(stream_block(0), address, 0, 1'b1, case_tag({name, ", M"}, -1, 0));
+      push_idle(gap);
+      push_tagged(stream_block(1), address + 1, 0, 1'b0, case_tag({name, ", M+1"}, -1, 0));
+      push_drain();
+      wait_items();
+      ready_mode = READY_ALWAYS;
+    end
+
+    // rst_n first sampled low at the end of the cycle before the resolve, of the resolve or after it,
+    // once with a flush in the same cycle; the counters then hold only what came after the reset
+    for (int k = 0; k < 7; k++) begin
+      int offset;
+      offset = k % 3 - 1;
+      gap = (k < 3) ? 1 : (k < 6) ? 3 : 2;
+      position = 52 + k;
+      length = 14;
+      void'(crossing_form(0, length, k, crossing));
+      name = $sformatf("rst_n low first %s the resolve%s, stop at %0d, gap %0d", relative_cycle(offset),
+                       note(k == 6, " with a flush"), position, gap);
+      if (!build_stop(position, crossing, length, 0, 1'b0, 1'b0)) fail({"crossing: case not built: ", name});
+      address = group_address(0);
+      wait_items();
+      first = serial;
+      push_tagged(stream_block(0), address, 0, 1'b1, case_tag({name, ", M"}, -1, 0));
+      push_idle(gap);
+      push_tagged(stream_block(1), address + 1, 0, 1'b0, case_tag({name, ", M+1"}, -1, 0));
+      while (serial < first + 2) @(negedge clk);
+      repeat (3 + offset) @(negedge clk);
+      rst_n <= 1'b0;
+      if (k == 6) flush <= 1'b1;
+      repeat (3) @(negedge clk);
+      rst_n <= 1'b1;
+      check_counter(COUNTER_INCOMPLETE, name);
+      check_counter(COUNTER_BLOCKS, name);
+    end
+    wait_items();
+
+    $display("crossing: %0d cases, %0d block latencies checked against them", case_count, case_latencies_checked);
+    if (case_latencies_checked != case_latencies_set)
+      fail($sformatf("crossing: %0d block latencies were set, %0d checked", case_latencies_set, case_latencies_checked));
+    check_counters("crossing");
+  endtask
+
   // Register port: every address, read-only and unmapped writes, CONTROL, the counters
   // against the bench's own counts, STATUS, and HOLD
   task automatic test_regs();
     int waited;
+    int first;
     register_check(ADDRESS_ID, ID_VALUE, "ID");
     register_check(ADDRESS_CONTROL, 32'd3, "CONTROL after reset");
     register_check(ADDRESS_STATUS, 32'd0, "STATUS after reset");
@@ -1691,6 +2309,197 @@ module ild_tb;
     wait_items();
     register_check(ADDRESS_STATUS, 32'd0, "STATUS after a flush");
     check_counters("end");
+
+    // writes to the counters' addresses under traffic are ignored, and no increment is lost
+    first = serial;
+    push_ready(READY_RANDOM, 70);
+    push_hard_stream(300);
+    push_drain();
+    push_ready(READY_ALWAYS, 100);
+    while (serial < first + 20) @(negedge clk);
+    register_write(counter_address(COUNTER_BLOCKS), 32'hFFFF_FFFF);
+    register_write(counter_address(COUNTER_BACKPRESSURE) + 6'd1, 32'h0000_FFFF);
+    register_write(counter_address(COUNTER_MISPREDICTS), 32'd0);
+    if (items.size() == 0) fail("regs: the stream ended before the counter writes");
+    wait_items();
+    check_counters("counter writes under traffic");
+
+    // counters_enable written under traffic: events before the request's rise follow the old
+    // value, events after the acknowledge the new one, and those between either
+    begin
+      longint least;
+      longint most;
+      longint stopped;
+      logic [31:0] data;
+      first = serial;
+      push_hard_stream(300);
+      push_drain();
+      while (serial < first + 40) @(negedge clk);
+      register_write(ADDRESS_CONTROL, 32'd2);
+      least = request_counts[COUNTER_BLOCKS];
+      most = request_counts[COUNTER_BLOCKS] + acknowledge_events[COUNTER_BLOCKS] - request_events[COUNTER_BLOCKS];
+      while (serial < first + 120) @(negedge clk);
+      register_access(1'b0, counter_address(COUNTER_BLOCKS), '0, 1'b0, data);
+      if (data < least[31:0] || data > most[31:0])
+        fail($sformatf("BLOCKS stopped under traffic at %0d, the write's access allows %0d to %0d", data, least, most));
+      stopped = data;
+      register_write(ADDRESS_CONTROL, 32'd3);
+      least = acknowledge_events[COUNTER_BLOCKS];
+      most = request_events[COUNTER_BLOCKS];
+      if (items.size() == 0) fail("regs: the stream ended before counters_enable was set again");
+      wait_items();
+      least = stopped + events_seen[COUNTER_BLOCKS] - least;
+      most = stopped + events_seen[COUNTER_BLOCKS] - most;
+      register_access(1'b0, counter_address(COUNTER_BLOCKS), '0, 1'b0, data);
+      if (data < least[31:0] || data > most[31:0])
+        fail($sformatf("BLOCKS restarted under traffic ends at %0d, the write's access allows %0d to %0d", data, least, most));
+      $display("regs: BLOCKS %0d with counters_enable written twice under traffic", data);
+    end
+
+    // predictor_enable written under traffic changes no mark; the cycle counts are then free
+    first = serial;
+    push_hard_stream(200);
+    push_drain();
+    while (serial < first + 30) @(negedge clk);
+    register_write(ADDRESS_CONTROL, 32'd1);
+    while (serial < first + 100) @(negedge clk);
+    register_write(ADDRESS_CONTROL, 32'd3);
+    wait_items();
+    register_check(ADDRESS_CONTROL, 32'd3, "CONTROL after writes under traffic");
+  endtask
+
+  // Counters across the carry into bit 32. Only a bench built with ILD_COUNTER_PRESET can set a
+  // counter, by a deposit into the design's register; sign-off's bench and the netlist benches
+  // reach nothing inside the design.
+`ifdef ILD_COUNTER_PRESET
+  task automatic preset_counter(counter_t counter, longint value);
+    case (counter)
+      COUNTER_BLOCKS: dut.u_regs.g_counter[0].value = value[47:0];
+      COUNTER_MISPREDICTS: dut.u_regs.g_counter[1].value = value[47:0];
+      COUNTER_INCOMPLETE: dut.u_regs.g_counter[2].value = value[47:0];
+      COUNTER_BACKPRESSURE: dut.u_regs.g_counter[3].value = value[47:0];
+      default: fail("no counter register at address 0x08");
+    endcase
+    // an event of the cycle before is still on its way to the counter
+    counts[counter] = value + ((control[0] && event_cycle[counter] == cycle - 1) ? 1 : 0);
+    counts_known[counter] = 1'b1;
+  endtask
+`else
+  task automatic preset_counter(counter_t counter, longint value);
+    fail("the counter preset needs a bench built with ILD_COUNTER_PRESET");
+  endtask
+`endif
+
+  function automatic longint counter_value(logic [31:0] high, logic [31:0] low);
+    return {16'd0, high[15:0], low};
+  endfunction
+
+  // A 48-bit value read while the counter runs, against the bench's counts at the low read's
+  // request and acknowledge
+  function automatic void check_snapshot(counter_t counter, longint value, longint earliest, longint latest,
+                                         string how);
+    if (value < (earliest & 64'hFFFF_FFFF_FFFF) || value > (latest & 64'hFFFF_FFFF_FFFF))
+      fail($sformatf("%s %s read %h, the counter ran from %h to %h during the low word's access", counter_name(counter),
+                     how, value, earliest, latest));
+  endfunction
+
+  // Both read orders around the carry: low then high is one snapshot, and a high word read
+  // first returns what the last low read left in HOLD. Counts the reads between which the
+  // counter carried.
+  task automatic carry_reads(counter_t counter, inout int carried);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] first_high;
+    longint earliest;
+    longint latest;
+    longint first_value;
+    longint value;
+    register_access(1'b0, counter_address(counter), '0, 1'b0, low);
+    earliest = request_counts[counter];
+    latest = acknowledge_counts[counter];
+    register_access(1'b0, counter_address(counter) + 6'd1, '0, 1'b0, high);
+    first_value = counter_value(high, low);
+    check_snapshot(counter, first_value, earliest, latest, "low then high");
+    if (first_value < 64'h1_0000_0000 && acknowledge_counts[counter] >= 64'h1_0000_0000) carried++;
+
+    register_access(1'b0, counter_address(counter) + 6'd1, '0, 1'b0, first_high);
+    if (first_high !== high)
+      fail($sformatf("%s high word read first is %h, the last low read left %h in HOLD", counter_name(counter),
+                     first_high, high));
+    if (first_value < 64'h1_0000_0000 && acknowledge_counts[counter] >= 64'h1_0000_0000) carried++;
+    register_access(1'b0, counter_address(counter), '0, 1'b0, low);
+    earliest = request_counts[counter];
+    latest = acknowledge_counts[counter];
+    register_access(1'b0, ADDRESS_HOLD, '0, 1'b0, high);
+    value = counter_value(high, low);
+    check_snapshot(counter, value, earliest, latest, "high, low, then HOLD");
+    hold_model = high[15:0];
+    $display("carry: %s read %h, then high word %h, then %h", counter_name(counter), first_value, first_high, value);
+  endtask
+
+  task automatic test_carry();
+    logic [31:0] data;
+    int first;
+    int carried;
+
+    // BACKPRESSURE with the decode link stopped counts once a cycle; one block goes between steps
+    carried = 0;
+    ready_mode = READY_LOW;
+    push_stream(24, 0, 0);
+    repeat (30) @(negedge clk);
+    for (int step = 0; step < 12; step++) begin
+      preset_counter(COUNTER_BACKPRESSURE, 64'h1_0000_0000 - 64'(40 + 30 * step));
+      carry_reads(COUNTER_BACKPRESSURE, carried);
+      ready_mode = READY_ALWAYS;
+      @(negedge clk);
+      ready_mode = READY_LOW;
+      repeat (4) @(negedge clk);
+    end
+    ready_mode = READY_ALWAYS;
+    wait_items();
+    if (carried < 2) fail($sformatf("carry: BACKPRESSURE carried between two reads %0d times", carried));
+
+    // BLOCKS with the stream at full rate
+    carried = 0;
+    first = serial;
+    push_stream(3500, draw(64), 4);
+    while (serial < first + 20) @(negedge clk);
+    for (int step = 0; step < 12; step++) begin
+      @(negedge clk);
+      preset_counter(COUNTER_BLOCKS, 64'h1_0000_0000 - 64'(20 + 20 * step));
+      carry_reads(COUNTER_BLOCKS, carried);
+    end
+    if (items.size() == 0) fail("carry: the stream ended before the last read");
+    wait_items();
+    if (carried < 2) fail($sformatf("carry: BLOCKS carried between two reads %0d times", carried));
+    check_counters("carry at full rate");
+
+    // HOLD belongs to the counter whose low word was read last
+    register_access(1'b0, counter_address(COUNTER_BLOCKS), '0, 1'b0, data);
+    register_access(1'b0, counter_address(COUNTER_BACKPRESSURE) + 6'd1, '0, 1'b0, data);
+    if (data !== {16'd0, counts[COUNTER_BLOCKS][47:32]})
+      fail($sformatf("BACKPRESSURE high word after a BLOCKS low read is %h, BLOCKS bits 47:32 are %h", data,
+                     counts[COUNTER_BLOCKS][47:32]));
+
+    // every counter carries, and BLOCKS wraps at 48 bits, with traffic that makes each count
+    @(negedge clk);
+    preset_counter(COUNTER_BLOCKS, 64'hFFFF_FFFF_FFFD);
+    preset_counter(COUNTER_MISPREDICTS, 64'hFFFF_FFFF);
+    preset_counter(COUNTER_INCOMPLETE, 64'hFFFF_FFFF);
+    preset_counter(COUNTER_BACKPRESSURE, 64'hFFFF_FFFE);
+    push_ready(READY_RANDOM, 60);
+    push_hard_stream(40);
+    push_drain();
+    push_ready(READY_ALWAYS, 100);
+    code.delete();
+    code_pattern(0);
+    next_address = random_address();
+    push_block(code_block(57, 0), next_address, 57, 1'b1);
+    push_drain();
+    push_block(code_block(0, 0), next_address + 1, 0, 1'b0);
+    push_drain();
+    wait_items();
+    check_counters("carry");
   endtask
 
   // Register reset: the master is reset with the port, so it drops its request
@@ -1859,6 +2668,7 @@ module ild_tb;
 
   task automatic init_run();
     void'($value$plusargs("seed=%d", generator_state));
+    void'($value$plusargs("crossing_stall=%d", crossing_stall));
     generator_state = generator_state * 32'h9E37_79B9 + 32'h7F4A_7C15;
     fetch_state = generator_state ^ 32'h0BAD_F00D;
     ready_state = generator_state ^ 32'h5EED_1234;
@@ -1903,6 +2713,9 @@ module ild_tb;
     initial_reset();
     case (test_name)
       "workload": test_workload();
+      "straight": test_straight();
+      "crossing": test_crossing();
+      "carry": test_carry();
       "virus": test_virus();
       "long": test_long();
       "random": test_random();

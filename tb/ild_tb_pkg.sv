@@ -597,4 +597,44 @@ package ild_tb_pkg;
     endcase
   endfunction
 
+  // Instructions that cross out of a block: a body behind prefixes, or one of two over-long forms
+  // (prefixes alone reaching 15 bytes, or a ModRM at byte 15). Returns 0 when the form cannot
+  // have the length.
+  localparam int CROSSING_FORMS = 7;
+
+  function automatic bit crossing_form(int form, int length, int seed, inout byte_queue_t bytes);
+    /*verilator no_inline_task*/
+    logic [7:0] prefixes [12] = '{8'h2E, 8'h3E, 8'h26, 8'h64, 8'h65, 8'h36, 8'hF0, 8'hF2, 8'hF3, 8'h67,
+                                  8'h66, 8'h48};
+    logic [7:0] body [$];
+    int run;
+    int choices;
+    bytes.delete();
+    choices = 12;
+    case (form)
+      0: body = '{8'h90};
+      1: body = '{8'h0F, 8'h1F, 8'h84, 8'h00, 8'h11, 8'h22, 8'h33, 8'h44};
+      // 66 would make the immediate 2 bytes
+      2: begin
+        body = '{8'h81, 8'h80, 8'h11, 8'h22, 8'h33, 8'h44, 8'h55, 8'h66, 8'h77, 8'h88};
+        choices = 10;
+      end
+      3: body = '{8'hC4, 8'hE2, 8'h79, 8'h18, 8'hC0};
+      4: body = '{8'h0F, 8'h85, 8'h11, 8'h22, 8'h33, 8'h44};
+      5: begin
+        if (length != MAX_LENGTH) return 0;
+        body.delete();
+      end
+      default: begin
+        if (length != MAX_LENGTH) return 0;
+        body = '{8'h0F, 8'h1F};
+      end
+    endcase
+    run = length - body.size();
+    if (run < 0) return 0;
+    for (int k = 0; k < run; k++) bytes.push_back(prefixes[(seed + k) % choices]);
+    foreach (body[k]) bytes.push_back(body[k]);
+    return 1;
+  endfunction
+
 endpackage
