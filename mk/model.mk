@@ -2,7 +2,7 @@
 PYTHON ?= python3
 MODEL_BUILD ?= $(BUILD)/model
 CASES = tests/cases/decoder_vectors.txt tests/cases/workload.hex tests/cases/workload.expect \
-	tests/cases/virus.hex tests/cases/long.hex
+	tests/cases/virus.hex tests/cases/long.hex tests/cases/loop.hex tests/cases/loop.expect
 
 .PHONY: model-check model-check-fault cases cases-check
 

@@ -472,7 +472,7 @@ def stream_figures(results):
     mismatches = sum(result.mismatch for result in results)
     stops = sum(result.stop for result in results)
     long_count = sum(result.long_count for result in results)
-    cycles = blocks + mismatches + 2 * stops + LATENCY
+    cycles = blocks + mismatches + LATENCY
     return {"blocks": blocks, "mismatches": mismatches, "crossing_stops": stops,
             "long": long_count, "cycles": cycles}
 
@@ -480,7 +480,8 @@ def stream_figures(results):
 # stream files
 
 def read_hex_stream(path, address=None):
-    """Blocks of a hex file (one 64-byte block per line, byte 0 leftmost) as one stream."""
+    """Blocks of a hex file: one 64-byte block per line, byte 0 leftmost, as one stream from the file's
+    address, or lines of fetch_addr[63:6], fetch_entry, fetch_start and the bytes, each block as given."""
     rows = []
     with open(path) as source:
         for line in source:
@@ -489,13 +490,19 @@ def read_hex_stream(path, address=None):
                 address = int(text.split()[2], 16)
             if not text or text.startswith("//"):
                 continue
-            rows.append(bytes.fromhex(text))
+            rows.append(text.split())
     if address is None:
         address = 0
     blocks = []
-    for number, row in enumerate(rows):
-        assert len(row) == BLOCK, "%s: block %d is not 64 bytes" % (path, number)
-        blocks.append(Block(address + BLOCK * number, row, number == 0, 0))
+    for number, fields in enumerate(rows):
+        data = bytes.fromhex(fields[-1])
+        assert len(data) == BLOCK, "%s: block %d is not 64 bytes" % (path, number)
+        if len(fields) == 4:
+            assert fields[2] in ("0", "1"), "%s: block %d has fetch_start %s" % (path, number, fields[2])
+            blocks.append(Block(int(fields[0], 16) << 6, data, fields[2] == "1", int(fields[1], 16)))
+        else:
+            assert len(fields) == 1, "%s: block %d is not one field or four" % (path, number)
+            blocks.append(Block(address + BLOCK * number, data, number == 0, 0))
     return blocks
 
 
