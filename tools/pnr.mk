@@ -122,26 +122,43 @@ $(TOP_RESULTS)/%.odb.def: $(TOP_RESULTS)/%.odb
 	$(TOP_FLOW) $*.odb.def
 
 # Hand-off views of both levels
+# The SDC of a mode is the files that the level's sign-off configuration lists for it, in their order.
 VIEWS ?= $(BUILD)/views
 VIEW_CORNERS := slow typical fast
+VIEW_LEVELS := ild_tile ild_top
+view_modes = $(shell python3 -c 'import sys, tomllib; print(" ".join(mode["name"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' \
+  signoff/$(1).toml 2>/dev/null)
+view_sdc = $(shell python3 -c 'import sys, tomllib; print(" ".join(next(mode["sdc"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"] if mode["name"] == sys.argv[2])))' \
+  signoff/$(1).toml $(2) 2>/dev/null)
 
 define hand_off
 $(VIEWS)/$(1)/$(1).gds: $(2)/6_final.gds
 $(VIEWS)/$(1)/$(1).v: $(2)/6_final.v
 $(VIEWS)/$(1)/$(1).spef: $(2)/6_final.spef
-$(VIEWS)/$(1)/$(1).sdc: $(2)/6_final.sdc
 $(VIEWS)/$(1)/$(1).lef: $(2)/$(1).lef
 $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).lib: $(2)/$(1)_$(corner).lib
 )
-$(1)_VIEWS := $(addprefix $(VIEWS)/$(1)/$(1),.gds .v .spef .sdc .lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
+$(1)_VIEWS := $(addprefix $(VIEWS)/$(1)/$(1),.gds .v .spef .lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
+endef
+
+define sdc_view
+$(VIEWS)/$(1)/$(1).$(2).sdc: $(call view_sdc,$(1),$(2)) signoff/$(1).toml
+	mkdir -p $$(@D)
+	{ echo "# $(1), $(2) mode: the sign-off constraints $(call view_sdc,$(1),$(2)), joined by make views"; \
+	  for file in $(call view_sdc,$(1),$(2)); do echo; echo "# $$$$file"; cat $$$$file; done; } > $$@
+SDC_VIEWS += $(VIEWS)/$(1)/$(1).$(2).sdc
 endef
 
 $(eval $(call hand_off,ild_tile,$(TILE_RESULTS)))
 $(eval $(call hand_off,ild_top,$(TOP_RESULTS)))
+$(foreach level,$(VIEW_LEVELS),$(foreach mode,$(call view_modes,$(level)),$(eval $(call sdc_view,$(level),$(mode)))))
 
 $(ild_tile_VIEWS) $(ild_top_VIEWS):
 	mkdir -p $(@D)
 	cp $< $@
+
+# IR maps and pictures of both levels, as make ir-maps leaves them
+IR_VIEWS := $(foreach level,$(VIEW_LEVELS),$(addprefix $(level),.VDD.csv .VSS.csv .png .txt))
 
 place-tile: $(TILE_RESULTS)/3_place.odb
 place-top: $(TOP_RESULTS)/3_place.odb
@@ -154,6 +171,12 @@ route-top: $(TOP_RESULTS)/5_route.odb
 final-tile: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.odb.def
 final-top: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb.def
 views-tile: $(TILE_VIEW_FILES)
-views: $(ild_tile_VIEWS) $(ild_top_VIEWS)
+views: $(ild_tile_VIEWS) $(ild_top_VIEWS) $(SDC_VIEWS) ir-maps virus-activity
+	@test -n "$(filter $(VIEWS)/ild_tile/%,$(SDC_VIEWS))" -a -n "$(filter $(VIEWS)/ild_top/%,$(SDC_VIEWS))" \
+	  || { echo "views: signoff/ild_tile.toml or signoff/ild_top.toml gives no mode"; exit 1; }
+	mkdir -p $(VIEWS)/ir
+	cp $(addprefix $(CHECKS_OUT)/ir/,$(IR_VIEWS)) $(VIEWS)/ir/
+	@ls $(VIEWS)/activity/ild_top.virus.saif $(VIEWS)/activity/ild_top.virus.vcd 2>/dev/null | grep -q . \
+	  || { echo "views: virus-activity wrote no activity file into $(VIEWS)/activity"; exit 1; }
 
 .PHONY: place-tile place-top cts-tile cts-top grt-tile grt-top route-tile route-top final-tile final-top views-tile views

@@ -3,6 +3,7 @@
 # make synth-tile     build/ild_tile/synth/ild_tile.v
 # make synth-top      build/ild_top/synth/ild_top.v, with the tile as a black box
 # make eqcheck-tile   proves EQ_NETLIST (default: the tile's synthesized netlist) equal to the RTL
+# make equiv-tile     the same
 
 SYNTH_FLAVOURS ?= RVT LVT
 TILE_SYNTH ?= $(BUILD)/ild_tile/synth
@@ -60,5 +61,8 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: synth-tile synth-top eqcheck-tile
+# The tool-neutral name that the rest of the project uses
+equiv-tile: eqcheck-tile
+
+.PHONY: synth-tile synth-top eqcheck-tile equiv-tile
 FORCE:
