@@ -8,7 +8,7 @@ CI_TOP_DEF := $(TOP_RESULTS)/3_place.odb.def
 
 test-function: tools-check model-check model-check-fault cases-check unit-decoder unit-decoder-fault function-signoff
 
-test: test-function place-tile eqcheck-placed-tile early-tile place-top early-top check-floorplan check-floorplan-fails
+test: test-function place-tile equiv-placed-tile early-tile place-top early-top check-floorplan check-floorplan-fails
 	@echo "test: every check passed"
 
 # Lock, design, the bench's twelve runs, coverage and the mutants, on the RTL
@@ -21,8 +21,8 @@ $(CI_NETLISTS)/ild_tile_placed.v: $(CI_TILE_DEF)
 	NETLIST_LEFS="$(CHECK_LEFS)" NETLIST_DEF=$< NETLIST_FILE=$@ openroad -exit -no_splash scripts/def_netlist.tcl \
 	  > $(CI_NETLISTS)/ild_tile_placed.log 2>&1 || { tail -n 5 $(CI_NETLISTS)/ild_tile_placed.log; exit 1; }
 
-eqcheck-placed-tile: $(CI_NETLISTS)/ild_tile_placed.v
-	$(MAKE) --no-print-directory eqcheck-tile EQ_NETLIST=$< EQ_STAGES=none
+equiv-placed-tile: $(CI_NETLISTS)/ild_tile_placed.v
+	$(MAKE) --no-print-directory equiv-tile EQ_NETLIST=$< EQ_STAGES=none
 
 # Constraints and taps of each level before routing
 early-tile: $(CI_TILE_DEF)
@@ -31,4 +31,4 @@ early-tile: $(CI_TILE_DEF)
 early-top: $(CI_TOP_DEF)
 	signoff run signoff/ild_top.toml --early $(CI_TOP_DEF) --out $(CI_SIGNOFF)/early_top
 
-.PHONY: test test-function function-signoff eqcheck-placed-tile early-tile early-top
+.PHONY: test test-function function-signoff equiv-placed-tile early-tile early-top
