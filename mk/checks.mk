@@ -2,6 +2,8 @@
 #                      and the proofs of the surviving mutants
 # make checks-fails    each of them on a broken input, which it must reject
 # make scan-shift, xcheck, flat-timing, slvt-share, power-compare, ir-maps, and each with -fails
+# make virus-toggles   toggle rates of each tile and the band, virus against workload (not in make checks)
+# make virus-activity  the virus run's activity as SAIF, a hand-off view (make views runs it)
 # make scan-shift-tile, power-tile, ir-maps-tile   the tile's part alone, before the top is laid out
 #
 # The checks read stage CHECK_STAGE of both levels where the layout flow left it, and the top's sign-off
@@ -198,11 +200,12 @@ slvt-share-fails: check-defs-tile check-defs-top
 # Power of the virus against the workload
 # Each level is simulated as a netlist under the top's testbench, the rest as RTL, and the timer reports
 # the power of every cell at the typical corner from that activity and the level's parasitics. The tile's
-# run counts for every copy.
+# run counts for every copy. The activity is the stream's alone, from the first fetch handshake to the
+# last decode handshake, because the bench spends most of a short run in reset and reading counters.
 POWER = $(CHECKS_OUT)/power
 CHECK_BENCH = tb/ild_tb_pkg.sv tb/ild_tb.sv tests/power/ild_power_tb.sv
 CHECK_TILE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ild_tile.json"))["files"]))' 2>/dev/null)
-POWER_TILE_FILES = $(CHECK_MODELS) $(filter-out rtl/ild_tile.sv,$(CHECK_RTL)) $(CHECK_NETLISTS)/ild_tile.v $(CHECK_BENCH)
+POWER_TILE_FILES = $(CHECK_MODELS) $(filter-out %/ild_tile.sv,$(CHECK_RTL)) $(CHECK_NETLISTS)/ild_tile.v $(CHECK_BENCH)
 POWER_TOP_FILES = $(CHECK_MODELS) $(CHECK_TILE_RTL) $(CHECK_NETLISTS)/ild_top.v $(CHECK_BENCH)
 
 # $(1) level, $(2) its tile's view at the top, $(3) its netlist, $(4) parasitics, $(5) scope, $(6) simulator options
@@ -213,12 +216,13 @@ power_level = mkdir -p $(POWER) && printf '%s\n' $(POWER_$(1)_FILES) > $(POWER)/
       +vcd=$(POWER)/$$run.$(1).vcd > $(POWER)/$$run.$(1).sim.log 2>&1; \
     [ "$$(grep -v -i warning $(POWER)/$$run.$(1).sim.log | grep -v '^- ' | tail -n 1)" = "BENCH PASS" ] \
       || { echo "power: the $$run run fails with the $(1) as its netlist; see $(POWER)/$$run.$(1).sim.log"; exit 1; }; \
+    python3 scripts/vcd_window.py $(POWER)/$$run.$(1).vcd --vcd-out $(POWER)/$$run.$(1).window.vcd || exit 1; \
+    rm -f $(POWER)/$$run.$(1).vcd; \
     POWER_LIBS="$(call corner_libs,TT) $(2)" POWER_NETLIST=$(CHECK_NETLISTS)/$(3).v POWER_TOP=$(3) POWER_SPEF=$(4) \
-      POWER_SDC=constraints/$(3).func.sdc POWER_VCD=$(POWER)/$$run.$(1).vcd POWER_SCOPE=$(5) POWER_BLOCK=ild_tile \
+      POWER_SDC=constraints/$(3).func.sdc POWER_VCD=$(POWER)/$$run.$(1).window.vcd POWER_SCOPE=$(5) POWER_BLOCK=ild_tile \
       POWER_INSTANCES=$(POWER)/$$run.$(1).instances $(CHECK_TIMER) scripts/power.tcl > $(POWER)/$$run.$(1).log 2>&1 \
       || { tail -n 5 $(POWER)/$$run.$(1).log; exit 1; }; \
     grep -A 10 '^Group' $(POWER)/$$run.$(1).log | grep '^Total'; \
-    rm -f $(POWER)/$$run.$(1).vcd; \
   done
 
 power-tile: check-netlists-tile $(CHECK_MODELS)
@@ -240,6 +244,61 @@ power-compare-fails: power-tile power-top
 	@$(call expect_failure,python3 scripts/power_compare.py --workload $(POWER)/virus.TILE $(POWER)/virus.TOP \
 	  --virus $(POWER)/workload.TILE $(POWER)/workload.TOP,$(POWER)/swapped.log,^power compare: FAIL)
 
+# Toggle rates of each tile and the band, virus against workload
+# They are read from the power runs' streams: the top's run has every tile as RTL, the tile's run has
+# tile 0 as its netlist.
+TOGGLES = python3 scripts/toggle_rates.py --top-netlist $(CHECK_NETLISTS)/ild_top.v \
+  --tile-netlist $(CHECK_NETLISTS)/ild_tile.v --decoder $(filter %/ild_decoder.sv,$(CHECK_TILE_RTL))
+
+virus-toggles: power-tile power-top
+	$(TOGGLES) --virus $(POWER)/virus.TOP.window.vcd --workload $(POWER)/workload.TOP.window.vcd \
+	  --tile-virus $(POWER)/virus.TILE.window.vcd --tile-workload $(POWER)/workload.TILE.window.vcd | tee $(POWER)/toggles.txt; \
+	  exit $${PIPESTATUS[0]}
+
+# The two runs given the wrong way round
+virus-toggles-fails: power-tile power-top
+	@$(call expect_failure,$(TOGGLES) --virus $(POWER)/workload.TOP.window.vcd --workload $(POWER)/virus.TOP.window.vcd,\
+	  $(POWER)/toggles_swapped.log,^toggle rates: FAIL)
+
+# Virus activity for the hand-off, with the top and every tile as their netlists
+# The simulator writes no SAIF, so the stream of its VCD is written as one, rooted at ild_top. The timer
+# then reads the SAIF onto the whole netlist with the parasitics of both levels.
+ACTIVITY = $(CHECKS_OUT)/activity
+ACTIVITY_SAIF = $(VIEWS)/activity/ild_top.virus.saif
+ACTIVITY_FILES = $(CHECK_MODELS) $(CHECK_NETLISTS)/ild_tile.v $(CHECK_NETLISTS)/ild_top.v $(CHECK_BENCH)
+
+# $(1) SAIF, $(2) timer's log
+activity_power = POWER_LIBS="$(call corner_libs,TT)" POWER_NETLIST="$(CHECK_NETLISTS)/ild_tile.v $(CHECK_NETLISTS)/ild_top.v" \
+  POWER_TOP=ild_top POWER_SPEF=$(CHECK_TOP_SPEF) POWER_BLOCK_SPEF=$(CHECK_TILE_SPEF) POWER_SDC=constraints/ild_top.func.sdc \
+  POWER_SAIF=$(1) POWER_SCOPE=ild_top POWER_BLOCK=ild_tile POWER_INSTANCES=$(2:.log=.instances) \
+  $(CHECK_TIMER) scripts/power.tcl > $(2) 2>&1 || { tail -n 5 $(2); exit 1; }
+
+virus-activity: check-netlists-tile check-netlists-top $(CHECK_MODELS)
+	@$(check_tools)
+	@$(call check_need,$(CHECK_TOP_SPEF) $(CHECK_TILE_SPEF))
+	mkdir -p $(ACTIVITY) $(dir $(ACTIVITY_SAIF))
+	printf '%s\n' $(ACTIVITY_FILES) > $(ACTIVITY)/files.f
+	$(CHECK_SIMULATOR) -f $(ACTIVITY)/files.f --top ild_power_tb +test=virus +period_ns=$(CHECK_PERIOD_NS) \
+	  +vcd=$(ACTIVITY)/virus.vcd > $(ACTIVITY)/virus.sim.log 2>&1; \
+	  [ "$$(grep -v -i warning $(ACTIVITY)/virus.sim.log | grep -v '^- ' | tail -n 1)" = "BENCH PASS" ] \
+	  || { echo "$@: the virus run fails with both levels as netlists; see $(ACTIVITY)/virus.sim.log"; exit 1; }
+	rm -f $(ACTIVITY_SAIF)
+	python3 scripts/vcd_window.py $(ACTIVITY)/virus.vcd --saif-out $(ACTIVITY_SAIF) --root ild_top
+	rm -f $(ACTIVITY)/virus.vcd
+	@$(call activity_power,$(ACTIVITY_SAIF),$(ACTIVITY)/virus.log)
+	python3 scripts/virus_activity.py --saif $(ACTIVITY_SAIF) --log $(ACTIVITY)/virus.log
+
+# The SAIF with tile 3 under another name, so that its cells find no activity
+virus-activity-fails: virus-activity
+	mkdir -p $(ACTIVITY)/fails
+	sed 's/^\( *(INSTANCE \)u_tile3$$/\1u_tile3_renamed/' $(ACTIVITY_SAIF) > $(ACTIVITY)/fails/tile3_renamed.saif
+	! cmp -s $(ACTIVITY_SAIF) $(ACTIVITY)/fails/tile3_renamed.saif
+	@$(call activity_power,$(ACTIVITY)/fails/tile3_renamed.saif,$(ACTIVITY)/fails/tile3_renamed.log)
+	@$(call expect_failure,python3 scripts/virus_activity.py --saif $(ACTIVITY)/fails/tile3_renamed.saif \
+	  --log $(ACTIVITY)/fails/tile3_renamed.log,$(ACTIVITY)/fails/judge.log,^virus activity: FAIL)
+
+.PHONY: virus-toggles virus-toggles-fails virus-activity virus-activity-fails
+
 # IR maps at 1.25 times the virus load
 IR = $(CHECKS_OUT)/ir
 IR_SCALE := 1.25
@@ -249,15 +308,25 @@ ir_run = mkdir -p $(dir $(IR)/$(1)) && IR_LEFS="$(2)" IR_DEF=$(3) IR_POWER=$(POW
 ir_judge = python3 scripts/ir_map.py --level $(2) --limits signoff/$(1).limits.toml --volts $(CHECK_VOLTS) --scale $(3) \
   $(IR)/$(4).VDD.csv $(IR)/$(4).VSS.csv
 
+# Picture and worst spots of a level, drawn against its share at IR_SCALE: $(1) level, $(2) DEF, $(3) LEFs,
+# $(4) power run, $(5) more options. The judge's lines and the spots go to $(IR)/LEVEL.txt.
+ir_limit = $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["limits"]["ir_drop_pct"] * float(sys.argv[2]))' \
+  signoff/$(1).limits.toml $(IR_SCALE) 2>/dev/null)
+ir_picture = python3 scripts/ir_picture.py --def $(2) $(addprefix --lef ,$(3)) --volts $(CHECK_VOLTS) \
+  --limit-pct $(call ir_limit,$(1)) --power $(POWER)/virus.$(4).instances --title '$(1) at $(IR_SCALE) times the virus load, ' \
+  --png $(IR)/$(1).png $(5) $(IR)/$(1).VDD.csv $(IR)/$(1).VSS.csv >> $(IR)/$(1).txt
+ir_report = status=0; $(call ir_judge,$(1),$(2),$(IR_SCALE),$(1)) > $(IR)/$(1).txt || status=$$?; \
+  if [ $$status -ne 2 ]; then $(3) || status=2; fi; cat $(IR)/$(1).txt; exit $$status
+
 ir-maps: ir-maps-tile ir-maps-top
 
 ir-maps-tile: power-tile
 	@$(call ir_run,ild_tile,$(CHECK_LEFS),$(CHECK_TILE_DEF),TILE,,,$(IR_SCALE))
-	@$(call ir_judge,ild_tile,tile,$(IR_SCALE),ild_tile)
+	@$(call ir_report,ild_tile,tile,$(call ir_picture,ild_tile,$(CHECK_TILE_DEF),$(CHECK_LEFS),TILE,--radius 5 --scale 9))
 
 ir-maps-top: power-tile power-top
 	@$(call ir_run,ild_top,$(CHECK_TOP_LEFS),$(CHECK_TOP_DEF),TOP,$(POWER)/virus.TILE.instances,signoff/ild_top.toml,$(IR_SCALE))
-	@$(call ir_judge,ild_top,top,$(IR_SCALE),ild_top)
+	@$(call ir_report,ild_top,top,$(call ir_picture,ild_top,$(CHECK_TOP_DEF),$(CHECK_TOP_LEFS),TOP,--sources signoff/ild_top.toml))
 
 # The tile at ten times that load
 ir-maps-fails: power-tile
@@ -267,7 +336,7 @@ ir-maps-fails: power-tile
 checks: scan-shift xcheck flat-timing slvt-share power-compare ir-maps mutant-proofs
 
 checks-fails: scan-shift-fails xcheck-fails flat-timing-fails slvt-share-fails power-compare-fails ir-maps-fails \
-  mutant-proofs-fails
+  mutant-proofs-fails virus-toggles-fails virus-activity-fails
 	@echo "checks-fails: every check rejected its broken input"
 
 .PHONY: checks checks-fails check-defs-tile check-defs-top check-netlists-tile check-netlists-top scan-shift \

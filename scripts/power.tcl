@@ -1,20 +1,35 @@
 # Power of one level's cells from the activity of a simulated run
 #
-# Run in the timer with POWER_LIBS (one corner, and the tile's view at the top), POWER_NETLIST, POWER_TOP,
-# POWER_SPEF, POWER_SDC, POWER_VCD, POWER_SCOPE, POWER_BLOCK (the tile's name) and POWER_INSTANCES (the
-# report of each cell) in the environment.
+# Run in the timer with POWER_LIBS (one corner, and the tile's view at the top), POWER_NETLIST (one or
+# more files), POWER_TOP, POWER_SPEF, POWER_SDC, POWER_VCD or POWER_SAIF, POWER_SCOPE, POWER_BLOCK (the
+# tile's name) and POWER_INSTANCES (the report of each cell) in the environment. POWER_BLOCK_SPEF gives
+# the parasitics of every copy of the block where the block is linked as its netlist.
 
 proc fail {text} {
   puts "power: cannot run: $text"
   exit 2
 }
 
-foreach name {POWER_LIBS POWER_NETLIST POWER_TOP POWER_SPEF POWER_SDC POWER_VCD POWER_SCOPE POWER_BLOCK POWER_INSTANCES} {
+foreach name {POWER_LIBS POWER_NETLIST POWER_TOP POWER_SPEF POWER_SDC POWER_SCOPE POWER_BLOCK POWER_INSTANCES} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
 }
-foreach file [concat $::env(POWER_LIBS) $::env(POWER_NETLIST) $::env(POWER_SPEF) $::env(POWER_SDC) $::env(POWER_VCD)] {
+set activity {}
+foreach name {POWER_VCD POWER_SAIF} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    lappend activity $name
+  }
+}
+if {[llength $activity] != 1} {
+  fail "set one of POWER_VCD and POWER_SAIF"
+}
+set activity_file $::env([lindex $activity 0])
+set block_spef {}
+if {[info exists ::env(POWER_BLOCK_SPEF)]} {
+  set block_spef $::env(POWER_BLOCK_SPEF)
+}
+foreach file [concat $::env(POWER_LIBS) $::env(POWER_NETLIST) $::env(POWER_SPEF) $::env(POWER_SDC) $activity_file $block_spef] {
   if {![file exists $file]} {
     fail "$file is missing"
   }
@@ -23,9 +38,16 @@ foreach file [concat $::env(POWER_LIBS) $::env(POWER_NETLIST) $::env(POWER_SPEF)
 foreach lib $::env(POWER_LIBS) {
   read_liberty $lib
 }
-read_verilog $::env(POWER_NETLIST)
+foreach netlist $::env(POWER_NETLIST) {
+  read_verilog $netlist
+}
 link_design $::env(POWER_TOP)
 read_spef $::env(POWER_SPEF)
+if {$block_spef ne ""} {
+  foreach copy [get_cells -filter "ref_name == $::env(POWER_BLOCK)" *] {
+    read_spef -path [get_full_name $copy] $block_spef
+  }
+}
 
 # Loads and drivers of the ports
 # Only these lines of the SDC are taken. A clock from the SDC would run every clock pin at its own
@@ -38,7 +60,11 @@ foreach line [split [read $sdc] "\n"] {
 }
 close $sdc
 
-read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
+if {$activity eq "POWER_SAIF"} {
+  read_saif -scope $::env(POWER_SCOPE) $activity_file
+} else {
+  read_vcd -scope $::env(POWER_SCOPE) $activity_file
+}
 
 report_power -digits 4
 report_activity_annotation

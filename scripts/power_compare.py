@@ -60,16 +60,18 @@ def read_run(tile_prefix, top_prefix):
 
 
 def signoff_power(path):
-    """The sign-off's own power figure and the run it came from, or None before a whole run."""
+    """The sign-off's own power figure, the run it came from and the time it covers, or None before a
+    whole run."""
     if not path or not Path(path).is_file():
         return None
     report = json.loads(Path(path).read_text())
-    milliwatts = report.get("figures", {}).get("power_mw")
+    figures = report.get("figures", {})
+    milliwatts = figures.get("power_mw")
     if milliwatts is None:
         return None
     text = next((item["text"] for item in report.get("checks", {}).get("power", {}).get("items", [])
                  if item.get("name") == "total"), "")
-    return milliwatts, text
+    return milliwatts, text, figures.get("workload_ns")
 
 
 def main():
@@ -87,8 +89,8 @@ def main():
         return 2
 
     print("Each level ran as its netlist under the top's testbench, the rest as RTL, with no cell delays, so glitches are")
-    print("left out. Power is the timer's at the typical corner, from that activity over the whole run and the level's")
-    print("parasitics, and the tile's copy u_tile0 stands for every copy.")
+    print("left out. Power is the timer's at the typical corner, from that activity over the stream (first fetch handshake")
+    print("to last decode handshake) and the level's parasitics, and the tile's copy u_tile0 stands for every copy.")
     print(f"{'run':10} {'total mW':>9} {'band mW':>8} {'tile mW':>8} {'copies':>6} {'annotated':>10}")
     for name, run in runs.items():
         print(f"{name:10} {1e3 * run['total']:9.3f} {1e3 * run['band']:8.3f} {1e3 * run['tile']:8.3f} "
@@ -99,10 +101,12 @@ def main():
     if ratio <= 1:
         failed.append(f"the virus draws {ratio:.3f} times the workload's power")
     if signoff:
-        milliwatts, text = signoff
-        print(f"sign-off's own power figure: {milliwatts:.3f} mW ({text or 'no detail'})")
+        milliwatts, text, span = signoff
+        over = f" over {span:g} ns" if span else ""
+        print(f"sign-off's own power figure: {milliwatts:.3f} mW{over} ({text or 'no detail'})")
         if milliwatts <= 1e3 * runs["workload"]["total"]:
-            failed.append(f"sign-off's virus power, {milliwatts:.3f} mW, is not above the workload's")
+            failed.append(f"sign-off's virus power, {milliwatts:.3f} mW{over}, is not above the workload's "
+                          f"{1e3 * runs['workload']['total']:.3f} mW")
     else:
         print("sign-off's own power figure: none yet (no whole run), so only this check's own virus figure is compared")
     if failed:

@@ -1371,9 +1371,10 @@ module ild_tb;
     check_counters("straight");
   endtask
 
+  // No counter reads after the stream: the run's activity sets sign-off's power and IR load, so the
+  // stream must fill nearly all of it
   task automatic test_virus();
     run_stream_file("virus", "tests/cases/virus.hex", "tests/cases/virus.hex", 1'b0);
-    check_counters("virus");
   endtask
 
   // Decoder sweep: each instruction form behind every prefix run that keeps it within 15 bytes,
