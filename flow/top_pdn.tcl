@@ -20,10 +20,15 @@ set m6_offset [expr {fmod($strip_middle - 0.336 - $core_bottom, $m6_pitch)}]
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+# The rows reach the grid from their thin M1 and M2 rails only through the via stacks at each M5 pair,
+# and at the tile's 5.4 um pitch the repeater banks in the north strip drew too much through them
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0
+# M7 at half the tile's pitch carries the bump current along the row at the virus stream's full load
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
+# M8 carries no signals, so its straps take the layer's widest metal. The M9 straps stay as they are,
+# since the bump feed points in the sign-off configuration lie on them.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 1.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0
 
 add_pdn_connect -grid top -layers {M1 M2}
