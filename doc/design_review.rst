@@ -280,14 +280,15 @@ Departures from the plan
        removed, and the tile went from 9,992 to 8,301 cells at synthesis.
      - ``+test=long``, tile sizing record in runs/
    * - DP-2
-     - The resolver costs the block after a crossing stop two cycles (latency 9). Under the planned
-       window of 11, a long instruction that crossed the block end was such a stop, and it cost one
-       cycle more than the throughput statement allows for a long instruction.
-     - open, after fetch bubbles only
-     - The resolver needs one cycle to cut the window from the two blocks and one to decode it with a
-       full 15-byte decoder. Doing both in one cycle was not attempted. With the 15-byte window a
-       crossing stop only follows a fetch bubble, which the throughput statement does not cover.
-     - ``+test=long`` (successor after a gap), ``+test=predictor``, ``workload_excess_cycles``
+     - The resolver cost the block after a crossing stop two cycles (latency 9) up to run 031. Under
+       the planned window of 11, a long instruction that crossed the block end was such a stop, and it
+       cost one cycle more than the throughput statement allows for a long instruction.
+     - closed in run 033
+     - The resolver now works in the next block's stage 4, in one cycle from registers (the cut
+       register, T6 and a copy of the block's first 14 bytes), so that block leaves in its cycle 7.
+       Its worst path has 41 ps to spare at SS in run 034. See DR-12 to DR-15 and R3-1 to R3-7.
+     - ``+test=crossing``, ``latency_cycles`` of ``+test=workload``, placed timing in the run record
+       of runs 032 to 036
    * - DP-3
      - The output skid has one entry, not two.
      - taken

@@ -582,9 +582,10 @@ Level        Grid
 ===========  ====================================================================================
 tile         M1 and M2 rails on every other row boundary (0.54 um pitch), M5 straps 0.12 um wide
              and M6 straps 0.288 um wide at a 5.4 um pitch, supply pins on M6
-top          the same rails and M5 and M6 straps where the top has rows (one M6 pair in the middle
-             of the strip), M7 straps 0.544 um wide at a 10.8 um pitch over everything, M8 and M9
-             straps 1.6 um wide at an 8 um pitch, supply pins on M9
+top          the same rails, M5 pairs at a 2.7 um pitch and M6 straps where the top has rows (one
+             M6 pair in the middle of the strip), M7 straps 0.544 um wide at a 5.4 um pitch over
+             everything, M8 straps 2.0 um and M9 straps 1.6 um wide at an 8 um pitch, supply pins
+             on M9
 ===========  ====================================================================================
 
 The static IR limit is 3% at 1.25 times the power-virus load. The drop scales with the current, so that
@@ -592,8 +593,11 @@ is 2.4% at the virus load. The drops of the two levels add, so we share it out a
 (from its M6 pins to its cells) and 1.7% at the top (from the bumps to the tile pins and to the band's
 cells), on VDD and on VSS alike. Sign-off checks each level at the virus load against its share. The
 virus is the testbench run ``+test=virus``, a byte stream that makes every position decoder change its
-result every cycle, and the project shows that it draws more than ``+test=workload``. Both figures are
-to be measured on the routed levels.
+result every cycle, and the project shows that it draws more than ``+test=workload``. The virus run
+ends with its stream, so that the power and IR checks see it at its full load, and the project's own
+power checks take both runs over their streams alone. The top's M5, M7 and M8 straps were set closer
+than the tile's for the repeater banks of the wrap bus in the north strip and for that load (run
+records IR hot spots and Virus activity).
 
 Clock tree
 ----------
@@ -668,11 +672,14 @@ backpressure and not behind a misprediction, those behind a crossing stop includ
 backpressure in the cycle that these rules give, after fetch gaps as well as at full rate. The figures
 of every run are to be measured and are reported in runs/.
 
-Sign-off draws 30 mutants at each level. The bench catches all 30 of the tile's draw. Two of them
-(``adc al, imm8`` behind 11 prefixes, and ``vpextrw`` behind five segment prefixes, both starting at a
-tile's last position) are caught only by the long run's directed patterns of these forms. It catches 26
-of the top's draw. The other four change no output of the block, so no run can catch them. ``make mutant-proofs`` shows this for each, and
-``make mutant-proofs-fails`` shows that its controls fail.
+Sign-off draws 30 mutants at each level, and 20 more in the top's control logic. The bench catches all
+30 of the tile's draw. Two of them (``adc al, imm8`` behind 11 prefixes, and ``vpextrw`` behind five
+segment prefixes, both starting at a tile's last position) are caught only by the long run's directed
+patterns of these forms. Of the top's draw it catches 26 of 30 and 19 of the 20 in control logic. The
+five others change no output of the block, so no run can catch them. ``make mutant-proofs`` shows this
+for four of them by SAT proofs and assertions bound into every bench run, and ``make mutant-proofs-fails``
+shows that the proofs' controls and the assertions fail on broken copies. For mutant 8 the table gives
+the reason only.
 
 ======  ==================================================  ================================================
 Mutant  Change                                              Why no output changes
@@ -680,13 +687,18 @@ Mutant  Change                                              Why no output change
 3       tile 2's chain loses the term ``reach4[0][3] &&     a chain from position 0 to 6 that passes 3 also
         reach4[3][6]`` of ``reach8[0][6]``                  passes 2 or 4, or is four steps at most, so
                                                             another term holds; a SAT proof of the module
-6       ``resolver_waiting`` loses ``!start5``              a start block clears ``known_stop`` as it enters
-                                                            stage 5 and holds it clear while it waits; the
-                                                            bench asserts this in every run
+8       bit 1 of the predictor index is inverted (the       the read and the write of an entry use the same
+        fold's ``a[63]`` term)                              index, so the table is the same table with its
+                                                            entries renumbered, and every entry resets to 0;
+                                                            no proof was run
 12      one bit of the verifier's ``upper_selected`` OR     the known entry never has more than one bit set;
         for entry 4 is held at 0                            SAT proofs of the chain and the resolver, and a
                                                             bench assertion at every verifier load
 25      ``two_imm8`` of window byte 14 held at 0 in tile    only the candidate at byte 13 reads it, whose
         6's position 4 decoder (the 0F 70 to 73 compare)    ModRM lies past the window, so it is over-long
                                                             whatever its immediate; a SAT proof
+105     a start block entering stage 5 no longer clears     the flag is then set under the start block, but
+        the stop flag (control draw)                        the resolver needs stage 5 empty and the block's
+                                                            own exit replaces the flag as it leaves; a bench
+                                                            assertion that no stage-5 block has the flag set
 ======  ==================================================  ================================================

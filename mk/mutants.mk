@@ -1,5 +1,5 @@
 # make mutant-proofs        the survivors of sign-off's mutant draw: SAT proofs for mutants 3, 25 and 12,
-#                           and every bench run with the invariants behind mutants 6 and 12 bound in
+#                           and every bench run with the invariants behind mutants 12 and 105 bound in
 # make mutant-proofs-fails  the invariant runs on RTL copies that break each invariant, which must fail
 
 MUTANT_WORK = $(BUILD)/mutants
@@ -28,19 +28,20 @@ mutant-invariants: BENCH_BUILD = $(MUTANT_WORK)
 mutant-proofs: mutant-sat mutant-invariants
 	@echo "mutant proofs: PASS"
 
-# A stop flag that the resolver leaves set, and a known entry that starts with two bits
+# A start block that enters stage 5 without clearing the stop flag (mutant 105 of the draw), and a known
+# entry that starts with two bits
 mutant-proofs-fails: $(BENCH_RTL) $(BENCH_FILES) $(MUTANT_INVARIANTS)
 	rm -rf $(MUTANT_WORK)/fails && mkdir -p $(MUTANT_WORK)/fails/stop/rtl $(MUTANT_WORK)/fails/start/rtl
 	cp $(MUTANT_RTL) $(MUTANT_WORK)/fails/stop/rtl/
 	cp $(MUTANT_RTL) $(MUTANT_WORK)/fails/start/rtl/
-	sed -i 's/if (clear || resolved || enter_start) begin/if (clear || enter_start) begin/' \
+	sed -i 's/if (clear || resolved || enter_start) begin/if (clear || resolved) begin/' \
 	  $(MUTANT_WORK)/fails/stop/rtl/ild_cluster1.sv
 	sed -i "s/KNOWN_START = 16'h8000;/KNOWN_START = 16'h8001;/" $(MUTANT_WORK)/fails/start/rtl/ild_cluster1.sv
 	! cmp -s rtl/ild_cluster1.sv $(MUTANT_WORK)/fails/stop/rtl/ild_cluster1.sv
 	! cmp -s rtl/ild_cluster1.sv $(MUTANT_WORK)/fails/start/rtl/ild_cluster1.sv
 	$(call mutant_bench,$(MUTANT_WORK)/fails/stop/build,$(addprefix $(MUTANT_WORK)/fails/stop/rtl/,$(notdir $(MUTANT_RTL))))
 	$(call mutant_bench,$(MUTANT_WORK)/fails/start/build,$(addprefix $(MUTANT_WORK)/fails/start/rtl/,$(notdir $(MUTANT_RTL))))
-	@$(call expect_failure,$(MUTANT_WORK)/fails/stop/build/ild_tb +test=long +period_ns=$(BENCH_PERIOD_NS),\
+	@$(call expect_failure,$(MUTANT_WORK)/fails/stop/build/ild_tb +test=redirect +period_ns=$(BENCH_PERIOD_NS),\
 	  $(MUTANT_WORK)/fails/stop.log,INVARIANT block in stage 5)
 	@$(call expect_failure,$(MUTANT_WORK)/fails/start/build/ild_tb +test=random +seed=1 +period_ns=$(BENCH_PERIOD_NS),\
 	  $(MUTANT_WORK)/fails/start.log,INVARIANT known entry)
