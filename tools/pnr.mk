@@ -96,6 +96,7 @@ $(eval $(call pnr_level,ild_top,$(TOP_RESULTS),$(TOP_FLOW),$(TOP_NETLIST) $(TOP_
 
 $(TOP_RESULTS)/3_4_place_resized.odb: tools/long_nets.tcl
 $(TOP_RESULTS)/5_1_grt.odb: flow/top_routing.tcl
+$(TOP_RESULTS)/4_cts.odb: flow/top_post_cts.tcl
 
 # Timing views, one corner a session, from the stage's constraints without driving cells: a
 # driving cell on the clock port would be counted into every arc of the model. $(1) level,
