@@ -2,41 +2,72 @@ Shad-ILD integration notes
 ==========================
 
 Shad-ILD is delivered as one hard block, ``ild_top``, which holds eight placements of the hard tile
-``ild_tile``. The chip sees only ``ild_top``. Its function and ports are given in the Shad-ILD
-specification and the Shad-ILD interface specification. These notes cover what the chip team needs to
-place, connect, time and power it.
+``ild_tile`` in a row under its north edge and a band of logic along its south edge. The chip places
+only ``ild_top``. Its function and ports are given in the Shad-ILD specification and the Shad-ILD
+interface specification. These notes cover what the chip team needs to place, connect, time and power
+it.
+
+Figures name the run they come from (records in runs/). The final layouts are tile run 033 and top run
+039. Figures marked *helper build* were measured on copies of the layouts of runs 030 and 031 (record IR
+hot spots) and have not been measured again.
 
 Views
 -----
 
-================  ======================================================================================
-View              Content
-================  ======================================================================================
-GDS               ``ild_top`` with the tile's layout merged in, and ``ild_tile`` on its own
-LEF               abstract of ``ild_top`` for placement and routing, and of ``ild_tile``
-Liberty           timing models of ``ild_top`` at the SS, TT and FF corners of the kit, one file each
-netlist           Verilog of ``ild_top`` with the tile as a module of its own, after scan and repair
-SPEF              extracted parasitics of each level
-SDC               the functional constraints of each level as the layout flow wrote them, with
-                  ``scan_en`` left free so that the shift paths are timed too (the sign-off
-                  constraints of both modes are in constraints/)
-================  ======================================================================================
+``make views`` writes the views into ``build/views``, one folder a level and two shared ones.
 
-The block is signed off from its own routed databases. Its results and any open items are listed in
+==================================  ================================================  ====================
+File                                Content                                           Use
+==================================  ================================================  ====================
+``ild_top/ild_top.gds``             the block's layout with the tile's layout merged  chip GDS, DRC, LVS
+                                    in
+``ild_top/ild_top.lef``             outline, pins and obstructions, supply pins on    chip floorplan and
+                                    M9                                                routing
+``ild_top/ild_top_slow.lib``,       timing model at SS (0.63 V, 100 C), TT and FF,    chip timing
+``_typical.lib``, ``_fast.lib``     with the clock's insertion delay inside
+``ild_top/ild_top.v``               netlist after scan and repair, with ``ild_tile``  chip netlist, flat
+                                    as a cell of its own                              timing
+``ild_top/ild_top.spef``            the top's extracted parasitics                    flat timing
+``ild_top/ild_top.func.sdc``,       the sign-off constraints of each mode             block timing, budget
+``ild_top.shift.sdc``                                                                 checks
+``ild_tile/``                       the same views of the tile                        flat timing
+``activity/ild_top.virus.saif``     switching of every net over the power-virus       chip power and IR
+                                    stream, both levels as netlists
+``ir/ild_top.VDD.csv``,             static voltage at every cell pin at 1.25 times    chip IR budget
+``ild_top.VSS.csv``, the tile's     the virus load
+``ir/ild_top.png``, ``.txt``, the   pictures of those maps, the limit, the worst      review
+tile's                              drop and the worst spots with their cells
+==================================  ================================================  ====================
+
+The functional SDC of a level is its functional constraints followed by ``scan_off.sdc``, which holds
+``scan_en`` at 0. The shift SDC times the chains at 10 ns. Both are the files that sign-off reads, and
+both source the sign-off installation's ``sdc.tcl``, whose ``at_mean_arrival`` counts the port delays
+from the mean clock arrival at the port registers once the tree is built. A chip flow without it must
+replace those lines with the mean arrival that the Liberty models give.
+
+The block is signed off from its own routed databases. Its results and open items are listed in
 runs/, and the README says whether it is signed off.
 
-Clocks and resets
------------------
+Pins
+----
 
-``clk`` is the core clock, 1.111 ns in functional mode. Its pin sits at the middle of the south edge,
-and the block's own tree balances every register behind that pin, so the chip delivers it as it would to
-a single sink. ``reg_clk`` runs the register port at 10 ns and is asynchronous to ``clk``. Both clocks
-run at 10 ns in scan shift.
+===========  ============================================================================================
+Edge         Pins
+===========  ============================================================================================
+north        ``fetch_data`` byte i over lane i mod 8 of tile i/8, and the fetch control and address
+             spread over tile 0's lanes, on M5
+south        ``dec_data``, ``dec_start``, ``dec_end`` and ``dec_predecode`` of byte i under the same lane,
+             ``dec_valid`` and ``dec_addr`` under tile 0, and ``clk`` and ``dec_ready`` in the middle of the
+             edge (the channel between tiles 3 and 4), on M5
+west         from the south up: ``flush``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, the register port,
+             ``scan_en``, then ``scan_in`` and ``scan_out`` in pairs for chains 0 to 15, 32 to 35 and
+             40, on M4
+east         ``scan_in`` and ``scan_out`` in pairs for chains 16 to 31 and 36 to 39, beside the band,
+             on M4
+===========  ============================================================================================
 
-``rst_n`` (with ``clk``) and ``reg_rst_n`` (with ``reg_clk``) are active low and synchronous. The chip's
-reset controller must assert and release each of them synchronously to its own clock. Either may be
-asserted alone, and the outcome at the ports is given in the interface specification, section Resets.
-In shift mode both resets are held released.
+The fetch unit should sit north of the block and the decode queues south of it, so that every byte lane
+runs straight through. The die is 440.91 x 62.91 um (runs 031 and 039).
 
 Port timing
 -----------
@@ -54,8 +85,8 @@ Ports                           Edge      Clock             Budget (in and out)
 ``flush``                       west      ``clk``           610 ps
 ``rst_n``                       west      ``clk``           610 ps
 ``reg_*``                       west      ``reg_clk``       4 ns
-``scan_in``, ``scan_out``       west      chain's clock     half of the period
-                                and east
+``scan_in``, ``scan_out``       west      chain's clock     half of the period (556 ps on ``clk``,
+                                and east                    5 ns on ``reg_clk``)
 ==============================  ========  ================  =======================================
 
 ``rst_n`` takes the budget of ``flush`` because the core's reset controller sits with the retirement
@@ -65,74 +96,128 @@ budgets, derived from these, are in the Port budgets document.
 The register port's crossings into the core and back are bounded inside the block. The chip needs no
 constraint on them beyond the 4 ns budget at the ports.
 
-Pins
-----
+Clocks and resets
+-----------------
 
-===========  ============================================================================================
-Edge         Pins
-===========  ============================================================================================
-north        ``fetch_data`` byte i over lane i mod 8 of tile i/8, and the fetch control and address
-             spread over tile 0's lanes, on M5
-south        ``dec_data``, ``dec_start``, ``dec_end`` and ``dec_predecode`` of byte i under the same lane,
-             ``dec_valid`` and ``dec_addr`` under tile 0, and ``clk`` and ``dec_ready`` at the middle of
-             the edge, on M5
-west         from the south up: ``flush``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, the register port,
-             ``scan_en``, then ``scan_in`` and ``scan_out`` in pairs for chains 0 to 15, 32 to 35 and
-             40, on M4
-east         ``scan_in`` and ``scan_out`` in pairs for chains 16 to 31 and 36 to 39, beside the band,
-             on M4
-===========  ============================================================================================
+``clk`` is the core clock, 1.111 ns in functional mode. Its pin sits in the middle of the south edge,
+and the block's own tree balances every register behind it, so the chip delivers it as to a single
+sink. ``reg_clk`` runs the register port at 10 ns and is asynchronous to ``clk``. Both clocks run at
+10 ns in scan shift.
 
-The fetch unit should sit north of the block and the decode queues south of it, so that every byte lane
-runs straight through. The outline is long and narrow, about 7:1. It was 468.56 x 66.96 um in run 008,
-and the final size is reported in runs/.
+The top's tree drives the eight tiles' clock pins and the band's registers. It balances each tile pin
+plus the tile's own insertion delay against the band, so the tile pins themselves are not aligned:
+tile 2's pin is the earliest and tiles 6 and 7 the latest. The table gives the late arrivals from the
+``clk`` pin in functional mode, with the parasitics of both levels (helper build, run 031's layout).
+
+======  ====================  ===============  ==================  ==============  ====================
+Corner  ``clk`` to the tile   Spread over the  Tile pin to its     Spread inside   Spread over all
+        pins                  tile pins        registers           one tile        10,694 registers
+======  ====================  ===============  ==================  ==============  ====================
+SS      152.8 to 174.1 ps     21.4 ps          143.7 to 147.4 ps   5.2 ps          28.6 ps
+TT      113.1 to 132.5 ps     19.4 ps          103.7 to 105.8 ps   3.8 ps          24.9 ps
+FF      90.8 to 108.9 ps      18.1 ps          80.8 to 82.2 ps     4.4 ps          27.3 ps
+======  ====================  ===============  ==================  ==============  ====================
+
+At SS the band's registers see the clock 299.1 to 322.8 ps after the pin (helper build). Flat timing
+of run 039 reads 39.3 ps of skew over all 10,930 registers at SS, 29.7 ps at TT and 25.5 ps at FF,
+against the 100 ps limit.
+
+``rst_n`` (with ``clk``) and ``reg_rst_n`` (with ``reg_clk``) are active low and synchronous. The chip's
+reset controller must assert and release each of them synchronously to its own clock. Either may be
+asserted alone, and the outcome at the ports is given in the interface specification, section Resets.
+In shift mode both resets are held released.
 
 Scan
 ----
 
-The block has 41 scan chains, each with its own port pair. Every flop is a scan flop, and every chain
-holds at most 700 flops. The ports of chains 16 to 31 and 36 to 39 sit on the east edge, the rest on
-the west edge.
+The block has 41 scan chains, each with its own port pair. Every flop is a scan flop. To shift, hold
+``scan_en`` at 1, release both resets and run both clocks at 10 ns. ``scan_en`` also opens every clock
+gate. In functional mode ``scan_en`` must be 0. Chain lengths are those of ``make scan-shift`` on
+runs 033 and 039.
 
-=================  ===========  =========================================
-Ports              Clock        Chains
-=================  ===========  =========================================
-``[31:0]``         ``clk``      four in each tile, tile k at [4k+3:4k]
-``[39:32]``        ``clk``      eight in the band
-``[40]``           ``reg_clk``  one in the register port's front end
-=================  ===========  =========================================
+================  ===========  =================================  ==========  ======
+Ports             Clock        Chains                             Flops each  Edge
+================  ===========  =================================  ==========  ======
+``[15:0]``        ``clk``      four in each of tiles 0 to 3,      205         west
+                               tile k at [4k+3:4k]
+``[31:16]``       ``clk``      four in each of tiles 4 to 7       205         east
+``[35:32]``       ``clk``      band, west part                    547         west
+``[39:36]``       ``clk``      band, east part                    547 (39:    east
+                                                                  541)
+``[40]``          ``reg_clk``  the register port's front end      45          west
+================  ===========  =================================  ==========  ======
 
-To shift, hold ``scan_en`` at 1, release both resets and run both clocks at 10 ns. ``scan_en`` also opens
-every clock gate. In functional mode ``scan_en`` must be 0. The chain lengths are reported by the
-placement of each level.
+The chains of the east half have their ports on the east edge, so that no chain crosses the whole
+block to reach its port. The chip's test routing must therefore reach both ends of the block.
 
 Power
 -----
 
-The block has no supply pins at its edges. It is fed from the chip's 50 um bump array over its whole
-area, with bump centres at (25 + 50i, 25 + 50j) um from the block's origin, VDD where i + j is even and
-VSS where it is odd. The block's supply pins are its own M9 straps, 1.6 um wide at an 8 um pitch, with
-an M8 mesh of the same size below them. Each bump must land on its net's M9 straps inside the 20 um
-square under it, so the chip places the block with its origin on the bump grid.
+The block has no supply pins at its edges. It is fed from the chip's 50 um bump array, with bump centres
+at (25 + 50i, 25 + 50j) um from the block's origin, VDD where i + j is even and VSS where it is odd. The
+chip places the block with its origin on the bump grid. A bump feeds only its own net's M9 straps inside
+the 20 um square under it, so the block, 62.91 um tall, is fed from one row of nine bumps at y = 25 um.
 
-The static IR limit of 3% at 1.25 times the power-virus load is 2.4% at the virus load. The block takes
-1.7% at the top and 0.7% inside the tiles, on VDD and on VSS, counted from the bumps. The chip's own
-drop down to the bumps is not part of that budget. On the routed block of run 029, the virus run (``+test=virus``)
-draws 26.1 mW and the sustained workload (``+test=workload``) 15.7 mW at the typical corner.
+=============  =====  ===========================================
+Bump (x, um)   Net    M9 straps fed (centre x, um)
+=============  =====  ===========================================
+25             VDD    21.54, 29.54
+75             VSS    65.67 (the strap's part inside the square), 73.54, 81.54
+125            VDD    117.54, 125.54, 133.54
+175            VSS    169.54, 177.54, 184.87 (part)
+225            VDD    221.54, 229.54
+275            VSS    265.67 (part), 273.54, 281.54
+325            VDD    317.54, 325.54, 333.54
+375            VSS    369.54, 377.54, 384.87 (part)
+425            VDD    421.54, 429.54
+=============  =====  ===========================================
+
+The block's supply pins are its M9 straps, 1.6 um wide at an 8 um pitch for each net (VSS centred at
+1.54 + 8k um, VDD at 5.54 + 8k um), running the block's height. Sign-off feeds each strap at three
+points under its bump, at y = 17, 25 and 33 um. Below M9 the grid has M8 straps 2.0 um wide at the
+same pitch, M7 straps 0.544 um wide at a 5.4 um pitch that reach the tiles' M6 supply pins, and, where
+the top has rows, M6 pairs at a 5.4 um pitch, M5 pairs at a 2.7 um pitch and M1 and M2 rails. Up to
+run 031 the M8 straps were 1.6 um wide and the M5 and M7 pitches twice as wide (record IR hot spots). M8 and M9 are used by the
+grid alone.
+
+The static IR limit is 3% of 0.7 V at 1.25 times the power-virus load, on VDD and on VSS, from the bumps
+to the cells. The drop grows with the current, so that is 2.4% at the virus load, shared as 0.7% inside
+the tiles (from their M6 pins) and 1.7% at the top (from the bumps to the tile pins and the band's
+cells). The chip's own drop down to the bumps is not part of that budget.
+
+=====  ==========  ===============  ==================================================================
+Level  Share       Share at 1.25    Measured
+                   times the load
+=====  ==========  ===============  ==================================================================
+tile   0.7%        0.875%           0.28% (sign-off, run 033)
+top    1.7%        2.125%           1.33% (sign-off, run 039)
+both   2.4%        3%               1.61% at the load, adding the worst of each level's sign-off
+=====  ==========  ===============  ==================================================================
+
+The maps of ``make ir-maps`` at 1.25 times the load are in ``build/views/ir``, and the README gives their
+peaks from the last ``make signoff``. The top's worst spots lie in the north
+strip, the farthest part of the block from the bumps, and at tile 0, whose centre is 46 um from the
+nearest VSS bump (record IR hot spots). The virus run ends with its stream, so sign-off's power and IR
+see it at nearly its full load: 53.0 mW at the typical corner in the top's sign-off (run 039), of
+which 38.2 mW in the eight tiles (4.78 mW each in the tile's run 033). ``make power-compare`` takes the
+virus and the looping workload over their streams alone. The activity file covers
+the virus stream alone, with both levels as netlists.
 
 Layers
 ------
 
-Signals use M2 to M7 at the top and M2 to M6 in the tiles. M7 also carries power straps. M8 and M9 carry
-only power and are fully used by the mesh, so no chip net can cross the block on a routing layer.
+Signals use M2 to M7 at the top and M2 to M6 in the tiles. M7 also carries supply straps. M8 and M9 carry
+only the supply mesh, so no chip net can cross the block on a routing layer.
 
 Rebuilding
 ----------
 
 Everything is built from a clean checkout with the installed tools:
 
-* ``make views`` builds both levels and writes the views listed above under build/.
-* ``make signoff`` rebuilds every level from the RTL to GDS and runs the sign-off at each level.
+* ``make views`` builds both levels, runs the IR maps and the virus activity, and writes the views
+  listed above into ``build/views``.
+* ``make signoff`` rebuilds both levels from the RTL to GDS and runs the sign-off of each level and the
+  project's own checks.
 * ``make test`` runs the checks of the continuous integration.
 
 The tool that each step uses is listed in tools/README.rst.

@@ -53,7 +53,23 @@ Run  Level  Stage   WNS     TNS       Hold   Overflow  DRC  Area         Record
 029  top    signed  +49.3   0         +10.6  21        0    4,010        `Scan ports east`_
 030  tile   signed  +23.1   0         +10.0  0         0    1,091 (58%)  `Scan ports east`_
 031  top    signed  +49.3   0         +10.6  21        0    4,010        `Scan ports east`_
+032  tile   final   +11.0   0         \-     11        0    \-           `Crossing resolver`_
+032  top    final   +17.1   0         \-     1         0    \-           `Crossing resolver`_
+033  tile   signed  +28.5   0         +10.2  1         0    1,086 (58%)  `Crossing resolver`_
+033  top    final   +1.3    0         +11.9  220       0    \-           `Crossing resolver`_
+034  top    final   +18.6   0         +12.1  577       0    \-           `Crossing resolver`_
+035  top    final   +17.4   0         +12.1  1,080     0    \-           `Crossing resolver`_
+036  top    final   +16.1   0         +12.1  1,123     0    \-           `Crossing resolver`_
+037  top    final   +13.2   0         +12.1  1,187     0    \-           `Crossing resolver`_
+038  top    final   +18.3   0         +12.1  1,180     0    \-           `Crossing resolver`_
+039  top    final   +17.7   0         +12.1  1,126     0    \-           `Crossing resolver`_
+039  top    signed  +33.1   0         +10.8  1,126     0    4,001        `Crossing resolver`_
 ===  =====  ======  ======  ========  =====  ========  ===  ===========  =================================
+
+Runs 032 to 039 carry the crossing resolver, the constant marks' removal, the top's new grid and the
+drivers into the tiles (`Crossing resolver`_); hold there is the flow's own final figure. Records
+without a run number: `IR hot spots`_ and `Virus activity`_, which measured on copies of the layouts
+of runs 030 and 031.
 
 Run 009 is the tile at ``FAST_LIMIT`` 15, placed for its cell count only. The tile sizing by
 ``FAST_LIMIT`` at synthesis is in `Tile sizing by FAST_LIMIT`_.
@@ -77,3 +93,6 @@ sign-off run, whose own figures then stand in the row. The sign-off reports' che
 .. _Top congestion: 013-top-congestion.rst
 .. _Top routed: 022-top-routed.rst
 .. _Scan ports east: 028-scan-ports-east.rst
+.. _Crossing resolver: 032-crossing-resolver.rst
+.. _IR hot spots: ir-hot-spots.rst
+.. _Virus activity: virus-activity.rst
