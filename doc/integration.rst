@@ -189,18 +189,21 @@ cells). The chip's own drop down to the bumps is not part of that budget.
 Level  Share       Share at 1.25    Measured
                    times the load
 =====  ==========  ===============  ==================================================================
-tile   0.7%        0.875%           0.28% (sign-off, run 033)
-top    1.7%        2.125%           1.33% (sign-off, run 039)
-both   2.4%        3%               1.61% at the load, adding the worst of each level's sign-off
+tile   0.7%        0.875%           0.28% (sign-off, run 033); 0.385% on VDD and 0.395% on VSS at
+                                    1.25 times (map, run 033)
+top    1.7%        2.125%           1.33% (sign-off, run 039); 1.789% on VDD and 1.856% on VSS at
+                                    1.25 times (map, run 039)
+both   2.4%        3%               1.61% at the load, adding the worst of each level's sign-off, and
+                                    2.25% at 1.25 times, adding the worst of each map
 =====  ==========  ===============  ==================================================================
 
-The maps of ``make ir-maps`` at 1.25 times the load are in ``build/views/ir``, and the README gives their
-peaks from the last ``make signoff``. The top's worst spots lie in the north
+The maps of ``make ir-maps`` at 1.25 times the load are in ``build/views/ir``. The top's worst spots lie in the north
 strip, the farthest part of the block from the bumps, and at tile 0, whose centre is 46 um from the
 nearest VSS bump (record IR hot spots). The virus run ends with its stream, so sign-off's power and IR
 see it at nearly its full load: 53.0 mW at the typical corner in the top's sign-off (run 039), of
 which 38.2 mW in the eight tiles (4.78 mW each in the tile's run 033). ``make power-compare`` takes the
-virus and the looping workload over their streams alone. The activity file covers
+virus and the looping workload over their streams alone: 62.0 against 37.5 mW for the block with its
+eight tiles on runs 033 and 039 (runs/virus-activity.rst). The activity file covers
 the virus stream alone, with both levels as netlists.
 
 Layers

@@ -211,7 +211,14 @@ and 2.26% on VSS at 1.25 times, over the top's 2.125%. With M7 at 5.4 um as well
 1.88%. The virus run now ends with its stream, so sign-off sees nearly that load, and the layouts from
 run 036 on take all three changes (M5 pairs at 2.7 um, M7 at 5.4 um, M8 2.0 um wide). The setup cost of
 the M7 straps on the long nets to the east end is measured there, on the current RTL, and is given in
-the run record of runs 032 to 036.
+the run record of runs 032 to 039.
+
+On the final layouts (tile run 033, top run 039) and at 1.25 times the virus stream's load, ``make
+ir-maps`` reads 0.385% on VDD and 0.395% on VSS in the tile (limit 0.875%), at a clock leaf of the T6
+bytes, and 1.789% on VDD and 1.856% on VSS at the top (limit 2.125%). The top's worst VDD spot is again
+a bank of wrap-bus repeaters in the north strip at (357.7, 59.7) um, 36 um from its feed point
+(``load_slew37852``, a slew buffer of ``fetch_data[79]`` on its way to ``u_wrap.spare[79]``, with
+319 uW within 5 um), and the worst VSS spot is tile 0's supply pins at (31.1, 36.8) um.
 
 Not done
 --------

@@ -188,3 +188,37 @@ Open
   on the layouts of the current RTL.
 * The C stream of the generator takes no entries or addresses, so ``loop.hex`` is checked by the model
   alone (and by the bench), and the C stream still charges two cycles for each crossing stop.
+
+On the final layouts
+--------------------
+
+``make virus-toggles`` was run again on tile run 033 and top run 039 (the one-cycle resolver, the
+constant marks off the tile pins, and the virus run ending with its stream). The power runs behind it
+read, over the streams at TT: the tile 5.34 mW on the virus and 3.26 mW on the looping workload, the
+top's own cells 19.30 and 11.42 mW, so 62.0 against 37.5 mW for the block with its eight tiles
+(1.65 times)::
+
+    Toggles per bit per cycle over the stream (virus 406 cycles, workload 3043)
+                             decoder outputs         registers          all nets
+                              virus workload    virus workload    virus workload
+    tile 0                    0.293    0.152    0.731    0.304    0.508    0.225
+    tile 1                    0.265    0.151    0.701    0.302    0.505    0.223
+    tile 2                    0.284    0.148    0.672    0.293    0.485    0.222
+    tile 3                    0.284    0.149    0.645    0.304    0.469    0.226
+    tile 4                    0.265    0.150    0.691    0.301    0.494    0.226
+    tile 5                    0.265    0.150    0.698    0.302    0.497    0.227
+    tile 6                    0.246    0.146    0.701    0.302    0.506    0.233
+    tile 7                    0.284    0.147    0.729    0.315    0.530    0.250
+    band                          -        -    0.169    0.087    0.318    0.160
+    tile 0 (netlist run)          -        -    0.731    0.304    0.380    0.209
+    Bits: a tile has 104 decoder outputs, 820 register bits and 4970 bits in all, the band 4415
+    registers and 32715 nets.
+    virus: every position decoder's result changes in at least 98.3% of the cycles
+    workload: every position decoder's result changes in at least 72.4% of the cycles
+    toggle rates: PASS (the virus switches more than the workload in all 28 groups)
+
+The tiles' figures equal those above, since the tiles' logic did not change. The band's registers
+switch a little less per bit, because the head copies added beside cluster 1 load only after a fetch
+gap. Sign-off reads the virus at 53.0 mW on the same layouts (top run 039), over its whole run, which is
+now almost all stream.
+
