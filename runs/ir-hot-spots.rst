@@ -220,6 +220,12 @@ a bank of wrap-bus repeaters in the north strip at (357.7, 59.7) um, 36 um from 
 (``load_slew37852``, a slew buffer of ``fetch_data[79]`` on its way to ``u_wrap.spare[79]``, with
 319 uW within 5 um), and the worst VSS spot is tile 0's supply pins at (31.1, 36.8) um.
 
+.. image:: ir-top-039.png
+   :width: 100%
+
+.. image:: ir-tile-033.png
+   :width: 50%
+
 Not done
 --------
 
