@@ -202,8 +202,8 @@ strip, the farthest part of the block from the bumps, and at tile 0, whose centr
 nearest VSS bump (record IR hot spots). The virus run ends with its stream, so sign-off's power and IR
 see it at nearly its full load: 53.0 mW at the typical corner in the top's sign-off (run 039), of
 which 38.2 mW in the eight tiles (4.78 mW each in the tile's run 033). ``make power-compare`` takes the
-virus and the looping workload over their streams alone: 62.0 against 37.5 mW for the block with its
-eight tiles on runs 033 and 039 (runs/virus-activity.rst). The activity file covers
+virus and the looping workload over their streams alone: 58.8 against 36.2 mW for the block with its
+eight tiles on runs 033 and 039 (1.62 times, runs/virus-activity.rst). The activity file covers
 the virus stream alone, with both levels as netlists.
 
 Layers

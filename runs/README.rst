@@ -66,6 +66,9 @@ Run  Level  Stage   WNS     TNS       Hold   Overflow  DRC  Area         Record
 039  top    signed  +33.1   0         +10.8  1,126     0    4,001        `Crossing resolver`_
 ===  =====  ======  ======  ========  =====  ========  ===  ===========  =================================
 
+Release 1.0 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit a6799d6, which
+repeated runs 033 and 039 with equal figures and passed the release bars at both levels.
+
 Runs 032 to 039 carry the crossing resolver, the constant marks' removal, the top's new grid and the
 drivers into the tiles (`Crossing resolver`_); hold there is the flow's own final figure. Records
 without a run number: `IR hot spots`_ and `Virus activity`_, which measured on copies of the layouts

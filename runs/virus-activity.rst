@@ -194,9 +194,9 @@ On the final layouts
 
 ``make virus-toggles`` was run again on tile run 033 and top run 039 (the one-cycle resolver, the
 constant marks off the tile pins, and the virus run ending with its stream). The power runs behind it
-read, over the streams at TT: the tile 5.34 mW on the virus and 3.26 mW on the looping workload, the
-top's own cells 19.30 and 11.42 mW, so 62.0 against 37.5 mW for the block with its eight tiles
-(1.65 times)::
+read, over the streams at TT, as ``make power-compare`` sums them: the tile 5.34 mW on the virus and
+3.26 mW on the looping workload, the band 16.00 and 10.05 mW, so 58.75 against 36.16 mW for the block
+with its eight tiles (1.62 times; from the release run of commit a6799d6)::
 
     Toggles per bit per cycle over the stream (virus 406 cycles, workload 3043)
                              decoder outputs         registers          all nets
