@@ -44,15 +44,15 @@ A resolve in a clear cycle does no harm, because the clear takes the stop flag d
 starts a stream, so run 034 takes ``clear`` out of the resolver's enable. The resolver's worst path
 then has 41 ps to spare:
 
-==============================  =========================  =========================
-Resolver, SS, routed            Run 033                    Run 034
-==============================  =========================  =========================
-H4 to the known entry           +15.3 ps                   +41.1 ps
-Cut register to the known entry +19.8 ps                   +36.5 ps
-Top setup, flow's final         +1.3 ps                    +18.6 ps
-Top hold, flow's final          +11.9 ps                   +12.1 ps
-Global-route overflow           220 tracks                 577 tracks
-==============================  =========================  =========================
+================================  =========================  =========================
+Resolver, SS, routed              Run 033                    Run 034
+================================  =========================  =========================
+H4 to the known entry             +15.3 ps                   +41.1 ps
+Cut register to the known entry   +19.8 ps                   +36.5 ps
+Top setup, flow's final           +1.3 ps                    +18.6 ps
+Top hold, flow's final            +11.9 ps                   +12.1 ps
+Global-route overflow             220 tracks                 577 tracks
+================================  =========================  =========================
 
 The H4 path of run 034 starts at 518 ps (clock arrival 383 ps and a heavily loaded register output),
 passes 24 cells of the decoder and the entry select, and arrives at 1,368 ps against 1,409 ps required.
