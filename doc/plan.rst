@@ -677,9 +677,18 @@ Sign-off draws 30 mutants at each level, and 20 more in the top's control logic.
 segment prefixes, both starting at a tile's last position) are caught only by the long run's directed
 patterns of these forms. Of the top's draw it catches 26 of 30 and 19 of the 20 in control logic. The
 five others change no output of the block, so no run can catch them. ``make mutant-proofs`` shows this
-for four of them by SAT proofs and assertions bound into every bench run, and ``make mutant-proofs-fails``
-shows that the proofs' controls and the assertions fail on broken copies. For mutant 8 the table gives
-the reason only.
+for all five by SAT proofs and assertions bound into every bench run, and the proofs' controls and the
+assertions fail on broken copies (``make mutant-proofs-fails`` and the controls inside the proof
+script). Mutant 8 has an inductive proof. The control and the predictor run beside a copy of both with
+the mutant control, and the proof relates the two states: entry i of the original table is entry i xor
+2 of the mutant's, and the index held in stage 5 or 6 differs in bit 1 while that stage holds a block.
+One SAT run shows that a reset from a common state gives this relation, and another that every cycle
+keeps it with equal outputs. Both controls must fail: a copy that flips only the write index, and a
+table whose entry 5 resets to 1. The proof holds scan enable low, as every functional run does (a scan
+shift can move a stale index into stage 6), models each clock gate as a register enable, and compares
+the guess only while stage 5 holds a block. That the top reads the guess only then rests on the
+wiring check in the script, which stops the proof when the top's use of the index or the guess
+changes, not on SAT.
 
 ======  ==================================================  ================================================
 Mutant  Change                                              Why no output changes
@@ -690,7 +699,8 @@ Mutant  Change                                              Why no output change
 8       bit 1 of the predictor index is inverted (the       the read and the write of an entry use the same
         fold's ``a[63]`` term)                              index, so the table is the same table with its
                                                             entries renumbered, and every entry resets to 0;
-                                                            no proof was run
+                                                            an inductive SAT proof of the control and the
+                                                            predictor
 12      one bit of the verifier's ``upper_selected`` OR     the known entry never has more than one bit set;
         for entry 4 is held at 0                            SAT proofs of the chain and the resolver, and a
                                                             bench assertion at every verifier load

@@ -1,5 +1,6 @@
 # make mutant-proofs        the survivors of sign-off's mutant draw: SAT proofs for mutants 3, 25 and 12,
-#                           and every bench run with the invariants behind mutants 12 and 105 bound in
+#                           an inductive proof for mutant 8, and every bench run with the invariants
+#                           behind mutants 12 and 105 bound in
 # make mutant-proofs-fails  the invariant runs on RTL copies that break each invariant, which must fail
 
 MUTANT_WORK = $(BUILD)/mutants

@@ -1,4 +1,4 @@
-# SAT proofs that three survivors of sign-off's mutant draw change no output of their module, each with a
+# SAT proofs that four survivors of sign-off's mutant draw change no output of their module, each with a
 # control that must find a difference. Run from the repository root:
 #   tclsh tests/mutants/prove_survivors.tcl WORK_FOLDER
 # Exits 1 when a proof fails or a control passes, and 2 when a step cannot run.
@@ -25,12 +25,15 @@ proc write_text {path text} {
   close $channel
 }
 
-# A copy of an RTL module under a new name, with lines added after an anchor line
-proc mutant_copy {source module anchor added path} {
+# A copy of an RTL module with lines added after an anchor line, renamed unless the name is given
+proc mutant_copy {source module anchor added path {name ""}} {
+  if {$name eq ""} {
+    set name ${module}_mutant
+  }
   set text [read_text $source]
-  set renamed [regsub "module $module\\M" $text "module ${module}_mutant"]
+  set renamed [regsub "module $module\\M" $text "module $name"]
   set index [string first $anchor $renamed]
-  if {$renamed eq $text || $index < 0} {
+  if {![regexp "module $module\\M" $text] || $index < 0} {
     puts "cannot run: $source has no module $module or no line '$anchor'"
     exit 2
   }
@@ -38,11 +41,14 @@ proc mutant_copy {source module anchor added path} {
   write_text $path "[string range $renamed 0 [expr {$end - 1}]]$added[string range $renamed $end end]"
 }
 
-# Runs one yosys script; expect is "holds" (the property is proved) or "fails" (a model is found)
+# Runs one yosys script; expect is "holds" (the property is proved) or "fails" (a model is found). A run
+# that outlives the limit in seconds cannot run.
+set limit 300
+
 proc prove {name expect script} {
-  global yosys work failed
+  global yosys work failed limit
   set log [file join $work $name.log]
-  set status [catch {exec $yosys -p $script > $log 2>@1} message]
+  set status [catch {exec timeout $limit $yosys -p $script > $log 2>@1} message]
   set text [read_text $log]
   if {$status == 0 && [string match "*no model found: SUCCESS!*" $text]} {
     set result holds
@@ -106,6 +112,60 @@ foreach {name top expect} {
 } {
   prove $name $expect "read_slang $files --blackboxed-module ild_clock_gate --top $top; proc; flatten;\
     delete t:ild_clock_gate; opt_clean; sat -seq 1 -verify -prove bad 0 $top"
+}
+
+# Mutant 8: bit 1 of the predictor index inverted (the fold's a[63] term). The index reaches the top only
+# through the predictor's read and write, and the top reads the guess only as a block leaves stage 5.
+set top [read_text rtl/ild_top.sv]
+if {[regexp -all {\mindex4\M} $top] != 4 || [regexp -all {\mindex6\M} $top] != 4
+    || [regexp -all {\mguess\M} $top] != 7 || [string first ".write(take && mismatch)," $top] < 0
+    || ![regexp {ild_verifier u_verifier \([^;]*\.load\(load_6\)} $top]
+    || ![regexp {ild_cluster1 u_cluster1 \([^;]*\.leave\(load_6\)} $top]} {
+  puts "cannot run: the top wires the predictor index or the guess other than index_pair.sv does"
+  exit 2
+}
+
+# A copy of an RTL file whose gated registers load on clk while their gate's output is high
+proc enable_copy {source path} {
+  set text [read_text $source]
+  set gates [regexp -all {ild_clock_gate u_} $text]
+  set count [regsub -all {always_ff @\(posedge (\w+_clk)\) begin} $text \
+    {always_ff @(posedge clk) if (\1) begin} copy]
+  if {$gates == 0 || $count != $gates || [regexp {posedge (?!clk\))} $copy]} {
+    puts "cannot run: $source has $gates clock gates and $count gated registers"
+    exit 2
+  }
+  write_text $path $copy
+}
+
+set folder [file join $work mutant_8]
+file mkdir $folder
+enable_copy rtl/ild_control.sv [file join $folder ild_control.sv]
+enable_copy rtl/ild_predictor.sv [file join $folder ild_predictor.sv]
+set added "      if (i == 7) begin\n        index4\[1\] = !index4\[1\];\n      end\n"
+mutant_copy [file join $folder ild_control.sv] ild_control "index4 = index4 ^ folded4\[8*i +: 8\];" \
+  $added [file join $folder mutant.sv]
+
+# Controls: a mutant that flips the write index only, and a table whose entry 5 resets to 1
+mutant_copy [file join $folder ild_control.sv] ild_control "index5 <= index4;" \
+  "    index5\[1\] <= !index4\[1\];\n" [file join $folder write_only.sv]
+set added "      if (!rst_n && i == 5) begin\n        value <= 4'd1;\n      end\n"
+mutant_copy [file join $folder ild_predictor.sv] ild_predictor "value <= entry_next;" \
+  $added [file join $folder uneven.sv] ild_predictor
+
+# The step proof assumes the relation in one cycle and proves it, with equal outputs, in the next. The
+# reset proof starts both sides from the same state.
+set step "sat -seq 2 -set-at 1 related 1 -prove differ 0 -prove related 1 -verify"
+set reset "sat -seq 2 -set-at 1 identical 1 -set-at 1 rst_n 0 -prove-skip 1 -prove related 1 -verify"
+foreach {name control predictor check expect} {
+  mutant_8_step mutant.sv ild_predictor.sv step holds
+  mutant_8_reset mutant.sv ild_predictor.sv reset holds
+  mutant_8_control write_only.sv ild_predictor.sv step fails
+  mutant_8_reset_control mutant.sv uneven.sv reset fails
+} {
+  set files [lmap file [list ild_control.sv $control $predictor] {file join $folder $file}]
+  prove $name $expect "read_slang $files tests/mutants/index_pair.sv --top ild_index_pair; proc;\
+    flatten; opt_clean; dffunmap; [set $check]"
 }
 
 if {$failed} {
