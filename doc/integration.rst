@@ -8,8 +8,7 @@ interface specification. These notes cover what the chip team needs to place, co
 it.
 
 Figures name the run they come from (records in runs/). The final layouts are tile run 033 and top run
-039. Figures marked *helper build* were measured on copies of the layouts of runs 030 and 031 (record IR
-hot spots) and have not been measured again.
+039.
 
 Views
 -----
@@ -106,21 +105,41 @@ sink. ``reg_clk`` runs the register port at 10 ns and is asynchronous to ``clk``
 
 The top's tree drives the eight tiles' clock pins and the band's registers. It balances each tile pin
 plus the tile's own insertion delay against the band, so the tile pins themselves are not aligned:
-tile 2's pin is the earliest and tiles 6 and 7 the latest. The table gives the late arrivals from the
-``clk`` pin in functional mode, with the parasitics of both levels (helper build, run 031's layout).
+tile 4's pin is the earliest and tile 5's the latest. The table gives the arrival (ps) at each tile's
+``clk`` pin after the clock edge at the block's ``clk`` pin, early and late, in functional mode with
+sign-off's constraints, the clock propagated through the tree and the top's parasitics. The tiles are
+timed with their Liberty views, as the chip's flow times the block.
 
-======  ====================  ===============  ==================  ==============  ====================
-Corner  ``clk`` to the tile   Spread over the  Tile pin to its     Spread inside   Spread over all
-        pins                  tile pins        registers           one tile        10,694 registers
-======  ====================  ===============  ==================  ==============  ====================
-SS      152.8 to 174.1 ps     21.4 ps          143.7 to 147.4 ps   5.2 ps          28.6 ps
-TT      113.1 to 132.5 ps     19.4 ps          103.7 to 105.8 ps   3.8 ps          24.9 ps
-FF      90.8 to 108.9 ps      18.1 ps          80.8 to 82.2 ps     4.4 ps          27.3 ps
-======  ====================  ===============  ==================  ==============  ====================
+=====  ========  =======  ========  =======  ========  =======
+Tile   SS early  SS late  TT early  TT late  FF early  FF late
+=====  ========  =======  ========  =======  ========  =======
+0      154.5     175.3    114.8     130.2    92.7      105.1
+1      154.4     175.2    114.7     130.1    92.6      105.0
+2      170.4     193.2    126.8     143.8    102.5     116.2
+3      154.7     174.9    114.1     129.0    91.9      103.9
+4      154.0     174.2    113.5     128.3    91.3      103.2
+5      179.3     202.4    132.5     149.5    106.1     119.7
+6      163.6     184.9    122.6     138.4    99.9      112.8
+7      165.3     186.9    124.2     140.3    101.4     114.5
+=====  ========  =======  ========  =======  ========  =======
 
-At SS the band's registers see the clock 299.1 to 322.8 ps after the pin (helper build). Flat timing
-of run 039 reads 39.3 ps of skew over all 10,930 registers at SS, 29.7 ps at TT and 25.5 ps at FF,
-against the 100 ps limit.
+Behind the pins, the late arrivals run as below (ps). For the tiles' registers each copy is linked as
+the tile's netlist with its own parasitics, and the spread inside one tile is the widest of the eight
+copies. The band's 4,370 registers are timed with the tiles as their views.
+
+======  ==================  ==============  =======================
+Corner  Tile pin to its     Spread inside   ``clk`` to the band's
+        registers           one tile        registers
+======  ==================  ==============  =======================
+SS      138.4 to 150.0      8.9             319.6 to 355.6
+TT      99.9 to 108.4       7.2             236.6 to 260.0
+FF      77.3 to 84.0        6.0             187.3 to 207.8
+======  ==================  ==============  =======================
+
+These figures are from tile run 033 and top run 039, the layout of release 1.0 (commit a6799d6). They
+were made by ``make clock-arrivals BUILD=<folder>``, where the folder holds the results of both levels
+of that layout, and the same command measures a new layout. Flat timing of run 039 reads 39.3 ps of
+skew over all 10,930 registers at SS, 29.7 ps at TT and 25.5 ps at FF, against the 100 ps limit.
 
 ``rst_n`` (with ``clk``) and ``reg_rst_n`` (with ``reg_clk``) are active low and synchronous. The chip's
 reset controller must assert and release each of them synchronously to its own clock. Either may be

@@ -4,9 +4,8 @@ IR hot spots at the top
 Run 031 left the top's static drop at 1.17% of 0.7 V in sign-off (0.98% in run 027), and the project's
 map at 1.25 times the virus load read 1.48% on VDD, at a repair buffer in the north strip over tile 6.
 This record names the worst spots of both levels and what draws there, counts the cells that the
-layout adds to the top, and changes the top's grid. The work ran in a separate build (the helper build)
-that started as a copy of the routed layouts of runs 030 and 031. Its figures are to be measured again on
-the final layouts.
+layout adds to the top, and changes the top's grid. The work ran in a separate build made from copies
+of the routed layouts of runs 030 and 031. Its figures are to be measured again on the final layouts.
 
 Worst spots
 -----------
@@ -156,7 +155,7 @@ Shorter rails and more via stacks help most, while wider M5 or more M6 in the st
 lower the drop across the whole block, since they carry the current from the bumps along the row.
 
 =========================  ========  ========  ========  ========  ========  ========
-Top, helper build          Run 031   M5 2.7    M5 2.7,   M5 2.7,   M5 1.8,   M7 5.4
+Top, separate build        Run 031   M5 2.7    M5 2.7,   M5 2.7,   M5 1.8,   M7 5.4
                                                M8 2.0    M7 5.4    M7 5.4
 =========================  ========  ========  ========  ========  ========  ========
 Peak VDD at 1.25 times     1.478%    0.996%    0.985%    0.905%    0.813%    1.051%
@@ -229,9 +228,9 @@ a bank of wrap-bus repeaters in the north strip at (357.7, 59.7) um, 36 um from 
 Not done
 --------
 
-* The runs above are helper-build runs on the netlists of runs 030 and 031, not on the current RTL,
-  whose tile no longer has the constant marks. The table's peaks depend on where repair puts the wrap
-  bus's banks, so they must be read again on the final layouts.
+* The runs above were made in the separate build, on the netlists of runs 030 and 031, not on the
+  current RTL, whose tile no longer has the constant marks. The table's peaks depend on where repair
+  puts the wrap bus's banks, so they must be read again on the final layouts.
 * Sign-off ran only some checks on the rebuilt tops (slack, electrical, clocks, power and IR with the
   M5 change, and DRC, slack, power and IR with M5 and M8). LVS and the rest of the whole sign-off were
   not run on them.
@@ -242,7 +241,7 @@ Not done
   widened as well, and 1.68% and 1.88% with M7 at 5.4 um too. If the stream's load is taken, VSS stays
   over the top's 2.125% on this record's grid, and M7 at 5.4 um, with its setup cost on the east end's
   long nets, is needed as well.
-* No row of runs/README.rst was added for these helper runs.
+* No row of the run table was added for these runs.
 * Spreading the wrap bus's repeaters (placement padding in the strip) was not tried, since the flow's
   repair scripts were outside this work.
 
@@ -255,7 +254,8 @@ their pins, feed points as crosses, the worst spots ringed.
 .. image:: ir-top-grid.png
    :width: 100%
 
-The same with the grid of this record, M5 pairs at 2.7 um and M8 straps 2.0 um wide (helper build).
+The same with the grid of this record, M5 pairs at 2.7 um and M8 straps 2.0 um wide, in the separate
+build from copies of runs 030 and 031.
 
 .. image:: ir-tile-030.png
    :width: 40%
