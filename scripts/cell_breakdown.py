@@ -2,12 +2,13 @@
 """Break the top's placed cells down by kind and by place, against its synthesized netlist.
 
     cell_breakdown.py --def 6_final.odb.def --netlist ild_top.v --tile-netlist 6_final.v --tile-lef ild_tile.lef
-                      [--logs DIR]
+                      [--logs DIR] [--hold]
 
 A cell keeps its synthesized name through the layout, so every name that the netlist does not hold was
 added by the layout flow, and its prefix says which step added it. Channels stand for the rows between
 the tiles and at both ends. The tile's netlist gives the tile's outputs that a tie cell drives, and the
-cells on the top's nets from those pins are counted apart.
+cells on the top's nets from those pins are counted apart. With --hold, every hold buffer is put in the class of
+the path that it sits on, found by following buffers to the cells at both ends, and counted by place.
 Exits 1 where a cell's kind cannot be told, and 2 when an input cannot be read.
 """
 
@@ -40,6 +41,13 @@ NOT_COUNTED = [("FILLER", "fill"), ("TAP_TAPCELL_ROW", "tap"), ("PHY_EDGE_ROW", 
 KINDS = ["synthesis", "setup repair", "hold repair", "slew and load repair", "port buffer", "clock tree", "scan",
          "tie"]
 PLACES = ["band", "strip", "channels"]
+HOLD_CLASSES = ["scan chains", "output lanes, register to register", "tile outputs into the band",
+                "input ports into tiles", "input ports into the band", "band into tiles", "band, register to register",
+                "band to output ports", "clock gate enables", "other"]
+OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
+REGISTERS = ("DFF", "SDF", "DHL", "DLL", "ASYNC_DFF")
+# Deep enough for the selects in front of the lanes, short of the wide decoders
+CONE_DEPTH = 4
 
 
 class CannotRun(Exception):
@@ -81,6 +89,128 @@ def kind_of(name, master, synthesized):
     return None
 
 
+def lane(name):
+    match = re.match(r"(u_output\.g_lane\[\d+\])\.", name)
+    return match.group(1) if match else None
+
+
+def hold_classes(layout, tile, tile_outputs, kind_of_cell):
+    """Class of the path that each hold buffer sits on, by buffer name."""
+    driver = {}
+    readers = collections.defaultdict(list)
+    for net, connections in layout.nets.items():
+        for owner, pin in connections:
+            cell = layout.cells.get(owner)
+            if cell is None:
+                continue
+            is_output = pin in tile_outputs if cell.master == tile else pin in OUTPUT_PINS
+            if is_output:
+                driver[net] = (owner, pin)
+            else:
+                readers[net].append((owner, pin))
+    for net, connections in layout.nets.items():
+        for owner, pin in connections:
+            if owner == "PIN":
+                if net in driver:
+                    readers[net].append(("PIN", pin))
+                else:
+                    driver[net] = ("PIN", pin)
+    inputs = collections.defaultdict(list)
+    output_net = {}
+    for net, (owner, pin) in driver.items():
+        output_net[owner] = net
+    for net, connections in readers.items():
+        for owner, pin in connections:
+            inputs[owner].append(net)
+
+    def is_buffer(name):
+        cell = layout.cells.get(name)
+        return cell is not None and cell.master != tile and cell.master.startswith(("BUF", "INV", "HB"))
+
+    def sources(net):
+        """Ports, tile pins and registers that reach a net through buffers and a few levels of logic."""
+        found = set()
+        pending = [(net, 0)]
+        seen = set()
+        while pending:
+            current, depth = pending.pop()
+            if current in seen or current not in driver:
+                continue
+            seen.add(current)
+            owner, pin = driver[current]
+            if owner == "PIN":
+                found.add(("port", pin))
+                continue
+            cell = layout.cells[owner]
+            if cell.master == tile:
+                found.add(("tile", owner))
+            elif cell.master.startswith(REGISTERS):
+                found.add(("register", owner))
+            elif is_buffer(owner):
+                pending.extend((net_in, depth) for net_in in inputs[owner])
+            elif depth < CONE_DEPTH:
+                pending.extend((net_in, depth + 1) for net_in in inputs[owner])
+        return found
+
+    def sinks(net):
+        """Register, tile and port pins that a net reaches through buffers and a few levels of logic."""
+        found = set()
+        pending = [(net, 0)]
+        seen = set()
+        while pending:
+            current, depth = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for owner, pin in readers.get(current, []):
+                cell = layout.cells.get(owner)
+                if cell is None or cell.master == tile or cell.master.startswith(REGISTERS + ("ICG",)):
+                    found.add((owner, pin))
+                elif is_buffer(owner) and owner in output_net:
+                    pending.append((output_net[owner], depth))
+                elif depth < CONE_DEPTH and owner in output_net:
+                    pending.append((output_net[owner], depth + 1))
+        return found
+
+    classes = {}
+    for name, kind in kind_of_cell.items():
+        if kind != "hold repair":
+            continue
+        start = name
+        while inputs[start] and driver.get(inputs[start][0], ("PIN", ""))[0] != "PIN" \
+                and kind_of_cell.get(driver[inputs[start][0]][0]) == "hold repair":
+            start = driver[inputs[start][0]][0]
+        origin = sources(inputs[start][0]) if inputs[start] else set()
+        ends = sinks(output_net[name]) if name in output_net else set()
+        classes[name] = hold_class(origin, ends, layout, tile)
+    return classes
+
+
+def hold_class(origin, ends, layout, tile):
+    cells = [(owner, pin, layout.cells.get(owner)) for owner, pin in ends]
+    if any(cell is not None and cell.master.startswith(REGISTERS) and pin == "SI" for owner, pin, cell in cells):
+        return "scan chains"
+    if any(cell is not None and cell.master.startswith("ICG") for owner, pin, cell in cells):
+        return "clock gate enables"
+    if any(cell is not None and cell.master == tile for owner, pin, cell in cells):
+        if origin and all(kind == "port" for kind, _ in origin):
+            return "input ports into tiles"
+        return "band into tiles"
+    registers = [owner for owner, pin, cell in cells if cell is not None and cell.master.startswith(REGISTERS)]
+    if registers:
+        lanes = {lane(owner) for owner in registers} - {None}
+        if lanes and any(kind == "register" and lane(name) in lanes for kind, name in origin):
+            return "output lanes, register to register"
+        if any(kind == "tile" for kind, _ in origin):
+            return "tile outputs into the band"
+        if origin and all(kind == "port" for kind, _ in origin):
+            return "input ports into the band"
+        return "band, register to register"
+    if any(owner == "PIN" for owner, pin, cell in cells):
+        return "band to output ports"
+    return "other"
+
+
 def log_counts(folder):
     """What the flow's logs say it inserted, for comparison."""
     patterns = {
@@ -117,6 +247,7 @@ def main():
     parser.add_argument("--tile-lef", required=True, help="the tile's abstract, for its size")
     parser.add_argument("--tile", default="ild_tile", help="master name of the tile")
     parser.add_argument("--logs", help="the top's layout logs, whose insertion counts are shown beside the table")
+    parser.add_argument("--hold", action="store_true", help="hold buffers by the class of their path and by place")
     arguments = parser.parse_args()
 
     try:
@@ -129,6 +260,9 @@ def main():
         if not size:
             raise CannotRun(f"{arguments.tile_lef} gives no SIZE")
         tile_width, tile_height = float(size.group(1)), float(size.group(2))
+        tile_outputs = def_layout.read_lef_pins([arguments.tile_lef])[0].get(arguments.tile, set())
+        if arguments.hold and not tile_outputs:
+            raise CannotRun(f"{arguments.tile_lef} gives no output pin of {arguments.tile}")
         layout = def_layout.read(arguments.def_path)
         tiles = sorted((cell for cell in layout.cells.values() if cell.master == arguments.tile),
                        key=lambda cell: cell.x)
@@ -250,6 +384,21 @@ def main():
         if details:
             print(f"  {group}: " + ", ".join(details))
     table("tile output", rows, ["nets", "read", "buffers", "synth", "added"])
+
+    if arguments.hold:
+        classes = hold_classes(layout, arguments.tile, tile_outputs, kind_of_cell)
+        by_class = collections.Counter(classes.values())
+        class_place = collections.defaultdict(collections.Counter)
+        class_column = collections.defaultdict(collections.Counter)
+        for name, group in classes.items():
+            class_place[group][place(layout.cells[name])] += 1
+            class_column[group][column(layout.cells[name])] += 1
+        shown = [group for group in HOLD_CLASSES if by_class[group]]
+        rows = [[group, by_class[group]] + [class_place[group][where] for where in PLACES] for group in shown]
+        rows.append(["hold buffers", sum(by_class.values())] + [by_place["hold repair"][where] for where in PLACES])
+        table("hold buffers, by path", rows, ["cells", *PLACES])
+        rows = [[group] + [class_column[group][index] for index in range(len(tiles))] for group in shown]
+        table("hold buffers, by column", rows, columns)
 
     if unknown:
         print(f"cell breakdown: FAIL: {len(unknown)} cells of no known kind, such as " + ", ".join(unknown[:5]))
