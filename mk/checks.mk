@@ -333,12 +333,13 @@ ir-maps-fails: power-tile
 	@$(call ir_run,fails/ild_tile,$(CHECK_LEFS),$(CHECK_TILE_DEF),TILE,,,12.5)
 	@$(call expect_failure,$(call ir_judge,ild_tile,tile,$(IR_SCALE),fails/ild_tile),$(IR)/fails/ild_tile.judge.log,^ir map tile: FAIL)
 
-checks: scan-shift xcheck flat-timing slvt-share power-compare ir-maps mutant-proofs
+checks: scan-shift xcheck flat-timing slvt-share power-compare ir-maps mutant-proofs view-compare
 
 checks-fails: scan-shift-fails xcheck-fails flat-timing-fails slvt-share-fails power-compare-fails ir-maps-fails \
-  mutant-proofs-fails virus-toggles-fails virus-activity-fails
+  mutant-proofs-fails virus-toggles-fails virus-activity-fails view-compare-fails
 	@echo "checks-fails: every check rejected its broken input"
 
 .PHONY: checks checks-fails check-defs-tile check-defs-top check-netlists-tile check-netlists-top scan-shift \
   scan-shift-tile scan-shift-top scan-shift-fails xcheck xcheck-fails flat-timing flat-timing-fails slvt-share \
-  slvt-share-fails power-tile power-top power-compare power-compare-fails ir-maps ir-maps-tile ir-maps-top ir-maps-fails
+  slvt-share-fails power-tile power-top power-compare power-compare-fails ir-maps ir-maps-tile ir-maps-top ir-maps-fails \
+  view-compare view-compare-fails
