@@ -5,6 +5,7 @@
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+source [file join [file dirname [info script]] port_buffers.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -31,6 +31,30 @@ proc serpentine {insts} {
   return $ordered
 }
 
+# Flops of one clock gate in a run, so that a shift path's launch and capture share the gate's tree
+# and the hold repair has less skew to cover: 1,428 of the top's 3,308 hold buffers sat on shift paths
+# that hopped between gates (run 039). The gates' runs follow each other from west to east.
+proc by_clock_gate {insts} {
+  set groups [dict create]
+  foreach inst $insts {
+    set clock [[$inst findITerm CLK] getNet]
+    dict lappend groups [expr {$clock == "NULL" ? "" : [$clock getName]}] $inst
+  }
+  set keyed {}
+  dict for {name members} $groups {
+    set x 0
+    foreach inst $members {
+      incr x [lindex [location $inst] 0]
+    }
+    lappend keyed [list [expr {$x / [llength $members]}] $members]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend ordered {*}[serpentine [lindex $item 1]]
+  }
+  return $ordered
+}
+
 proc port_net {name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
@@ -133,7 +157,7 @@ dict for {clock bits} [dict get $chain_ports $design] {
       lappend column [lindex $item 1]
     }
     set by_x [lrange $by_x $length end]
-    set chain [serpentine $column]
+    set chain [by_clock_gate $column]
 
     # Move a first synchronizer stage away from the end of the chain
     set index [expr {[llength $chain] - 2}]

@@ -10,3 +10,11 @@ set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.25
 set_global_routing_layer_adjustment M6 0.15
 set_global_routing_layer_adjustment M7 0.25
+
+# Hold repair at global routing
+# The global route prices the clock nets by the layers it gave them, and read the band's registers
+# 30 ps later than the routed tree (median at FF, 60 ps at the 90th percentile) and unevenly. Repair
+# there put in 2,143 hold buffers, 1,358 of which the routed layout did not need (run 039). It aims 20
+# ps below zero instead, and the ECO on the routed database repairs hold to its own margin on
+# extracted wires.
+set ::env(HOLD_SLACK_MARGIN) -20

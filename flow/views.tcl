@@ -17,6 +17,92 @@ if {$stage >= 4} {
 # The model carries the insertion delay inside the block, not a source latency
 set_clock_latency -source 0 [all_clocks]
 
-set corner $::env(CORNERS)
-write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+
+set corner $::env(CORNERS)
+set library $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner $library
+
+# Buses that the using level drives from one net
+# Gates that read two bits of such a bus see their inputs switch together, which is slower than one
+# input at a time, and a model timed pin by pin can't show it. Tile 7's lookahead valid bits all come
+# from the wrap register's valid, and flat timing read paths through them up to 76 ps slower than
+# the view did. A second model, with every load of the bus moved onto its bit 0, gives the checks and
+# arcs that then stand for every bit of the view, each bit keeping its own pin capacitance. The view
+# is pessimistic where the bits differ, as in tiles 0 to 6.
+set joint_buses [expr {[info exists ::env(VIEW_JOINT_BUSES)] ? $::env(VIEW_JOINT_BUSES) : {}}]
+set joined $library.joined
+if {[llength $joint_buses] > 0} {
+  set ::env(VIEW_LIBS) $::env([string toupper $corner]_LIB_FILES)
+  set ::env(VIEW_NETLIST) $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).v
+  set ::env(VIEW_SPEF) $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).spef
+  set ::env(VIEW_SDC) $::env(RESULTS_DIR)/$::env(DESIGN_NAME).views.sdc
+  set ::env(VIEW_LIBRARY_NAME) $::env(DESIGN_NAME)_$corner
+  set ::env(VIEW_OUT) $joined
+  set script [file join [file dirname $::env(DESIGN_CONFIG)] .. views_joined.tcl]
+  if {[catch {exec $::env(OPENROAD_EXE) -exit -no_splash $script >@ stdout 2>@ stderr} message]} {
+    utl::error FLW 945 "The joined timing model failed: $message"
+  }
+}
+
+# Pin group of one pin in the Liberty text: its first and last character
+proc pin_group {text name} {
+  set start [string first "    pin(\"$name\") \{" $text]
+  if {$start < 0} {
+    utl::error FLW 942 "The view has no pin $name"
+  }
+  set depth 0
+  for {set index $start} {$index < [string length $text]} {incr index} {
+    switch -- [string index $text $index] {
+      "\{" { incr depth }
+      "\}" {
+        incr depth -1
+        if {$depth == 0} {
+          return [list $start $index]
+        }
+      }
+    }
+  }
+  utl::error FLW 943 "The view's pin $name does not end"
+}
+
+proc read_text {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+# The joined model stands for the whole view, since the bus also slows paths through other pins
+# (tile 7's la_in[29] by 44 ps, through gates that read two valid bits beside it). Each bit of the bus
+# takes bit 0's checks and arcs and keeps its own pin capacitance from the model written above.
+if {[llength $joint_buses] > 0} {
+  set own_text [read_text $library]
+  set text [read_text $joined]
+  foreach bus $joint_buses {
+    lassign [pin_group $text "$bus\[0\]"] start end
+    set group [string range $text $start $end]
+    set timing_start [string first "      timing() \{" $group]
+    if {$timing_start < 0} {
+      utl::error FLW 944 "The joined view's pin $bus\[0\] has no timing"
+    }
+    set timings [string range $group $timing_start end-1]
+    set bits [llength [get_ports "$bus\[*\]"]]
+    for {set bit 0} {$bit < $bits} {incr bit} {
+      lassign [pin_group $own_text "$bus\[$bit\]"] start end
+      set group [string range $own_text $start $end]
+      set own_end [string first "      timing() \{" $group]
+      if {$own_end < 0} {
+        set own [string range $group 0 end-1]
+      } else {
+        set own [string range $group 0 [expr {$own_end - 1}]]
+      }
+      lassign [pin_group $text "$bus\[$bit\]"] start end
+      set text [string replace $text $start $end "$own$timings\}"]
+    }
+  }
+  set channel [open $library w]
+  puts -nonewline $channel $text
+  close $channel
+  file delete $joined
+}

@@ -17,7 +17,7 @@ signoff_step = $(1) || { echo "signoff: failed: $(1)"; status=1; }
 signoff-tile: final-tile views-tile
 	signoff run signoff/ild_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-signoff-top: final-top
+signoff-top: final-top views-top
 	signoff run signoff/ild_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff:

@@ -50,5 +50,6 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/../final_layers.tcl
 export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/../final_corners.tcl
 
-# Views for the top, from the routed tile
+# Views for the top, from the routed tile; tile 7's lookahead valid bits share one net at the top
 export ABSTRACT_SOURCE = 6_final
+export VIEW_JOINT_BUSES = la_valid_in

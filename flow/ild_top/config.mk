@@ -48,9 +48,11 @@ export PRE_CTS_TCL = $(DESIGN_DIR)/../clock_tree.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(DESIGN_DIR)/../top_post_cts.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/../post_cts.tcl
 # Hold in ps; 10 as in the tile took 2,400 hold buffers at global routing and overflowed the band
 export HOLD_SLACK_MARGIN = 5
+# Setup in ps; flat timing through the tiles' pins is to keep 20 ps as well
+export SETUP_SLACK_MARGIN = 20
 # The routed database's repair aims further: sign-off read the hold of input ports 7 ps below the
 # flow's fast corner, and its typical corner, which the flow does not time, alike
 export ECO_HOLD_MARGIN = 12
