@@ -5,6 +5,7 @@
 # make route-tile, route-top        detailed route, timing ECO on the routed database, fill cells
 # make final-tile, final-top        filled, extracted and streamed to GDS (the top with the tile's GDS)
 # make views-tile                   LEF and Liberty (slow, typical, fast) of the routed tile for the top
+# make views-top                    the same of the routed top, for the chip
 # make views                        hand-off views of both levels in build/views/
 
 LAYPNR ?= $(shell command -v laypnr)
@@ -71,7 +72,7 @@ $(2)/3_5_place_dp.odb: $(2)/3_4_place_resized.odb
 $(2)/3_place.odb: $(2)/3_5_place_dp.odb
 	$(3) do-3_place do-3_place.sdc
 
-$(2)/4_cts.odb: $(2)/3_place.odb flow/clock_tree.tcl flow/post_cts.tcl
+$(2)/4_cts.odb: $(2)/3_place.odb flow/clock_tree.tcl flow/post_cts.tcl flow/port_buffers.tcl
 	$(3) do-4_1_cts do-4_cts
 
 $(2)/5_1_grt.odb: $(2)/4_cts.odb
@@ -90,13 +91,13 @@ $(2)/6_final.gds $(2)/6_final.v $(2)/6_final.spef $(2)/6_final.sdc: $(2)/6_final
 endef
 
 TILE_VIEW_FILES := $(TILE_RESULTS)/ild_tile.lef $(foreach corner,slow typical fast,$(TILE_RESULTS)/ild_tile_$(corner).lib)
+TOP_VIEW_FILES := $(TOP_RESULTS)/ild_top.lef $(foreach corner,slow typical fast,$(TOP_RESULTS)/ild_top_$(corner).lib)
 
 $(eval $(call pnr_level,ild_tile,$(TILE_RESULTS),$(TILE_FLOW),$(TILE_NETLIST) $(TILE_SDC),flow/tile_outline.tcl flow/tile_pins.tcl,,flow/tile_pdn.tcl,,))
 $(eval $(call pnr_level,ild_top,$(TOP_RESULTS),$(TOP_FLOW),$(TOP_NETLIST) $(TOP_SDC),flow/top_outline.tcl flow/top_pins.tcl,flow/top_macros.tcl,flow/top_pdn.tcl,$(TILE_VIEW_FILES),$(TILE_RESULTS)/6_final.gds))
 
 $(TOP_RESULTS)/3_4_place_resized.odb: tools/long_nets.tcl
 $(TOP_RESULTS)/5_1_grt.odb: flow/top_routing.tcl
-$(TOP_RESULTS)/4_cts.odb: flow/top_post_cts.tcl
 
 # Timing views, one corner a session, from the stage's constraints without driving cells: a
 # driving cell on the clock port would be counted into every arc of the model. $(1) level,
@@ -105,7 +106,7 @@ define pnr_views
 $(2)/$(1).views.sdc: $(2)/6_final.sdc
 	sed '/set_driving_cell/d' $$< > $$@
 
-$(2)/$(1)_%.lib: $(2)/6_final.odb $(2)/6_final.spef $(2)/$(1).views.sdc flow/views.tcl
+$(2)/$(1)_%.lib: $(2)/6_final.odb $(2)/6_final.spef $(2)/$(1).views.sdc flow/views.tcl flow/views_joined.tcl
 	$(3) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$* CORNERS=$$*
 
 $(2)/$(1).lef: $(2)/$(1)_slow.lib
@@ -172,6 +173,7 @@ route-top: $(TOP_RESULTS)/5_route.odb
 final-tile: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.odb.def
 final-top: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb.def
 views-tile: $(TILE_VIEW_FILES)
+views-top: $(TOP_VIEW_FILES)
 views: $(ild_tile_VIEWS) $(ild_top_VIEWS) $(SDC_VIEWS) ir-maps virus-activity
 	@test -n "$(filter $(VIEWS)/ild_tile/%,$(SDC_VIEWS))" -a -n "$(filter $(VIEWS)/ild_top/%,$(SDC_VIEWS))" \
 	  || { echo "views: signoff/ild_tile.toml or signoff/ild_top.toml gives no mode"; exit 1; }
@@ -180,4 +182,4 @@ views: $(ild_tile_VIEWS) $(ild_top_VIEWS) $(SDC_VIEWS) ir-maps virus-activity
 	@ls $(VIEWS)/activity/ild_top.virus.saif $(VIEWS)/activity/ild_top.virus.vcd 2>/dev/null | grep -q . \
 	  || { echo "views: virus-activity wrote no activity file into $(VIEWS)/activity"; exit 1; }
 
-.PHONY: place-tile place-top cts-tile cts-top grt-tile grt-top route-tile route-top final-tile final-top views-tile views
+.PHONY: place-tile place-top cts-tile cts-top grt-tile grt-top route-tile route-top final-tile final-top views-tile views-top views
