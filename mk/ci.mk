@@ -1,4 +1,4 @@
-# make test          the checks of every landing, as CI runs them
+# make test          the checks of every landing, as CI runs them, side by side
 # make test-function model, unit benches and the function sign-off only
 
 CI_SIGNOFF := $(BUILD)/signoff
@@ -6,14 +6,29 @@ CI_NETLISTS := $(BUILD)/ci
 CI_TILE_DEF := $(TILE_RESULTS)/3_place.odb.def
 CI_TOP_DEF := $(TOP_RESULTS)/3_place.odb.def
 
+# Cores of the sign-off runs, all of the machine's when empty
+FUNCTION_CORES ?=
+EARLY_CORES ?=
+
+# Parts of make test side by side. The function sign-off is the longest and starts first, the layout
+# chain (the tile to its views, then the top's placement) runs beside it, and one more job takes the
+# short checks. The shares keep the sign-off, a layout stage and one more tool of up to 4 threads
+# within 15 cores.
+TEST_JOBS ?= 3
+TEST_SHARES ?= FUNCTION_CORES=6 EARLY_CORES=3 PNR_THREADS=4
+TEST_PARTS := function-signoff early-top check-floorplan check-floorplan-fails place-top \
+  equiv-placed-tile early-tile place-tile model-check model-check-fault cases-check unit-decoder unit-decoder-fault
+
 test-function: tools-check model-check model-check-fault cases-check unit-decoder unit-decoder-fault function-signoff
 
-test: test-function place-tile equiv-placed-tile early-tile place-top early-top check-floorplan check-floorplan-fails
+test: tools-check
+	$(MAKE) --no-print-directory -j $(TEST_JOBS) --keep-going --output-sync=target $(TEST_SHARES) $(TEST_PARTS)
 	@echo "test: every check passed"
 
 # Lock, design, the bench's twelve runs, coverage and the mutants, on the RTL
 function-signoff:
-	signoff run signoff/ild_top.toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)/function
+	signoff run signoff/ild_top.toml --only lock,design,bench,coverage,mutants $(if $(FUNCTION_CORES),-j $(FUNCTION_CORES)) \
+	  --out $(CI_SIGNOFF)/function
 
 # The placed tile, with scan swapped and stitched, equals its RTL in functional mode
 $(CI_NETLISTS)/ild_tile_placed.v: $(CI_TILE_DEF)
@@ -26,9 +41,13 @@ equiv-placed-tile: $(CI_NETLISTS)/ild_tile_placed.v
 
 # Constraints and taps of each level before routing
 early-tile: $(CI_TILE_DEF)
-	signoff run signoff/ild_tile.toml --early $(CI_TILE_DEF) --out $(CI_SIGNOFF)/early_tile
+	signoff run signoff/ild_tile.toml --early $(CI_TILE_DEF) $(if $(EARLY_CORES),-j $(EARLY_CORES)) --out $(CI_SIGNOFF)/early_tile
 
 early-top: $(CI_TOP_DEF)
-	signoff run signoff/ild_top.toml --early $(CI_TOP_DEF) --out $(CI_SIGNOFF)/early_top
+	signoff run signoff/ild_top.toml --early $(CI_TOP_DEF) $(if $(EARLY_CORES),-j $(EARLY_CORES)) --out $(CI_SIGNOFF)/early_top
+
+# Each corner's view also writes the tile's LEF, so under -j the corners must take turns
+$(TILE_RESULTS)/ild_tile_typical.lib: | $(TILE_RESULTS)/ild_tile_slow.lib
+$(TILE_RESULTS)/ild_tile_fast.lib: | $(TILE_RESULTS)/ild_tile_typical.lib
 
 .PHONY: test test-function function-signoff equiv-placed-tile early-tile early-top
