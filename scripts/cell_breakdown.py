@@ -36,6 +36,7 @@ ADDED = [
     ("max_length", "slew and load repair"),
     ("scan_enable_buffer", "scan"),
     ("scan_out_buffer", "scan"),
+    ("port_buffer", "port buffer"),
 ]
 NOT_COUNTED = [("FILLER", "fill"), ("TAP_TAPCELL_ROW", "tap"), ("PHY_EDGE_ROW", "end cap")]
 KINDS = ["synthesis", "setup repair", "hold repair", "slew and load repair", "port buffer", "clock tree", "scan",
@@ -231,7 +232,7 @@ def log_counts(folder):
 
 
 def table(title, rows, columns):
-    width = max(len(title), *(len(row[0]) for row in rows))
+    width = max([len(title)] + [len(row[0]) for row in rows])
     print(f"{title:<{width}}  " + "  ".join(f"{column:>9}" for column in columns))
     for row in rows:
         print(f"{row[0]:<{width}}  " + "  ".join(f"{value:>9,}" if isinstance(value, int) else f"{value:>9}"
