@@ -5,7 +5,7 @@
 # flat timing (scan_in[23] of the top before release 1.1, 36 fF and 4 kohm before its buffer). The
 # port buffers move to their pins, a pin without one gets one, and the nets between stay as they are,
 # so that later repairs buffer behind the port buffer, not in front of it. Clock pins keep their trees,
-# as does scan enable.
+# as does scan enable, and a constant output its tie cell.
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -43,9 +43,13 @@ foreach bterm [$block getBTerms] {
   set iterms [$net getITerms]
   if {[llength $iterms] == 0} continue
   set kept 0
+  set tied 0
   foreach iterm $iterms {
     if {[[$iterm getInst] isDoNotTouch]} {
       set kept 1
+    }
+    if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      set tied 1
     }
   }
 
@@ -53,25 +57,23 @@ foreach bterm [$block getBTerms] {
   if {[llength $iterms] == 1 && [is_buffer [[lindex $iterms 0] getInst]]} {
     set buffer [[lindex $iterms 0] getInst]
     incr moved
-  } elseif {$kept} {
-    # the scan enable's tree, which scan stitching built and keeps
+  } elseif {$kept || $tied} {
+    # the scan enable's tree, which scan stitching built and keeps, or a constant output
     continue
   } else {
+    # The pin keeps its net, whose name is the port's, and the cells on it move behind the buffer
     set buffer [odb::dbInst_create $block $buffer_master "port_buffer_[incr added]"]
     set inner [odb::dbNet_create $block "port_net_$added"]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
     if {[$bterm getIoType] eq "INPUT"} {
-      foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $inner
-      }
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $inner
     } else {
-      $bterm disconnect
-      $bterm connect $inner
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $inner
-      set net $inner
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
     }
   }
   place_at_pin $buffer $bterm

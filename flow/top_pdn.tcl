@@ -9,12 +9,13 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# One M6 pair lands in the middle of the north strip; the same pitch gives two or three in the band
+# One M6 pair lands in the middle of the north strip and one in the middle of the band. Three pairs in
+# the band took a tenth of its M6 tracks, and the global route overflowed there under tile 6.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
 set strip_middle [expr {[ord::dbu_to_microns [$core yMax]] - [outline::strip_height] / 2}]
-set m6_pitch 5.4
+set m6_pitch 10.8
 set m6_offset [expr {fmod($strip_middle - 0.336 - $core_bottom, $m6_pitch)}]
 
 define_pdn_grid -name top -voltage_domains CORE -pins M9
