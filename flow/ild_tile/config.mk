@@ -42,6 +42,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/../post_cts.tcl
 # Hold in ps; flat timing of the top reads the tile's hold a few ps worse than the tile alone
 export HOLD_SLACK_MARGIN = 10
+# Setup in ps, as at the top; with the port buffers at the pins the tile signed off at +19.3 ps without it
+export SETUP_SLACK_MARGIN = 20
 
 # Routing; fill cells alone, since decaps placed after routing can break spacing to the wires
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
