@@ -1,5 +1,5 @@
 # make view-compare        the tile's and the top's timing views against flat timing, pin by pin
-# make view-compare-fails  a top netlist with an x1 driver on a tile input, which it must reject
+# make view-compare-fails  a tile view whose setup checks at one pin are 20 ps too kind, which it must reject
 #
 # Each pin of the eight tile copies, and each port of the top, is timed in the functional mode twice:
 # with the level's Liberty view of the corner in its place, and flat, with the netlists and parasitics
@@ -17,7 +17,8 @@ compare_cells = $$(echo $(CHECKS_OUT)/liberty/$(1)/*.lib)
 compare_flat_parasitics = COMPARE_PARASITICS="ild_tile $(CHECK_TILE_SPEF) ild_top $(CHECK_TOP_SPEF)"
 
 # Environment of each side: $(1) corner, $(2) library corner, $(3) top netlist
-tile_view_side = COMPARE_LIBS="$(call compare_cells,$(2)) $(TILE_RESULTS)/ild_tile_$(1).lib" COMPARE_NETLISTS=$(3) \
+tile_view_side = COMPARE_LIBS="$(call compare_cells,$(2)) $(or $(VIEW_COMPARE_TILE_LIB),$(TILE_RESULTS)/ild_tile_$(1).lib)" \
+  COMPARE_NETLISTS=$(3) \
   COMPARE_TOP=ild_top COMPARE_BLOCK=ild_tile COMPARE_PARASITICS="ild_top $(CHECK_TOP_SPEF)"
 tile_flat_side = COMPARE_LIBS="$(call compare_cells,$(2))" COMPARE_NETLISTS="$(CHECK_NETLISTS)/ild_tile.v $(3)" \
   COMPARE_TOP=ild_top COMPARE_BLOCK=ild_tile $(compare_flat_parasitics)
@@ -55,15 +56,17 @@ view-compare: check-netlists-tile check-netlists-top \
 	  $(call compare_step,$(level),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner)))))) \
 	if [ $$failed -eq 0 ]; then echo "view compare: PASS"; else echo "view compare: FAIL"; exit 1; fi
 
-# Tile 7's lookahead bit 29 driven by an x1 cell again, as in run 036
+# A copy of the tile's slow view whose setup checks at la_in[29] are 20 ps smaller. Before release 1.1
+# an x1 driver on tile 7's la_in[29] was the case here, which the present views time as flat timing does.
 VIEW_COMPARE_FAILS = $(VIEW_COMPARE)/fails
 
+view-compare-fails: VIEW_COMPARE_TILE_LIB = $(VIEW_COMPARE_FAILS)/ild_tile_slow.lib
 view-compare-fails: check-netlists-tile check-netlists-top $(CHECKS_OUT)/liberty/SS.done
 	@$(check_tools)
 	@$(call check_need,$(CHECK_TILE_SPEF) $(CHECK_TOP_SPEF) $(TILE_RESULTS)/ild_tile_slow.lib)
 	mkdir -p $(VIEW_COMPARE_FAILS)
-	python3 scripts/view_compare.py weaken --netlist $(CHECK_NETLISTS)/ild_top.v --instance u_tile7 --pin 'la_in[29]' \
-	  --out $(VIEW_COMPARE_FAILS)/weak_driver.v
-	! cmp -s $(CHECK_NETLISTS)/ild_top.v $(VIEW_COMPARE_FAILS)/weak_driver.v
-	@$(call expect_failure,$(call compare_level,tile,slow,SS,$(VIEW_COMPARE_FAILS)/weak_driver.v,$(VIEW_COMPARE_FAILS)/weak_driver),\
-	  $(VIEW_COMPARE_FAILS)/weak_driver.log,^  kinder .* u_tile7/la_in\[29\] )
+	python3 scripts/view_compare.py loosen --view $(TILE_RESULTS)/ild_tile_slow.lib --pin 'la_in[29]' --ps 20 \
+	  --out $(VIEW_COMPARE_TILE_LIB)
+	! cmp -s $(TILE_RESULTS)/ild_tile_slow.lib $(VIEW_COMPARE_TILE_LIB)
+	@$(call expect_failure,$(call compare_level,tile,slow,SS,$(CHECK_NETLISTS)/ild_top.v,$(VIEW_COMPARE_FAILS)/loose_view),\
+	  $(VIEW_COMPARE_FAILS)/loose_view.log,^  kinder setup u_tile[0-7]/la_in\[29\] )

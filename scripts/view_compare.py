@@ -232,6 +232,35 @@ def weaken(args):
     return 0
 
 
+def loosen(args):
+    text = Path(args.view).read_text()
+    start = text.find(f'    pin("{args.pin}") {{')
+    if start < 0:
+        raise CannotRun(f"{args.view} has no pin {args.pin}")
+    depth = 0
+    for end in range(start, len(text)):
+        depth += {"{": 1, "}": -1}.get(text[end], 0)
+        if depth == 0 and text[end] == "}":
+            break
+    group = text[start:end + 1]
+    changed = 0
+
+    def lower(match):
+        nonlocal changed
+        changed += 1
+        values = ",".join(f"{float(value) - args.ps:.2f}" for value in match.group(2).split(","))
+        return match.group(1) + values + match.group(3)
+
+    parts = re.split(r"(timing_type : setup_\w+;.*?(?=timing\(\)|$))", group, flags=re.S)
+    for index in range(1, len(parts), 2):
+        parts[index] = re.sub(r'(")([-\d.,]+)(")', lower, parts[index])
+    if changed == 0:
+        raise CannotRun(f"{args.view} gives {args.pin} no setup check")
+    Path(args.out).write_text(text[:start] + "".join(parts) + text[end + 1:])
+    print(f"view compare: {args.pin}'s setup checks {args.ps:g} ps smaller in {args.out} ({changed} rows)")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -254,6 +283,12 @@ def main():
     step.add_argument("--out", required=True)
     step.set_defaults(run=harness)
 
+    step = commands.add_parser("loosen", help="a copy of a view whose setup checks at one pin are smaller")
+    step.add_argument("--view", required=True)
+    step.add_argument("--pin", required=True)
+    step.add_argument("--ps", type=float, required=True)
+    step.add_argument("--out", required=True)
+    step.set_defaults(run=loosen)
     step = commands.add_parser("weaken", help="swap the driver of one block pin to its weakest drive")
     step.add_argument("--netlist", required=True)
     step.add_argument("--instance", required=True)
