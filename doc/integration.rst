@@ -7,8 +7,8 @@ only ``ild_top``. Its function and ports are given in the Shad-ILD specification
 interface specification. These notes cover what the chip team needs to place, connect, time and power
 it.
 
-Figures name the run they come from (records in runs/). The final layouts are tile run 033 and top run
-039.
+Figures name the run they come from (records in runs/). The layouts of release 1.1 are tile and top
+run 051; release 1.0's were tile run 033 and top run 039.
 
 Views
 -----
@@ -43,6 +43,50 @@ The functional SDC of a level is its functional constraints followed by ``scan_o
 both source the sign-off installation's ``sdc.tcl``, whose ``at_mean_arrival`` counts the port delays
 from the mean clock arrival at the port registers once the tree is built. A chip flow without it must
 replace those lines with the mean arrival that the Liberty models give.
+
+Timing views
+------------
+
+Each level's Liberty view is written from its routed database, one corner a session, with the sign-off
+constraints less their driving cells, so that the clock port's driver is not counted into every arc. A
+view holds where its setup and hold at a pin agree with flat timing (both levels' netlists and
+parasitics) to within 5 ps. ``make view-compare`` checks that at every pin of the eight tile copies and
+at every port of ``ild_top``, in functional mode at SS and FF, and fails otherwise. It runs in ``make
+signoff``.
+
+Two measures keep the views true:
+
+* Every signal pin of both levels has one buffer beside it, and the net between pin and buffer is kept
+  out of later repair. The pin's load is then the buffer's input and a short wire, whatever the chip
+  routes to it, and an output's arcs end at the pin. Before release 1.1 the first gate of 22 top inputs
+  sat up to 36 fF and 4 kohm of wire away, and the view read them up to 17 ps kinder than flat timing.
+* The flat timer takes gate inputs that carry one signal as switching together, which is slower than one
+  at a time. Tile 7's lookahead valid bits (``la_valid_in``) all come from the wrap register's valid, and
+  gates in the tile read two of them beside the lookahead bytes, so flat timing read paths through tile
+  7's ``la_in`` up to 44 ps slower than the view (the top's run 036). The tile's view is written with
+  ``la_valid_in`` timed as one signal, and all its bits take those checks. The view is pessimistic where
+  the bits differ.
+
+============  ============================================  ============================================
+View          Inputs                                        Outputs
+============  ============================================  ============================================
+``ild_tile``  within 5 ps over the transitions of run 051   within 5 ps over loads of 0.1 to 38 fF (run
+              (up to 226 ps at SS, 153 ps at FF), and for   051); the view limits each output to 92 fF
+              one pin swept from 35 to 360 ps at SS and 18  or more
+              to 168 ps at FF (release 1.0 layout, present
+              view); the view limits each input to 287 to
+              320 ps
+``ild_top``   within 5 ps over 13 to 82 ps at SS and 6 to   within 5 ps at the 10 fF of the sign-off
+              36 ps at FF with a ``BUFx4_ASAP7_75t_R``      constraints; outputs of the release 1.0
+              driver (run 051); the view limits each input  layout agreed within 0.9 ps from 0 to 80 fF
+              to 266 to 320 ps
+============  ============================================  ============================================
+
+The limits in the views are the port buffers' own, so a chip flow that repairs against the view keeps
+each edge within them. Between the ranges checked and those limits the views were not compared: a chip
+flow that drives a pin of ``ild_top`` with an edge over 82 ps at SS, or loads an output with more than
+80 fF, should time that port flat, as it should any paths from inputs of ``ild_top`` that it drives
+from one net.
 
 The block is signed off from its own routed databases. Its results and open items are listed in
 runs/, and the README says whether it is signed off.
@@ -105,22 +149,23 @@ sink. ``reg_clk`` runs the register port at 10 ns and is asynchronous to ``clk``
 
 The top's tree drives the eight tiles' clock pins and the band's registers. It balances each tile pin
 plus the tile's own insertion delay against the band, so the tile pins themselves are not aligned:
-tile 4's pin is the earliest and tile 5's the latest. The table gives the arrival (ps) at each tile's
+tile 2's pin is the earliest and tile 7's the latest. The table gives the arrival (ps) at each tile's
 ``clk`` pin after the clock edge at the block's ``clk`` pin, early and late, in functional mode with
-sign-off's constraints, the clock propagated through the tree and the top's parasitics. The tiles are
-timed with their Liberty views, as the chip's flow times the block.
+sign-off's constraints, the clock propagated through the tree and the top's parasitics, on the layouts
+of release 1.1 (tile and top run 051, ``make clock-arrivals``). The tiles are timed with their Liberty
+views, as the chip's flow times the block.
 
 =====  ========  =======  ========  =======  ========  =======
 Tile   SS early  SS late  TT early  TT late  FF early  FF late
 =====  ========  =======  ========  =======  ========  =======
-0      154.5     175.3    114.8     130.2    92.7      105.1
-1      154.4     175.2    114.7     130.1    92.6      105.0
-2      170.4     193.2    126.8     143.8    102.5     116.2
-3      154.7     174.9    114.1     129.0    91.9      103.9
-4      154.0     174.2    113.5     128.3    91.3      103.2
-5      179.3     202.4    132.5     149.5    106.1     119.7
-6      163.6     184.9    122.6     138.4    99.9      112.8
-7      165.3     186.9    124.2     140.3    101.4     114.5
+0      139.5     158.5    105.6     119.8    86.5      98.1
+1      139.1     158.0    104.7     118.9    85.3      96.8
+2      127.8     144.7    93.6      105.9    74.1      83.8
+3      135.6     153.9    101.8     115.3    82.7      93.7
+4      141.6     160.1    106.4     120.1    86.7      97.8
+5      145.5     164.7    110.7     125.3    91.3      103.3
+6      145.1     164.2    110.4     124.8    90.9      102.8
+7      155.4     176.1    120.2     136.1    100.0     113.3
 =====  ========  =======  ========  =======  ========  =======
 
 Behind the pins, the late arrivals run as below (ps). For the tiles' registers each copy is linked as
@@ -131,15 +176,14 @@ copies. The band's 4,370 registers are timed with the tiles as their views.
 Corner  Tile pin to its     Spread inside   ``clk`` to the band's
         registers           one tile        registers
 ======  ==================  ==============  =======================
-SS      138.4 to 150.0      8.9             319.6 to 355.6
-TT      99.9 to 108.4       7.2             236.6 to 260.0
-FF      77.3 to 84.0        6.0             187.3 to 207.8
+SS      140.4 to 153.6      9.9             290.3 to 349.3
+TT      101.8 to 113.0      8.0             216.4 to 261.8
+FF      79.8 to 90.2        7.2             169.9 to 212.2
 ======  ==================  ==============  =======================
 
-These figures are from tile run 033 and top run 039, the layout of release 1.0 (commit a6799d6). They
-were made by ``make clock-arrivals BUILD=<folder>``, where the folder holds the results of both levels
-of that layout, and the same command measures a new layout. Flat timing of run 039 reads 39.3 ps of
-skew over all 10,930 registers at SS, 29.7 ps at TT and 25.5 ps at FF, against the 100 ps limit.
+``make clock-arrivals`` measures these on whatever layout the build holds. Flat timing of run 051 reads
+67.2 ps of skew over all 10,930 registers at SS, 57.1 ps at TT and 51.5 ps at FF, against the 100 ps
+limit (39.3, 29.7 and 25.5 ps in release 1.0, whose tile pins arrived 174.2 to 202.4 ps late at SS).
 
 ``rst_n`` (with ``clk``) and ``reg_rst_n`` (with ``reg_clk``) are active low and synchronous. The chip's
 reset controller must assert and release each of them synchronously to its own clock. Either may be
@@ -208,22 +252,22 @@ cells). The chip's own drop down to the bumps is not part of that budget.
 Level  Share       Share at 1.25    Measured
                    times the load
 =====  ==========  ===============  ==================================================================
-tile   0.7%        0.875%           0.28% (sign-off, run 033); 0.385% on VDD and 0.395% on VSS at
-                                    1.25 times (map, run 033)
-top    1.7%        2.125%           1.33% (sign-off, run 039); 1.789% on VDD and 1.856% on VSS at
-                                    1.25 times (map, run 039)
-both   2.4%        3%               1.61% at the load, adding the worst of each level's sign-off, and
-                                    2.25% at 1.25 times, adding the worst of each map
+tile   0.7%        0.875%           0.32% (sign-off, run 051); 0.439% on VDD and 0.353% on VSS at
+                                    1.25 times (map, run 051)
+top    1.7%        2.125%           1.36% (sign-off, run 051); 1.637% on VDD and 1.909% on VSS at
+                                    1.25 times (map, run 051)
+both   2.4%        3%               1.68% at the load, adding the worst of each level's sign-off, and
+                                    2.35% at 1.25 times, adding the worst of each map
 =====  ==========  ===============  ==================================================================
 
-The maps of ``make ir-maps`` at 1.25 times the load are in ``build/views/ir``. The top's worst spots lie in the north
-strip, the farthest part of the block from the bumps, and at tile 0, whose centre is 46 um from the
-nearest VSS bump (record IR hot spots). The virus run ends with its stream, so sign-off's power and IR
-see it at nearly its full load: 53.0 mW at the typical corner in the top's sign-off (run 039), of
-which 38.2 mW in the eight tiles (4.78 mW each in the tile's run 033). ``make power-compare`` takes the
-virus and the looping workload over their streams alone: 58.8 against 36.2 mW for the block with its
-eight tiles on runs 033 and 039 (1.62 times, runs/virus-activity.rst). The activity file covers
-the virus stream alone, with both levels as netlists.
+The maps of ``make ir-maps`` at 1.25 times the load are in ``build/views/ir``. The top's worst VSS spot
+lies at tile 0, whose centre is 46 um from the nearest VSS bump, and its worst VDD spot in the band under
+tile 5, where one M6 strap pair serves the rows since release 1.1 (record IR hot spots, run record
+Release 1.1). The virus run ends with its stream, so sign-off's power and IR see it at nearly its full
+load: 53.1 mW at the typical corner in the top's sign-off (run 051), of which 39.1 mW in the eight tiles
+(4.88 mW each in the tile's run 051). ``make power-compare`` takes the virus and the looping workload
+over their streams alone: 59.0 against 36.2 mW for the block with its eight tiles on run 051 (1.63
+times). The activity file covers the virus stream alone, with both levels as netlists.
 
 Layers
 ------

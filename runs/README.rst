@@ -6,8 +6,9 @@ corner (0.63 V, 100 C) with ``clk`` at 1111 ps. Placed timing uses estimated wir
 hold is only read there and is repaired after the clock tree. WNS is the worst setup slack and TNS the
 sum of the failing ones, both in ps, at the last stage reached. From run 010 on, hold is the fast
 corner's (FF, 0.77 V), also in ps. Overflow counts the tracks above the adjusted capacity, at the end of
-the global-routing stage from run 010 on, and before that when the placed design was routed globally
-as a trial (a dash where that was not done). DRC counts the detailed router's violations. Area is the
+the global-routing stage from run 010 on (the router's count after its first route; run records from
+040 on also give the count after the stage's repairs), and before that when the placed design was
+routed globally as a trial (a dash where that was not done). DRC counts the detailed router's violations. Area is the
 standard-cell area in um2 with taps, and for the tile its share of the core, and for the top its own
 cells without the tiles.
 
@@ -64,6 +65,21 @@ Run  Level  Stage   WNS     TNS       Hold   Overflow  DRC  Area         Record
 038  top    final   +18.3   0         +12.1  1,180     0    \-           `Crossing resolver`_
 039  top    final   +17.7   0         +12.1  1,126     0    \-           `Crossing resolver`_
 039  top    signed  +33.1   0         +10.8  1,126     0    4,001        `Crossing resolver`_
+040  top    grt     \-      \-        \-     1,266     \-   \-           `Release 1.1`_
+041  top    grt     -74.6   -513      \-     5,745     \-   \-           `Release 1.1`_
+042  top    final   \-      \-        \-     334       0    \-           `Release 1.1`_
+043  top    placed  \-      \-        \-     \-        \-   \-           `Release 1.1`_
+044  top    grt     \-      \-        \-     30,251    \-   \-           `Release 1.1`_
+045  top    final   \-      \-        \-     126       0    \-           `Release 1.1`_
+046  tile   final   +8.5    0         +10.5  0         0    1,088 (58%)  `Release 1.1`_
+046  top    final   +21.0   0         +12.1  222       0    3,749        `Release 1.1`_
+047  top    grt     +31.0   0         \-     90        \-   \-           `Release 1.1`_
+048  top    grt     +3.8    0         \-     737       \-   \-           `Release 1.1`_
+049  top    final   +23.4   0         +12.1  167       0    3,860        `Release 1.1`_
+050  tile   signed  +19.3   0         +10.8  0         0    1,076 (57%)  `Release 1.1`_
+050  top    final   \-      \-        \-     319       0    \-           `Release 1.1`_
+051  tile   signed  +25.7   0         +12.6  0         0    1,091 (58%)  `Release 1.1`_
+051  top    signed  +44.3   0         +11.1  861       0    3,764        `Release 1.1`_
 ===  =====  ======  ======  ========  =====  ========  ===  ===========  =================================
 
 Release 1.0 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit a6799d6, which
@@ -97,5 +113,6 @@ sign-off run, whose own figures then stand in the row. The sign-off reports' che
 .. _Top routed: 022-top-routed.rst
 .. _Scan ports east: 028-scan-ports-east.rst
 .. _Crossing resolver: 032-crossing-resolver.rst
+.. _Release 1.1: 040-release-1.1.rst
 .. _IR hot spots: ir-hot-spots.rst
 .. _Virus activity: virus-activity.rst
