@@ -200,7 +200,15 @@ Top's routed wire              321,771 um             322,013 um
 Router and DRC violations      0                      0
 =============================  =====================  =====================
 
-RELEASE_RUN
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit 1b50869, which holds run 051's
+record, rebuilt both levels from their sources in 89 minutes and gave SIGNOFF PASS at both levels
+under the release bars, with the locked limits and the recorded figures compared (record 18 of 18
+items at both levels). Every one of the project's own checks passed on those layouts: scan shift (4
+chains of the tile, 41 of the top), the four-state reset check, flat timing (the figures of run 051),
+SLVT share (10.20%), power compare (1.63 times), the IR maps, the mutant proofs and the views against
+flat timing. ``make views`` on run 051's layouts in the working build wrote every view in 13 minutes.
+``make test`` took 27.2 minutes in a clean clone at the same commit, as CI runs it, while the release
+run's checks used 3 to 4 cores.
 
 .. image:: 051-top-routed.png
    :width: 100%
