@@ -90,6 +90,10 @@ At global routing                          2,143    601      151      92       1
 ECO on the routed database                 279      362      473      54       62
 =========================================  =======  =======  =======  =======  =======
 
+With the hold buffers gone, the top's own placed cells fell from 28,812 (run 039) to 26,249 (run 051).
+The virus's power over its stream, from ``make power-compare``, stayed at 59.0 mW against 58.8 mW, and
+the looping workload's at 36.2 mW (1.63 times, 1.62 before).
+
 Congestion
 ----------
 
