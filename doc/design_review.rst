@@ -258,6 +258,58 @@ ends in the STOP, and a gap of one cycle puts M+1's handshake in cycle 2.
        into an empty stage.
      - ``+test=virus`` power against the workload, and the toggle table of the virus run
 
+Findings on revision 2
+----------------------
+
+The plan for revision 2 (Shad-ILD specification, section Revision 2) was reviewed before the patches
+and the ECO script were written. The rows give what was found, the fix, and the test or run that covers
+it. Figures are in the run record of the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR-16
+     - The ECO hangs the new clock gate on a leaf and connects the 48 new flops to it directly, and no
+       later step builds a clock branch. 48 flop clock pins of 0.48 fF give the gate an edge of about
+       200 ps at TT and 330 ps at SS, and the gate's own delay puts the flops far behind their
+       neighbours.
+     - high
+     - The ECO builds the gate's own small tree below it with the base flow's clock buffers, placed at
+       the middle of each group of new flops.
+     - Revision 2's sign-off (clock slew and timing), and the new flops' clock arrival against the
+       other counters' flops in the run record of the ECO
+   * - DR-17
+     - A second function sign-off of the same top with mutants beside release 1.1's oversubscribes the
+       machine in CI, or doubles its time if run in turn.
+     - medium
+     - CI runs lock, design and bench on release 1.1's configuration, and the whole function sign-off
+       with coverage and mutants on revision 2's, after the patched copy is synthesized and proved
+       equal to its RTL. ``make signoff`` runs both configurations whole.
+     - ``make test`` timed in a clean clone (README)
+   * - DR-18
+     - The carry of FETCH_BUBBLES into bit 32 takes 2^32 gap cycles, so it needs the counter preset,
+       which only the project's own bench build has. In sign-off's run list it stops on the RTL and
+       the netlists, and in the project's list alone it never runs in sign-off.
+     - medium
+     - The carry case joins ``+test=carry``. Gaps, stalls, flushes, enable writes, resets and ID form
+       ``+test=bubbles`` in revision 2's sign-off list.
+     - ``+test=bubbles`` in revision 2's sign-off, ``+test=carry`` in ``make rev2-bench``
+   * - DR-19
+     - Connected by net name, the event logic would load the ``fetch_valid`` pin net (the short kept net
+       between the pin and its port buffer) from the band, over 40 um away, and sit beyond
+       ``fetch_ready``'s output buffer. Release 1.1 removed such loads, which had made the view up to
+       17 ps kinder than flat timing.
+     - medium
+     - The ECO finds each pin's buffer and connects to the net behind it.
+     - The view comparison of revision 2's top view at every port (``make view-compare`` on
+       revision 2)
+
 Departures from the plan
 ------------------------
 

@@ -620,6 +620,43 @@ Synthesis maps to RVT and LVT cells. SLVT cells are allowed only in repair, wher
 and at most 32% of the cells may be SLVT. After placement, run 008 had 10.0% SLVT cells in the tile and
 11.1% at the top. The share is to be measured again on each routed level.
 
+Revision 2
+----------
+
+Revision 2 adds FETCH_BUBBLES, a fifth 48-bit event counter at 0x08/0x09, and reads 32'h494C_4402 at ID
+(Shad-ILD interface specification, sections Registers and Revisions). Nothing else changes at the ports,
+and latency and throughput are those of release 1.1. It is built as a functional ECO on the routed top of
+release 1.1, as a change after tape-in of the first revision would be, so the tile and every placed cell
+of the top stay where they are.
+
+The event is ``fetch_ready && !fetch_valid && stream_active``, taken from the nets behind the port
+buffers of ``fetch_valid`` and ``fetch_ready`` and from the input stage's STATUS bit. It is registered
+once, as MISPREDICTS is, by a flop that ``rst_n`` clears, so a reset cycle and the cycle after it count
+nothing, which the reset rule allows since ``fetch_ready`` is 0 in a reset cycle. The counter is the
+same as the other four: a register of 48 flops behind its own ``ild_clock_gate``, opened by
+``!rst_n || (counters_enable && event)``, incremented by one and cleared by ``rst_n``. Its low word
+joins the read multiplexer and HOLD's load at 0x08, and its high word reads HOLD at 0x09.
+
+The change is made in three steps:
+
+* The RTL and testbench changes are patches in ``eco/fetch_bubbles/``, which make applies to copies in
+  the build folder. The copy of the RTL is synthesized, and that netlist is the reference for
+  equivalence. Release 1.1's sources stay as they are and still rebuild its databases.
+* A netlist of the new and changed logic alone, synthesized from a small patch module, gives the cells
+  to add. Its registers take the names that synthesis of the patched RTL gives them.
+* A script on the routed top database of release 1.1 adds those cells in free sites beside the
+  register logic and the fetch inputs that they connect to, rewires the read-data and HOLD inputs,
+  hangs the new clock gate on the leaf that clocks the other counters' gates with a small tree of the
+  base flow's clock buffers below it (48 flop clock pins on the gate alone would give an edge of about
+  330 ps at SS), stitches the new scan flops into the band's chain beside the counters, and routes
+  incrementally. The routed database's timing ECO, fill and GDS follow as in the base flow.
+
+Revision 2 has its own sign-off configuration with the top's limits and a frozen table whose start is
+release 1.1's routed top: ports, pins, pin order, outline and placement are kept, so no start cell moves.
+Sign-off's bench in revision 2 takes ``+test=bubbles`` in place of the second seed of ``+test=random``,
+which keeps the list at twelve. The carry of FETCH_BUBBLES into bit 32 joins ``+test=carry``, since it
+needs the counter preset that only the project's own bench has.
+
 Verification
 ------------
 
@@ -659,6 +696,10 @@ Run                       Content
                           built only into the project's own bench (``make bench``), not sign-off's
 ``+test=resets``          each reset alone, idle and in mid-handshake, under traffic, with an access
                           in the first cycle after it ends
+``+test=bubbles``         revision 2 only: FETCH_BUBBLES against the testbench's own count under
+                          traffic with fetch gaps, ``dec_ready`` stalls, flushes and
+                          ``counters_enable`` writes, each reset alone in mid-traffic with an access
+                          in the first cycle after it, and ID
 ========================  ==========================================================================
 
 Sign-off's bench is limited to twelve runs and takes all of these but ``+test=straight``,
