@@ -6,7 +6,7 @@
 # make final-tile, final-top        filled, extracted and streamed to GDS (the top with the tile's GDS)
 # make views-tile                   LEF and Liberty (slow, typical, fast) of the routed tile for the top
 # make views-top                    the same of the routed top, for the chip
-# make views                        hand-off views of both levels in build/views/
+# make views-release                hand-off views of both levels in build/views/ (make views adds revision 2's)
 
 LAYPNR ?= $(shell command -v laypnr)
 YOSYS_BIN ?= $(shell command -v yosys)
@@ -16,7 +16,9 @@ FLOW_HOME ?= /opt/orfs/flow
 TILE_PNR := $(abspath $(BUILD)/ild_tile/pnr)
 TOP_PNR := $(abspath $(BUILD)/ild_top/pnr)
 TILE_RESULTS ?= $(TILE_PNR)/results/asap7/ild_tile/base
-TOP_RESULTS ?= $(TOP_PNR)/results/asap7/ild_top/base
+# TOP_VARIANT=rev2 points the top's targets at revision 2's database (mk/rev2.mk)
+TOP_VARIANT ?= base
+TOP_RESULTS ?= $(TOP_PNR)/results/asap7/ild_top/$(TOP_VARIANT)
 
 # Each call runs one stage unconditionally; make decides which stages are stale.
 # TILE_NETLIST, TILE_SDC, TOP_NETLIST and TOP_SDC replace the configured inputs for a trial.
@@ -26,7 +28,7 @@ PNR_FLOW = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_
   OPENROAD_EXE=$(LAYPNR) YOSYS_EXE=$(YOSYS_BIN) NUM_CORES=$(PNR_THREADS)
 TILE_FLOW = $(PNR_FLOW) DESIGN_CONFIG=$(abspath flow/ild_tile/config.mk) WORK_HOME=$(TILE_PNR) \
   SYNTH_NETLIST_FILES=$(abspath $(TILE_NETLIST)) $(if $(TILE_SDC),SDC_FILE=$(abspath $(TILE_SDC)))
-TOP_FLOW = $(PNR_FLOW) DESIGN_CONFIG=$(abspath flow/ild_top/config.mk) WORK_HOME=$(TOP_PNR) \
+TOP_FLOW = $(PNR_FLOW) DESIGN_CONFIG=$(abspath flow/ild_top/config.mk) WORK_HOME=$(TOP_PNR) FLOW_VARIANT=$(TOP_VARIANT) \
   SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) $(if $(TOP_SDC),SDC_FILE=$(abspath $(TOP_SDC))) \
   PRE_RESIZE_TCL=$(abspath tools/long_nets.tcl)
 
@@ -174,7 +176,7 @@ final-tile: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.odb.def
 final-top: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb.def
 views-tile: $(TILE_VIEW_FILES)
 views-top: $(TOP_VIEW_FILES)
-views: $(ild_tile_VIEWS) $(ild_top_VIEWS) $(SDC_VIEWS) ir-maps virus-activity
+views-release: $(ild_tile_VIEWS) $(ild_top_VIEWS) $(SDC_VIEWS) ir-maps virus-activity
 	@test -n "$(filter $(VIEWS)/ild_tile/%,$(SDC_VIEWS))" -a -n "$(filter $(VIEWS)/ild_top/%,$(SDC_VIEWS))" \
 	  || { echo "views: signoff/ild_tile.toml or signoff/ild_top.toml gives no mode"; exit 1; }
 	mkdir -p $(VIEWS)/ir
@@ -182,4 +184,4 @@ views: $(ild_tile_VIEWS) $(ild_top_VIEWS) $(SDC_VIEWS) ir-maps virus-activity
 	@ls $(VIEWS)/activity/ild_top.virus.saif $(VIEWS)/activity/ild_top.virus.vcd 2>/dev/null | grep -q . \
 	  || { echo "views: virus-activity wrote no activity file into $(VIEWS)/activity"; exit 1; }
 
-.PHONY: place-tile place-top cts-tile cts-top grt-tile grt-top route-tile route-top final-tile final-top views-tile views-top views
+.PHONY: place-tile place-top cts-tile cts-top grt-tile grt-top route-tile route-top final-tile final-top views-tile views-top views-release
