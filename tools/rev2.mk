@@ -25,6 +25,7 @@ synth-rev2: $(REV2_SYNTH)/ild_top.v
 #                          tiles as black boxes compared at their pins, in functional mode with scan_en
 #                          held at 0. Both clocks are listed, so crossings and glitches are left to sign-off.
 # make eqcheck-rev2-fails  the same with release 1.1's netlist, which must be rejected
+# make equiv-rev2          the same as make eqcheck-rev2
 REV2_EQ_NETLIST ?= $(REV2_SYNTH)/ild_top.v
 REV2_EQ_FOLDER = $(realpath $(BUILD))/rev2/eqcheck
 
@@ -51,4 +52,6 @@ eqcheck-rev2-fails: $(BUILD)/ild_top/synth/ild_top.v | rev2-sources
 	    echo "eqcheck-rev2-fails: rejected: $$(grep -m 1 'Verdict' eqcheck.out)"; \
 	  else echo "eqcheck-rev2-fails: not rejected (exit $$status); see $(REV2_EQ_FOLDER)_fails/eqcheck.out"; exit 1; fi
 
-.PHONY: eqcheck-rev2 eqcheck-rev2-fails
+equiv-rev2: eqcheck-rev2
+
+.PHONY: eqcheck-rev2 eqcheck-rev2-fails equiv-rev2
