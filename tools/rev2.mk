@@ -8,7 +8,7 @@ REV2_SYNTH ?= $(REV2)/synth
 REV2_DESIGN ?= $(REV2)/design.json
 rev2_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REV2_DESIGN)"))["files"]))' 2>/dev/null)
 
-$(REV2_SYNTH)/inputs.sha256: FORCE | rev2-sources
+$(REV2_SYNTH)/inputs.sha256: FORCE $(TILE_VIEW) | rev2-sources
 	@$(call input_hash,tools/synth.tcl tools/box_parameters.tcl $(REV2_DESIGN) $(rev2_rtl) constraints/ild_top.func.sdc $(TILE_VIEW),$(SYNTH_FLAVOURS))
 
 $(REV2_SYNTH)/ild_top.v: $(REV2_SYNTH)/inputs.sha256

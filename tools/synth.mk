@@ -10,7 +10,9 @@ TILE_SYNTH ?= $(BUILD)/ild_tile/synth
 TOP_SYNTH ?= $(BUILD)/ild_top/synth
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 TILE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ild_tile.json"))["files"]))' 2>/dev/null)
-TILE_VIEW := $(wildcard $(BUILD)/ild_tile/pnr/results/asap7/ild_tile/base/ild_tile_slow.lib)
+# The top is synthesized against the tile's slow view, so the tile's layout and views come first. A
+# test for the file when make starts let one make call from an empty build synthesize the top without it.
+TILE_VIEW := $(TILE_RESULTS)/ild_tile_slow.lib
 
 # A netlist is rebuilt only when the content of its inputs changes, so each folder keeps a hash of them.
 input_hash = mkdir -p $(@D) && { sha256sum $(1) /opt/signoff/sdc.tcl; echo "$(2)"; gatesyn --version 2>/dev/null; } \
@@ -24,7 +26,7 @@ $(TILE_SYNTH)/ild_tile.v: $(TILE_SYNTH)/inputs.sha256
 	  $(TILE_RTL_FILES) > $(TILE_SYNTH)/synth.log 2>&1 || { tail -20 $(TILE_SYNTH)/synth.log; exit 1; }
 	@grep -h 'FLOW-040' $(TILE_SYNTH)/synth.log
 
-$(TOP_SYNTH)/inputs.sha256: FORCE
+$(TOP_SYNTH)/inputs.sha256: FORCE $(TILE_VIEW)
 	@$(call input_hash,tools/synth.tcl tools/box_parameters.tcl design.json $(RTL_FILES) constraints/ild_top.func.sdc $(TILE_VIEW),$(SYNTH_FLAVOURS))
 
 $(TOP_SYNTH)/ild_top.v: $(TOP_SYNTH)/inputs.sha256
