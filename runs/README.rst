@@ -80,6 +80,7 @@ Run  Level  Stage   WNS     TNS       Hold   Overflow  DRC  Area         Record
 050  top    final   \-      \-        \-     319       0    \-           `Release 1.1`_
 051  tile   signed  +25.7   0         +12.6  0         0    1,091 (58%)  `Release 1.1`_
 051  top    signed  +44.3   0         +11.1  861       0    3,764        `Release 1.1`_
+052  top    signed  +44.3   0         +11.1  \-        0    3,806        `Revision 2 ECO`_
 ===  =====  ======  ======  ========  =====  ========  ===  ===========  =================================
 
 Release 1.0 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit a6799d6, which
@@ -88,7 +89,11 @@ repeated runs 033 and 039 with equal figures and passed the release bars at both
 Runs 032 to 039 carry the crossing resolver, the constant marks' removal, the top's new grid and the
 drivers into the tiles (`Crossing resolver`_); hold there is the flow's own final figure. Records
 without a run number: `IR hot spots`_ and `Virus activity`_, which measured on copies of the layouts
-of runs 030 and 031.
+of runs 030 and 031, and `Clock skew of release 1.1`_, which measured run 051 and trial trees on copies
+of it.
+
+Run 052 is revision 2, the ECO on the routed top of run 051; it routes incrementally and has no global
+route of its own to count overflow on.
 
 Run 009 is the tile at ``FAST_LIMIT`` 15, placed for its cell count only. The tile sizing by
 ``FAST_LIMIT`` at synthesis is in `Tile sizing by FAST_LIMIT`_.
@@ -114,5 +119,7 @@ sign-off run, whose own figures then stand in the row. The sign-off reports' che
 .. _Scan ports east: 028-scan-ports-east.rst
 .. _Crossing resolver: 032-crossing-resolver.rst
 .. _Release 1.1: 040-release-1.1.rst
+.. _Revision 2 ECO: 052-rev2-eco.rst
+.. _Clock skew of release 1.1: skew-cause.rst
 .. _IR hot spots: ir-hot-spots.rst
 .. _Virus activity: virus-activity.rst
