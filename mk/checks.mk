@@ -129,12 +129,14 @@ scan-shift-fails: check-netlists-tile $(CHECK_MODELS)
 # Four-state start of the RTL
 XCHECK = $(CHECKS_OUT)/xcheck
 XCHECK_BENCH = tests/xcheck/ild_xcheck_tb.sv
+# ID that the check reads back after reset
+XCHECK_ID ?= 494C4401
 
 xcheck:
 	@$(check_tools)
 	mkdir -p $(XCHECK)
 	printf '%s\n' tests/models/ICGx1_ASAP7_75t_R.v $(CHECK_RTL) $(XCHECK_BENCH) > $(XCHECK)/files.f
-	@status=0; $(CHECK_SIMULATOR) -f $(XCHECK)/files.f --top ild_xcheck_tb > $(XCHECK)/run.log 2>&1 || status=$$?; \
+	@status=0; $(CHECK_SIMULATOR) -f $(XCHECK)/files.f --top ild_xcheck_tb +id=$(XCHECK_ID) > $(XCHECK)/run.log 2>&1 || status=$$?; \
 	  grep -v -i warning $(XCHECK)/run.log | tail -n 3; \
 	  if [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(XCHECK)/run.log; then echo "xcheck: PASS"; \
 	  else echo "xcheck: FAIL (exit $$status); see $(XCHECK)/run.log"; exit 1; fi
@@ -148,7 +150,7 @@ xcheck-fails:
 	! cmp -s rtl/ild_input.sv $(XCHECK)/fails/rtl/ild_input.sv
 	printf '%s\n' tests/models/ICGx1_ASAP7_75t_R.v $(addprefix $(XCHECK)/fails/rtl/,$(notdir $(CHECK_RTL))) \
 	  $(XCHECK_BENCH) > $(XCHECK)/fails/files.f
-	@$(call expect_failure,$(CHECK_SIMULATOR) -f $(XCHECK)/fails/files.f --top ild_xcheck_tb,$(XCHECK)/fails/run.log,fetch_ready = x)
+	@$(call expect_failure,$(CHECK_SIMULATOR) -f $(XCHECK)/fails/files.f --top ild_xcheck_tb +id=$(XCHECK_ID),$(XCHECK)/fails/run.log,fetch_ready = x)
 
 # Flat timing of every mode and corner
 # The modes and their constraints are sign-off's, from the top's configuration.

@@ -52,7 +52,7 @@ rev2-bench: rev2-sources
 # Each is make's own target called again with the top pointed at revision 2's database and sources. The
 # base flow's rules for that folder are kept from running by -o, since the ECO writes its database.
 REV2_MAKE = $(MAKE) --no-print-directory TOP_VARIANT=rev2 -o $(REV2_RESULTS)/6_final.odb \
-  CHECKS_OUT=$(REV2)/checks CHECK_RTL="$(REV2_RTL_FILES)" \
+  CHECKS_OUT=$(REV2)/checks XCHECK_ID=494C4402 CHECK_RTL="$(REV2_RTL_FILES)" \
   CHECK_BENCH="$(REV2_SOURCES)/tb/ild_tb_pkg.sv $(REV2_SOURCES)/tb/ild_tb.sv tests/power/ild_power_tb.sv" \
   CHECK_SIGNOFF_REPORT=$(BUILD)/signoff/ild_top-rev2/report.json $(REV2_BENCH) MUTANT_WORK=$(REV2)/mutants
 

@@ -141,6 +141,11 @@ module ild_xcheck_tb;
     fetch_valid <= 1'b0;
   end
 
+  // ID of the revision under test (+id=494C4402 for revision 2)
+  logic [31:0] expected_identity = 32'h494C_4401;
+
+  initial void'($value$plusargs("id=%h", expected_identity));
+
   initial begin
     wait (rst_n && reg_rst_n);
     @(posedge reg_clk);
@@ -156,7 +161,7 @@ module ild_xcheck_tb;
     repeat (RESET_CYCLES + RUN_CYCLES) @(posedge clk);
     // The traffic must have run, or the outputs were never tested away from reset
     $display("%0d of %0d blocks out, ID read as %h", blocks_out, BLOCKS, identity);
-    if (blocks_out != BLOCKS || identity !== 32'h494C_4401) begin
+    if (blocks_out != BLOCKS || identity !== expected_identity) begin
       $error("the traffic did not complete");
       failures++;
     end
