@@ -12,6 +12,8 @@ LAYPNR ?= $(shell command -v laypnr)
 YOSYS_BIN ?= $(shell command -v yosys)
 PNR_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
+# The synthesis script finds the platform's libraries through it
+export FLOW_HOME
 
 TILE_PNR := $(abspath $(BUILD)/ild_tile/pnr)
 TOP_PNR := $(abspath $(BUILD)/ild_top/pnr)
