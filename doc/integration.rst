@@ -8,7 +8,9 @@ interface specification. These notes cover what the chip team needs to place, co
 it.
 
 Figures name the run they come from (records in runs/). The layouts of release 1.1 are tile and top
-run 051; release 1.0's were tile run 033 and top run 039.
+run 051; release 1.0's were tile run 033 and top run 039. Release 1.2 is revision 2 of ``ild_top``, an
+ECO on the routed top of release 1.1 (run 052), and is the current design. What changes for the chip is
+in section Taking revision 2; everything else in these notes holds for both revisions.
 
 Views
 -----
@@ -287,3 +289,46 @@ Everything is built from a clean checkout with the installed tools:
 * ``make test`` runs the checks of the continuous integration.
 
 The tool that each step uses is listed in tools/README.rst.
+
+Taking revision 2
+-----------------
+
+Revision 2 adds the FETCH_BUBBLES counter and reads a new ID. The tile, the ports, the pins, the
+outline, the clocks, the budgets and every cell of release 1.1 stay where they are, so the chip's
+floorplan, pin routing and constraints of release 1.1 carry over unchanged.
+
+Registers. The register map differs at two places (interface specification, section Revisions):
+
+=========  ======================  ======================================
+Address    Revision 1              Revision 2
+=========  ======================  ======================================
+0x00       ID 32'h494C_4401        ID 32'h494C_4402
+0x08/0x09  unmapped, read 0        FETCH_BUBBLES low/high
+=========  ======================  ======================================
+
+FETCH_BUBBLES counts the core cycles in which ``fetch_ready`` is 1, ``fetch_valid`` is 0 and a stream is
+active (STATUS bit 0). It follows the rules of the other counters: ``counters_enable``, cleared only by
+``rst_n``, and a read of 0x08 loads HOLD with bits 47:32. Software that must run on both revisions
+reads ID first.
+
+Views. ``make views`` writes revision 2's hand-off views into ``build/views/rev2``, in the same layout
+as release 1.1's in ``build/views``: the top's GDS with the tile merged, LEF, Liberty at SS, TT and FF,
+netlist, SPEF, the SDC of each mode, the virus activity and the IR maps, with the tile's views beside
+them. The tile's views are those of release 1.1. The SDC files are the same as release 1.1's. The
+LEF is unchanged but for its generation date, since no pin or obstruction moved.
+
+The event logic reads ``fetch_valid`` and ``fetch_ready`` behind their port buffers, so the load at
+these pins is the buffer's as in release 1.1, and ``make view-compare`` times revision 2's top view
+against flat timing at every port.
+
+Scan. The 49 new flops (the event register and the counter) are scan flops in chain 32, after the
+other counters' flops, and the new clock gate opens under ``scan_en`` as the others do. Chain 32 grows
+from 547 to 596 flops. Every other chain keeps its length, and the test program must shift 596 cycles
+to empty the longest chain (release 1.1: 547).
+
+=========  ===========  ==========  ====================================================
+Chain      Release 1.1  Revision 2  Content
+=========  ===========  ==========  ====================================================
+``[32]``   547          596         band, west part, with the counters and FETCH_BUBBLES
+others     unchanged    unchanged   as in the table of section Scan
+=========  ===========  ==========  ====================================================

@@ -753,3 +753,7 @@ Mutant  Change                                              Why no output change
                                                             own exit replaces the flag as it leaves; a bench
                                                             assertion that no stage-5 block has the flag set
 ======  ==================================================  ================================================
+
+Revision 2's draw, on the patched RTL, has these five survivors and no other, with mutant 105
+numbered 106 since the numbers of the control draw moved by one. The draw takes one mutant of the new
+logic (94, ``stream_active`` held at 1 in the bubble event), which ``+test=flush`` catches.

@@ -32,3 +32,20 @@ ild_top,setup_slack_ns,0.044297
 ild_top,synth_cells,21219
 ild_top,timed_endpoints,23358
 ild_top,wire_length_um,322013
+ild_top-rev2,bench_cycles,3044
+ild_top-rev2,bench_latency_cycles,7
+ild_top-rev2,bench_max_latency_cycles,12
+ild_top-rev2,bench_workload_excess_cycles,0
+ild_top-rev2,cell_area_um2,3805.58
+ild_top-rev2,core_area_um2,27194.7
+ild_top-rev2,die_area_um2,27737.6
+ild_top-rev2,excepted_endpoints,336
+ild_top-rev2,exceptions,15
+ild_top-rev2,hold_slack_ns,0.011132
+ild_top-rev2,max_delays_ns,1.111
+ild_top-rev2,period_ns,1.111
+ild_top-rev2,power_mw,53.1579
+ild_top-rev2,setup_slack_ns,0.044294
+ild_top-rev2,synth_cells,21596
+ild_top-rev2,timed_endpoints,23556
+ild_top-rev2,wire_length_um,324525
