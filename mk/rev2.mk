@@ -3,6 +3,7 @@
 # make rev2-sources   copies of rtl/ and tb/ with the patches of eco/fetch_bubbles/, and the design file
 #                     that revision 2's sign-off reads
 # make rev2-bench     the project's bench on revision 2: the runs of tb/runs.txt and +test=bubbles
+# make rev2-bench-fails  the same bench on release 1.1's RTL, which +test=bubbles must reject
 
 REV2 ?= $(BUILD)/rev2
 REV2_SOURCES := $(REV2)/sources
@@ -43,7 +44,21 @@ REV2_BENCH = BENCH_RUNS=$(REV2)/runs.txt BENCH_RTL="tests/models/ICGx1_ASAP7_75t
 rev2-bench: rev2-sources
 	$(MAKE) --no-print-directory BENCH_BUILD=$(REV2)/bench $(REV2_BENCH) bench
 
-.PHONY: rev2-sources rev2-bench
+# The patched bench must fail +test=bubbles on release 1.1's RTL, which reads ID 32'h494C_4401 and
+# nothing at 0x08. It is built as sign-off builds it, without the counter preset, which names the new
+# counter's register.
+rev2-bench-fails: rev2-sources
+	@mkdir -p $(REV2)/bench_fails
+	@echo "+test=bubbles" > $(REV2)/bench_fails/runs.txt
+	@if $(MAKE) --no-print-directory BENCH_BUILD=$(REV2)/bench_fails BENCH_RUNS=$(REV2)/bench_fails/runs.txt BENCH_DEFINES= \
+	  BENCH_RTL="tests/models/ICGx1_ASAP7_75t_R.v $(RTL_FILES)" \
+	  BENCH_FILES="$(REV2_SOURCES)/tb/ild_tb_pkg.sv $(REV2_SOURCES)/tb/ild_tb.sv" bench > $(REV2)/bench_fails/make.log 2>&1; \
+	then echo "rev2-bench-fails: +test=bubbles passed on release 1.1's RTL"; exit 1; fi
+	@grep -m 1 'read 494c4401, expected 494c4402' $(REV2)/bench_fails/verilator/test=bubbles.log \
+	  || { echo "rev2-bench-fails: the run did not fail on the ID; see $(REV2)/bench_fails/make.log"; exit 1; }
+	@echo "rev2-bench-fails: +test=bubbles rejects release 1.1's RTL, as it must"
+
+.PHONY: rev2-sources rev2-bench rev2-bench-fails
 
 # make signoff-rev2   revision 2's layout (make eco-rev2, mk/rev2_layout.mk), its views and its whole sign-off
 # make checks-rev2    the project's own checks of the layout (make checks) on revision 2
