@@ -240,18 +240,18 @@
 -           || cycle <= discard_to + 1)
 -      @(negedge clk);
 +    while (items_pending()) @(negedge clk);
-     repeat (4) @(negedge clk);
-   endtask
- 
++    repeat (4) @(negedge clk);
++  endtask
++
 +  // Bounded waits, for cases that stop the decode link on purpose
 +  task automatic wait_items_within(int limit, string when);
 +    longint start;
 +    start = cycle;
 +    while (items_pending() && cycle - start < limit) @(negedge clk);
 +    if (items_pending()) fail($sformatf("%s: fetch items still pending after %0d cycles", when, limit));
-+    repeat (4) @(negedge clk);
-+  endtask
-+
+     repeat (4) @(negedge clk);
+   endtask
+ 
 +  task automatic wait_serial(int target, int limit, string when);
 +    longint start;
 +    start = cycle;
@@ -325,7 +325,7 @@
      preset_counter(COUNTER_MISPREDICTS, 64'hFFFF_FFFF);
      preset_counter(COUNTER_INCOMPLETE, 64'hFFFF_FFFF);
      preset_counter(COUNTER_BACKPRESSURE, 64'hFFFF_FFFE);
-@@ -2667,6 +2788,191 @@
+@@ -2667,6 +2788,201 @@
      check_counters("resets");
    endtask
  
@@ -361,6 +361,12 @@
 +    wait_items_within(2000, "gaps of 1 to 80 cycles");
 +    check_bubbles("gaps of 1 to 80 cycles, idle after");
 +
++    // A read under traffic is only known within its access, so each part ends with a flush, after
++    // which the count stands still and is compared exactly
++    push_flush(1, 1'b0);
++    wait_items_within(100, "gaps of 1 to 80 cycles");
++    check_bubbles("gaps of 1 to 80 cycles, after a flush");
++
 +    // decode stalls, so that fetch_ready falls in some gaps
 +    push_ready(READY_BURSTS, 6);
 +    push_gapped_stream(40, 5);
@@ -370,6 +376,9 @@
 +    push_drain();
 +    for (reads = 0; items.size() != 0 && reads < 40; reads++) check_bubbles("gaps and decode stalls");
 +    wait_items_within(4000, "gaps and decode stalls");
++    push_flush(1, 1'b0);
++    wait_items_within(100, "gaps and decode stalls");
++    check_bubbles("gaps and decode stalls, after a flush");
 +
 +    // A full pipeline with the fetch link idle counts nothing. Blocks go one at a time until the
 +    // spare entry holds one, so that no block is left on offer.
@@ -442,10 +451,11 @@
 +    wait_items_within(100, "writes under traffic");
 +    check_bubbles("after the writes under traffic");
 +
-+    // HOLD is 0 until a counter passes 2^32, so only a preset shows that a read of 0x08 loads it
++    // HOLD is 0 until a counter passes 2^32, so only a preset shows that a read of 0x08 loads it.
++    // The count then carries into bit 32 during the reads after reg_rst_n below.
 +`ifdef ILD_COUNTER_PRESET
 +    @(negedge clk);
-+    preset_counter(COUNTER_BUBBLES, 64'h5A5A_0000_0100);
++    preset_counter(COUNTER_BUBBLES, 64'h5A5A_FFFF_FF80);
 +    register_access(1'b0, counter_address(COUNTER_BACKPRESSURE), '0, 1'b0, data);
 +    check_bubbles("preset above 2^32");
 +`else
@@ -517,7 +527,7 @@
    task automatic init_run();
      void'($value$plusargs("seed=%d", generator_state));
      void'($value$plusargs("crossing_stall=%d", crossing_stall));
-@@ -2726,6 +3032,7 @@
+@@ -2726,6 +3042,7 @@
        "predictor": test_predictor();
        "regs": test_regs();
        "resets": test_resets();
