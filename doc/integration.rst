@@ -314,8 +314,8 @@ reads ID first.
 Views. ``make views`` writes revision 2's hand-off views into ``build/views/rev2``, in the same layout
 as release 1.1's in ``build/views``: the top's GDS with the tile merged, LEF, Liberty at SS, TT and FF,
 netlist, SPEF, the SDC of each mode, the virus activity and the IR maps, with the tile's views beside
-them. The tile's views are those of release 1.1. The SDC files are the same as release 1.1's. The
-LEF is unchanged but for its generation date, since no pin or obstruction moved.
+them. The tile's views are those of release 1.1. The top's LEF and SDC files are the same as release
+1.1's, byte for byte in the release run, since no pin or obstruction moved.
 
 The event logic reads ``fetch_valid`` and ``fetch_ready`` behind their port buffers, so the load at
 these pins is the buffer's as in release 1.1, and ``make view-compare`` times revision 2's top view

@@ -109,8 +109,9 @@ Flat hold, FF                +12.1 ps                   +12.1 ps
 Flat skew, all registers SS  67.2 ps (10,930)           67.2 ps (10,979)
 ===========================  =========================  ===================
 
-The flow's figures are from its final reports (``6_corners.rpt``), the sign-off figures from sign-off
-of run 052 with every check but the tile's level run, and the flat figures from ``make checks-rev2``.
+The flow's figures are from its final reports (``6_corners.rpt``), the sign-off figures from the
+whole sign-off of revision 2 in release 1.2's release run (commit abe5463, excerpt in
+``signoff-rev2.txt``), and the flat figures from ``make checks-rev2`` in that run.
 The worst paths are those of release 1.1 at both corners, so the new logic adds no worse path. The
 project's own checks pass on revision 2: scan shift through all 41 chains (45 to 596 flops), the
 four-state reset check with the new ID, flat timing, SLVT share (10.17% of 102,722 cells), virus
@@ -118,7 +119,12 @@ against workload power (59.0 against 36.2 mW, 1.63 times), the IR maps at 1.25 t
 (tile 0.439%, top 1.910% on VSS) and the survivor proofs.
 
 Sign-off's frozen figures: cells_added 329, cells_moved 0, cells_removed 0, cells_resized 0 and
-nets_rerouted 573, all within the goals of ``signoff/ild_top_rev2.toml``.
+nets_rerouted 573, all within the goals of ``signoff/ild_top_rev2.toml``::
+
+    PASS  frozen       5 of 5 items passed
+    PASS  goals        8 of 8 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS ild_top-rev2: 31 passed; not applicable: antenna, rebuilt, faults
 
 What failed on the way
 ----------------------
@@ -139,7 +145,7 @@ What failed on the way
 * The layout tool's GUI highlighting is not available in batch mode, so the picture is drawn by
   ``scripts/eco_picture.py`` from the DEF.
 
-Sign-off's function group on revision 2 (bench, coverage, mutants, gate-level simulation) passed in
-the same run: 100% of lines and branches, 26 of 30 mutants and 19 of 20 in control logic caught, with
+The whole sign-off of revision 2 gave SIGNOFF PASS under the release bars, its function group
+included: 100% of lines and branches, 26 of 30 mutants and 19 of 20 in control logic caught, with
 the five survivors of release 1.1 (section Verification of the specification). The bench's twelve runs took
 44 s, over the 40 s that sign-off asks for. Release 1.2's figures from the release run are in the README.
