@@ -62,7 +62,7 @@
       "+test=virus",
       "+test=long",
       "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=bubbles",
       "+test=flush",
       "+test=redirect",
       "+test=backpressure",

@@ -130,7 +130,7 @@ scan-shift-fails: check-netlists-tile $(CHECK_MODELS)
 XCHECK = $(CHECKS_OUT)/xcheck
 XCHECK_BENCH = tests/xcheck/ild_xcheck_tb.sv
 # ID that the check reads back after reset
-XCHECK_ID ?= 494C4401
+XCHECK_ID ?= 494C4402
 
 xcheck:
 	@$(check_tools)

@@ -8,37 +8,30 @@ CI_TOP_DEF := $(TOP_RESULTS)/3_place.odb.def
 
 # Cores of the sign-off runs, all of the machine's when empty
 FUNCTION_CORES ?=
-FUNCTION_BASE_CORES ?=
 EARLY_CORES ?=
 
-# Parts of make test side by side. Release 1.1's RTL and bench are frozen and signed off, so its function
-# sign-off runs lock, design and bench alone, and revision 2's runs whole. Revision 2's is the longest and
-# starts first, the layout chain (the tile to its views, then the top's placement) runs beside it, and
-# the other jobs take release 1.1's bench, revision 2's synthesis and its proof, and the short checks.
-# Release 1.1's part is mostly the bench's build, on one thread, so two cores serve it; revision 2's
-# coverage and mutants take six, a layout stage four, and the short checks the rest of 15.
+# Parts of make test side by side. The function sign-off (lock, design, the bench's twelve runs, coverage
+# and the mutants) is the longest and starts first; the layout chain (the tile to its views, then the
+# top's placement) runs beside it, and the other jobs take the short checks. The function sign-off's
+# thread count is fixed when it starts: its bench build runs on one thread, its coverage and mutant runs
+# on FUNCTION_CORES, a layout stage on PNR_THREADS, and the short checks on the rest of 15.
 TEST_JOBS ?= 4
-TEST_SHARES ?= FUNCTION_CORES=6 FUNCTION_BASE_CORES=2 EARLY_CORES=3 PNR_THREADS=4
-TEST_PARTS := function-signoff-rev2 function-signoff early-top check-floorplan check-floorplan-fails place-top \
-  equiv-placed-tile early-tile place-tile equiv-rev2 model-check model-check-fault cases-check unit-decoder \
+TEST_SHARES ?= FUNCTION_CORES=8 EARLY_CORES=2 PNR_THREADS=4
+TEST_PARTS := function-signoff early-top check-floorplan check-floorplan-fails place-top \
+  equiv-placed-tile early-tile place-tile model-check model-check-fault cases-check unit-decoder \
   unit-decoder-fault
 
 test-function: tools-check model-check model-check-fault cases-check unit-decoder unit-decoder-fault \
-  function-signoff function-signoff-rev2 equiv-rev2
+  function-signoff
 
 test: tools-check
 	$(MAKE) --no-print-directory -j $(TEST_JOBS) --keep-going --output-sync=target $(TEST_SHARES) $(TEST_PARTS)
 	@echo "test: every check passed"
 
-# Release 1.1: lock, design and the bench's twelve runs, on the RTL
+# Lock, design, the bench's twelve runs, coverage and the mutants, on the RTL
 function-signoff:
-	signoff run signoff/ild_top.toml --only lock,design,bench $(if $(FUNCTION_BASE_CORES),-j $(FUNCTION_BASE_CORES)) \
+	signoff run signoff/ild_top.toml --only lock,design,bench,coverage,mutants $(if $(FUNCTION_CORES),-j $(FUNCTION_CORES)) \
 	  --out $(CI_SIGNOFF)/function
-
-# Revision 2: lock, design, its twelve runs, coverage and the mutants, on the patched copy of the RTL
-function-signoff-rev2: rev2-sources
-	signoff run signoff/ild_top_rev2.toml --only lock,design,bench,coverage,mutants $(if $(FUNCTION_CORES),-j $(FUNCTION_CORES)) \
-	  --out $(CI_SIGNOFF)/function_rev2
 
 # The placed tile, with scan swapped and stitched, equals its RTL in functional mode
 $(CI_NETLISTS)/ild_tile_placed.v: $(CI_TILE_DEF)
@@ -60,4 +53,4 @@ early-top: $(CI_TOP_DEF)
 $(TILE_RESULTS)/ild_tile_typical.lib: | $(TILE_RESULTS)/ild_tile_slow.lib
 $(TILE_RESULTS)/ild_tile_fast.lib: | $(TILE_RESULTS)/ild_tile_typical.lib
 
-.PHONY: test test-function function-signoff function-signoff-rev2 equiv-placed-tile early-tile early-top
+.PHONY: test test-function function-signoff equiv-placed-tile early-tile early-top

@@ -575,6 +575,8 @@ module ild_top (
     .read_data(core_read_data),
     .predictor_enable(predictor_enable),
     .stream_active(stream_active),
+    .fetch_valid(fetch_valid),
+    .fetch_ready(fetch_ready),
     .pipeline_busy(pipeline_busy),
     .block_sent(block_sent),
     .mispredict(take && mismatch),

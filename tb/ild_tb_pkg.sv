@@ -403,13 +403,13 @@ package ild_tb_pkg;
   localparam logic [5:0] ADDRESS_HOLD = 6'h03;
   localparam logic [5:0] ADDRESS_BLOCKS = 6'h04;
   localparam logic [5:0] ADDRESS_MISPREDICTS = 6'h06;
-  localparam logic [5:0] ADDRESS_LONG = 6'h08;
+  localparam logic [5:0] ADDRESS_BUBBLES = 6'h08;
   localparam logic [5:0] ADDRESS_INCOMPLETE = 6'h0A;
   localparam logic [5:0] ADDRESS_BACKPRESSURE = 6'h0C;
-  localparam logic [31:0] ID_VALUE = 32'h494C_4401;
+  localparam logic [31:0] ID_VALUE = 32'h494C_4402;
   localparam logic [1:0] CONTROL_RESET = 2'b11;
 
-  typedef enum int {COUNTER_BLOCKS, COUNTER_MISPREDICTS, COUNTER_LONG, COUNTER_INCOMPLETE,
+  typedef enum int {COUNTER_BLOCKS, COUNTER_MISPREDICTS, COUNTER_BUBBLES, COUNTER_INCOMPLETE,
                     COUNTER_BACKPRESSURE} counter_t;
 
   function automatic logic [5:0] counter_address(counter_t counter);

@@ -141,8 +141,8 @@ module ild_xcheck_tb;
     fetch_valid <= 1'b0;
   end
 
-  // ID of the revision under test (+id=494C4402 for revision 2)
-  logic [31:0] expected_identity = 32'h494C_4401;
+  // ID of the revision under test (+id=494C4401 for release 1.1)
+  logic [31:0] expected_identity = 32'h494C_4402;
 
   initial void'($value$plusargs("id=%h", expected_identity));
 
