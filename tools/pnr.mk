@@ -6,7 +6,7 @@
 # make final-tile, final-top        filled, extracted and streamed to GDS (the top with the tile's GDS)
 # make views-tile                   LEF and Liberty (slow, typical, fast) of the routed tile for the top
 # make views-top                    the same of the routed top, for the chip
-# make views-release                hand-off views of both levels in build/views/ (make views adds revision 2's)
+# make views-release, make views    hand-off views of both levels in build/views/
 
 LAYPNR ?= $(shell command -v laypnr)
 YOSYS_BIN ?= $(shell command -v yosys)
@@ -18,7 +18,7 @@ export FLOW_HOME
 TILE_PNR := $(abspath $(BUILD)/ild_tile/pnr)
 TOP_PNR := $(abspath $(BUILD)/ild_top/pnr)
 TILE_RESULTS ?= $(TILE_PNR)/results/asap7/ild_tile/base
-# TOP_VARIANT=rev2 points the top's targets at revision 2's database (mk/rev2.mk)
+# TOP_VARIANT points the top's targets at another variant's database, for a trial
 TOP_VARIANT ?= base
 TOP_RESULTS ?= $(TOP_PNR)/results/asap7/ild_top/$(TOP_VARIANT)
 
@@ -36,23 +36,32 @@ TOP_FLOW = $(PNR_FLOW) DESIGN_CONFIG=$(abspath flow/ild_top/config.mk) WORK_HOME
 
 SHARED_HOOKS := flow/outline.tcl flow/pins.tcl
 
+# A stage is redone when the content of a script or setting it reads changes, not its date, since a
+# fresh checkout dates every file anew: each source is a prerequisite through its stamp, a copy that
+# is written only when the content differs.
+STAMPS := $(abspath $(BUILD))/stamps
+stamped = $(addprefix $(STAMPS)/,$(1))
+
+$(STAMPS)/%: % FORCE
+	@mkdir -p $(@D); cmp -s $< $@ || cp $< $@
+
 # Stage chain of one level: $(1) level, $(2) results folder, $(3) flow command,
 # $(4) netlist, $(5) floorplan hooks, $(6) macro hooks, $(7) grid hooks, $(8) extra inputs of the netlist stage
 define pnr_level
-$(2)/1_synth.odb: $(4) $$(wildcard constraints/$(1)*.sdc) $(8)
+$(2)/1_synth.odb: $(4) $$(call stamped,$$(wildcard constraints/$(1)*.sdc)) $(8)
 	mkdir -p $(2)
 	$(3) do-yosys do-1_synth
 
-$(2)/2_1_floorplan.odb: $(2)/1_synth.odb flow/$(1)/config.mk $(SHARED_HOOKS) $(5) flow/scan_swap.tcl
+$(2)/2_1_floorplan.odb: $(2)/1_synth.odb $(call stamped,flow/$(1)/config.mk $(SHARED_HOOKS) $(5) flow/scan_swap.tcl)
 	$(3) do-2_1_floorplan
 
-$(2)/2_2_floorplan_macro.odb: $(2)/2_1_floorplan.odb $(6)
+$(2)/2_2_floorplan_macro.odb: $(2)/2_1_floorplan.odb $(call stamped,$(6))
 	$(3) do-2_2_floorplan_macro
 
-$(2)/2_3_floorplan_tapcell.odb: $(2)/2_2_floorplan_macro.odb flow/taps.tcl
+$(2)/2_3_floorplan_tapcell.odb: $(2)/2_2_floorplan_macro.odb $(call stamped,flow/taps.tcl)
 	$(3) do-2_3_floorplan_tapcell
 
-$(2)/2_4_floorplan_pdn.odb: $(2)/2_3_floorplan_tapcell.odb $(7)
+$(2)/2_4_floorplan_pdn.odb: $(2)/2_3_floorplan_tapcell.odb $(call stamped,$(7))
 	$(3) do-2_4_floorplan_pdn
 
 $(2)/2_floorplan.odb: $(2)/2_4_floorplan_pdn.odb
@@ -64,10 +73,10 @@ $(2)/3_1_place_gp_skip_io.odb: $(2)/2_floorplan.odb
 $(2)/3_2_place_iop.odb: $(2)/3_1_place_gp_skip_io.odb
 	$(3) do-3_2_place_iop
 
-$(2)/3_3_place_gp.odb: $(2)/3_2_place_iop.odb flow/scan_stitch.tcl
+$(2)/3_3_place_gp.odb: $(2)/3_2_place_iop.odb $(call stamped,flow/scan_stitch.tcl)
 	$(3) do-3_3_place_gp
 
-$(2)/3_4_place_resized.odb: $(2)/3_3_place_gp.odb flow/place_repair.tcl
+$(2)/3_4_place_resized.odb: $(2)/3_3_place_gp.odb $(call stamped,flow/place_repair.tcl)
 	$(3) do-3_4_place_resized
 
 $(2)/3_5_place_dp.odb: $(2)/3_4_place_resized.odb
@@ -76,18 +85,18 @@ $(2)/3_5_place_dp.odb: $(2)/3_4_place_resized.odb
 $(2)/3_place.odb: $(2)/3_5_place_dp.odb
 	$(3) do-3_place do-3_place.sdc
 
-$(2)/4_cts.odb: $(2)/3_place.odb flow/clock_tree.tcl flow/post_cts.tcl flow/port_buffers.tcl
+$(2)/4_cts.odb: $(2)/3_place.odb $(call stamped,flow/clock_tree.tcl flow/post_cts.tcl flow/port_buffers.tcl)
 	$(3) do-4_1_cts do-4_cts
 
 $(2)/5_1_grt.odb: $(2)/4_cts.odb
 	$(3) do-5_1_grt
 
-$(2)/5_route.odb: $(2)/5_1_grt.odb tools/eco.tcl
+$(2)/5_route.odb: $(2)/5_1_grt.odb $(call stamped,tools/eco.tcl)
 	$(3) do-5_2_route
 	$(3) run RUN_SCRIPT=$(abspath tools/eco.tcl) RUN_LOG_NAME_STEM=5_2_eco
 	$(3) do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(2)/6_final.odb: $(2)/5_route.odb flow/final_layers.tcl flow/final_corners.tcl $(9)
+$(2)/6_final.odb: $(2)/5_route.odb $(call stamped,flow/final_layers.tcl flow/final_corners.tcl) $(9)
 	$(3) do-finish do-gds
 
 $(2)/6_final.gds $(2)/6_final.v $(2)/6_final.spef $(2)/6_final.sdc: $(2)/6_final.odb
@@ -100,8 +109,8 @@ TOP_VIEW_FILES := $(TOP_RESULTS)/ild_top.lef $(foreach corner,slow typical fast,
 $(eval $(call pnr_level,ild_tile,$(TILE_RESULTS),$(TILE_FLOW),$(TILE_NETLIST) $(TILE_SDC),flow/tile_outline.tcl flow/tile_pins.tcl,,flow/tile_pdn.tcl,,))
 $(eval $(call pnr_level,ild_top,$(TOP_RESULTS),$(TOP_FLOW),$(TOP_NETLIST) $(TOP_SDC),flow/top_outline.tcl flow/top_pins.tcl,flow/top_macros.tcl,flow/top_pdn.tcl,$(TILE_VIEW_FILES),$(TILE_RESULTS)/6_final.gds))
 
-$(TOP_RESULTS)/3_4_place_resized.odb: tools/long_nets.tcl
-$(TOP_RESULTS)/5_1_grt.odb: flow/top_routing.tcl
+$(TOP_RESULTS)/3_4_place_resized.odb: $(call stamped,tools/long_nets.tcl)
+$(TOP_RESULTS)/5_1_grt.odb: $(call stamped,flow/top_routing.tcl)
 
 # Timing views, one corner a session, from the stage's constraints without driving cells: a
 # driving cell on the clock port would be counted into every arc of the model. $(1) level,
@@ -110,7 +119,7 @@ define pnr_views
 $(2)/$(1).views.sdc: $(2)/6_final.sdc
 	sed '/set_driving_cell/d' $$< > $$@
 
-$(2)/$(1)_%.lib: $(2)/6_final.odb $(2)/6_final.spef $(2)/$(1).views.sdc flow/views.tcl flow/views_joined.tcl
+$(2)/$(1)_%.lib: $(2)/6_final.odb $(2)/6_final.spef $(2)/$(1).views.sdc $(call stamped,flow/views.tcl flow/views_joined.tcl)
 	$(3) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$* CORNERS=$$*
 
 $(2)/$(1).lef: $(2)/$(1)_slow.lib
@@ -186,4 +195,6 @@ views-release: $(ild_tile_VIEWS) $(ild_top_VIEWS) $(SDC_VIEWS) ir-maps virus-act
 	@ls $(VIEWS)/activity/ild_top.virus.saif $(VIEWS)/activity/ild_top.virus.vcd 2>/dev/null | grep -q . \
 	  || { echo "views: virus-activity wrote no activity file into $(VIEWS)/activity"; exit 1; }
 
-.PHONY: place-tile place-top cts-tile cts-top grt-tile grt-top route-tile route-top final-tile final-top views-tile views-top views-release
+views: views-release
+
+.PHONY: views place-tile place-top cts-tile cts-top grt-tile grt-top route-tile route-top final-tile final-top views-tile views-top views-release
