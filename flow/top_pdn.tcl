@@ -21,9 +21,10 @@ set m6_offset [expr {fmod($strip_middle - 0.336 - $core_bottom, $m6_pitch)}]
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# The rows reach the grid from their thin M1 and M2 rails only through the via stacks at each M5 pair,
-# and at the tile's 5.4 um pitch the repeater banks in the north strip drew too much through them
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.5
+# M5 carries 0.044 um of metal per um for each net, as 0.312 um straps every 26 rows. Each strap's via
+# stacks from the M2 rails take M4 tracks in its gcell column, so wider straps at a longer pitch leave
+# the band's east-west traffic more columns to cross.
+add_pdn_stripe -grid top -layer M5 -width 0.312 -spacing 0.072 -pitch 7.02 -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
 # M7 at half the tile's pitch carries the bump current along the row at the virus stream's full load
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0

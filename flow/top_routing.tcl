@@ -11,6 +11,9 @@ set_global_routing_layer_adjustment M5 0.25
 set_global_routing_layer_adjustment M6 0.15
 set_global_routing_layer_adjustment M7 0.25
 
+# Clock nets above the leaves on M6 and M7, routed ahead of the signal nets
+set_routing_layers -signal M2-M7 -clock M6-M7
+
 # Hold repair at global routing
 # The global route prices the clock nets by the layers it gave them, and read the band's registers
 # 30 ps later than the routed tree (median at FF, 60 ps at the 90th percentile) and unevenly. Repair

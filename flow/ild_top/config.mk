@@ -46,7 +46,7 @@ export POST_RESIZE_TCL = $(DESIGN_DIR)/../place_repair.tcl
 # band's registers and those inside the tiles.
 export PRE_CTS_TCL = $(DESIGN_DIR)/../clock_tree.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/../post_cts.tcl
 # Hold in ps; 10 as in the tile took 2,400 hold buffers at global routing and overflowed the band
