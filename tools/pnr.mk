@@ -30,9 +30,10 @@ PNR_FLOW = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_
   OPENROAD_EXE=$(LAYPNR) YOSYS_EXE=$(YOSYS_BIN) NUM_CORES=$(PNR_THREADS)
 TILE_FLOW = $(PNR_FLOW) DESIGN_CONFIG=$(abspath flow/ild_tile/config.mk) WORK_HOME=$(TILE_PNR) \
   SYNTH_NETLIST_FILES=$(abspath $(TILE_NETLIST)) $(if $(TILE_SDC),SDC_FILE=$(abspath $(TILE_SDC)))
+# The top's tree is built without timing the data paths (-no_timing), which built a fast way to the tiles
 TOP_FLOW = $(PNR_FLOW) DESIGN_CONFIG=$(abspath flow/ild_top/config.mk) WORK_HOME=$(TOP_PNR) FLOW_VARIANT=$(TOP_VARIANT) \
   SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) $(if $(TOP_SDC),SDC_FILE=$(abspath $(TOP_SDC))) \
-  PRE_RESIZE_TCL=$(abspath tools/long_nets.tcl)
+  PRE_RESIZE_TCL=$(abspath tools/long_nets.tcl) CTS_TOOL_ARGS=-no_timing
 
 SHARED_HOOKS := flow/outline.tcl flow/pins.tcl
 
