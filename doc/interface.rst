@@ -181,7 +181,7 @@ Registers are 32 bits wide at word addresses:
 =========  ==================  ======  ====================================================================
 Address    Name                Access  Content
 =========  ==================  ======  ====================================================================
-0x00       ID                  RO      32'h494C_4402 in revision 2, 32'h494C_4401 in revision 1
+0x00       ID                  RO      32'h494C_4402 in revisions 2 and 3, 32'h494C_4401 in revision 1
 0x01       CONTROL             RW      bit 0 ``counters_enable`` (reset 1), bit 1 ``predictor_enable``
                                        (reset 1), other bits read 0
 0x02       STATUS              RO      bit 0: a stream is active (a block has been taken since the
@@ -191,8 +191,8 @@ Address    Name                Access  Content
                                        last, bits 31:16 read 0
 0x04/0x05  BLOCKS low/high     RO      transfers on the decode link
 0x06/0x07  MISPREDICTS         RO      blocks whose guess was wrong
-0x08/0x09  FETCH_BUBBLES       RO      revision 2: cycles with ``fetch_ready`` = 1, ``fetch_valid`` = 0
-                                       and STATUS bit 0 = 1. Revision 1: unmapped, read 0
+0x08/0x09  FETCH_BUBBLES       RO      cycles with ``fetch_ready`` = 1, ``fetch_valid`` = 0 and
+                                       STATUS bit 0 = 1 (revisions 2 and 3). Revision 1: unmapped, read 0
 0x0A/0x0B  INCOMPLETE          RO      crossing stops finished by the resolver
 0x0C/0x0D  BACKPRESSURE        RO      cycles with ``dec_valid`` = 1 and ``dec_ready`` = 0
 0x0E-0x3F  (unmapped)          RO      read 0
@@ -223,19 +223,23 @@ between them. The pair is then a snapshot of one instant.
 Revisions
 ---------
 
-Revision 2 is the current design. It differs from revision 1 at two registers and nowhere else: the
-ports, the links, the other registers, latency and throughput are the same.
+Revision 3 is the current design. Its ports, links, registers, latency and throughput are those of
+revision 2, and it reads the same ID, because ID names the register map and the map did not change.
+Revision 3 is a new layout of the top, built from RTL that holds revision 2's change, where revision 2
+was that change made on revision 1's routed top. Revision 2 differs from revision 1 at two registers and
+nowhere else.
 
-=========  ======================  ======================================
-Address    Revision 1              Revision 2
-=========  ======================  ======================================
-0x00       ID 32'h494C_4401        ID 32'h494C_4402
-0x08/0x09  unmapped, read 0        FETCH_BUBBLES low/high
-=========  ======================  ======================================
+=========  ======================  ======================================  ==========================
+Address    Revision 1              Revision 2                              Revision 3
+=========  ======================  ======================================  ==========================
+0x00       ID 32'h494C_4401        ID 32'h494C_4402                        as revision 2
+0x08/0x09  unmapped, read 0        FETCH_BUBBLES low/high                  as revision 2
+=========  ======================  ======================================  ==========================
 
-Software tells the revisions apart by ID. In revision 1 the pair 0x08/0x09 was kept free, first for a
-count of instructions longer than the decoders' window, of which a 15-byte window leaves none, so the
-other counters kept their places. In revision 1 a read of 0x08 leaves HOLD as it was.
+Software tells revision 1 from the later ones by ID, and needs no change between revisions 2 and 3. In
+revision 1 the pair 0x08/0x09 was kept free, first for a count of instructions longer than the
+decoders' window, of which a 15-byte window leaves none, so the other counters kept their places.
+In revision 1 a read of 0x08 leaves HOLD as it was.
 
 Resets
 ------
@@ -302,18 +306,18 @@ fetch handshake, as in the Shad-ILD specification (section Latency and throughpu
      - Counters cannot be written, so a write to a counter address is ignored and the increment takes
        place. A write to CONTROL takes effect at the end of the core cycle that performs it, and an
        increment in that cycle follows the old ``counters_enable``.
-     - ``+test=regs``: counter addresses written under traffic, then every count compared. Revision 2:
+     - ``+test=regs``: counter addresses written under traffic, then every count compared. Also
        ``+test=bubbles`` also writes 0x08 and 0x09 under traffic with fetch gaps
    * - Events during a write of ``counters_enable``
      - Events before the rise of ``reg_req`` follow the old value, and events after the rise of
        ``reg_ack`` the new one. Events in between may follow either: the order is free.
      - ``+test=regs``: BLOCKS stopped and started again under traffic lies within these bounds.
-       Revision 2: ``+test=bubbles``, FETCH_BUBBLES stopped and started again under traffic with gaps
+       ``+test=bubbles``: FETCH_BUBBLES stopped and started again under traffic with gaps
    * - Read of a counter in the cycle it increments
      - The read returns the value before the increment, and HOLD gets the upper bits of the same
        value. The increment is not lost. Events while the access is in progress may or may not be
        included: the order is free.
-     - ``+test=carry``: reads against the counts at the request and at the acknowledge. Revision 2:
+     - ``+test=carry``: reads against the counts at the request and at the acknowledge. Also
        ``+test=bubbles``, every FETCH_BUBBLES read against the testbench's count
    * - Carry into bit 32 between the reads of a counter's two words
      - The high word returns HOLD, which the low-word read loaded in the same cycle as its value, so a
@@ -321,11 +325,11 @@ fetch handshake, as in the Shad-ILD specification (section Latency and throughpu
        them. A high word read first returns what the last low-word read left in HOLD, whichever
        counter that was.
      - ``+test=carry``: low then high, high then low, and HOLD, around the carry of BACKPRESSURE and
-       BLOCKS, and in revision 2 of FETCH_BUBBLES
+       BLOCKS, and of FETCH_BUBBLES
    * - ``rst_n`` and a counter event in the same cycle
      - The reset decides: every counter reads 0 after it and counts only events of the cycles that
        begin at or after the first edge at which ``rst_n`` is sampled high.
-     - ``+test=resets`` and ``+test=crossing``: counters read after each reset. Revision 2:
+     - ``+test=resets`` and ``+test=crossing``: counters read after each reset. Also
        ``+test=bubbles``, each reset alone in mid-traffic with an access in the first cycle after it
    * - CONTROL write while traffic runs
      - The marks, ends, predecode and order of every block are unaffected. ``predictor_enable``
@@ -341,7 +345,7 @@ fetch handshake, as in the Shad-ILD specification (section Latency and throughpu
        in the cycle after the flush. The queues discard both. ``dec_valid`` is 0 from the second
        cycle after the flush.
      - ``+test=flush`` and ``+test=random``: the blocks of both cycles, BLOCKS, and ``dec_valid``
-   * - Flush during fetch gaps (revision 2)
+   * - Flush during fetch gaps
      - ``flush`` does not touch FETCH_BUBBLES. STATUS bit 0 falls in cycle t+2 of a flush raised in
        cycle t, so gaps from t+2 until the next transfer are not counted, while gaps up to t+1 are.
      - ``+test=bubbles``: flushes with gaps on both sides, FETCH_BUBBLES read after each
