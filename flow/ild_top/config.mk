@@ -30,6 +30,7 @@ export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/../top_macros.tcl
 export MACRO_PLACE_HALO = 0 0
 export TAPCELL_TCL = $(DESIGN_DIR)/../taps.tcl
 export PDN_TCL = $(DESIGN_DIR)/../top_pdn.tcl
+export POST_PDN_TCL = $(DESIGN_DIR)/../top_pdn_post.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -44,7 +45,9 @@ export POST_RESIZE_TCL = $(DESIGN_DIR)/../place_repair.tcl
 # Clock tree, then setup and hold repair against the budgets of the built tree
 # The tiles' clock pins are sinks with the insertion delay of their views, so one bound covers the
 # band's registers and those inside the tiles.
-export PRE_CTS_TCL = $(DESIGN_DIR)/../clock_tree.tcl
+# The trunk from the clk pin to the eight tile columns is built by script, and the tree step builds the
+# subtrees under it and balances the columns
+export PRE_CTS_TCL = $(DESIGN_DIR)/../clock_trunk.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
