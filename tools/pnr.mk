@@ -47,7 +47,8 @@ $(STAMPS)/%: % FORCE
 	@mkdir -p $(@D); cmp -s $< $@ || cp $< $@
 
 # Stage chain of one level: $(1) level, $(2) results folder, $(3) flow command,
-# $(4) netlist, $(5) floorplan hooks, $(6) macro hooks, $(7) grid hooks, $(8) extra inputs of the netlist stage
+# $(4) netlist, $(5) floorplan hooks, $(6) macro hooks, $(7) grid hooks, $(8) extra inputs of the netlist stage,
+# $(9) extra inputs of the final stage, $(10) clock ECO on the routed database, ahead of the timing ECO
 define pnr_level
 $(2)/1_synth.odb: $(4) $$(call stamped,$$(wildcard constraints/$(1)*.sdc)) $(8)
 	mkdir -p $(2)
@@ -92,8 +93,9 @@ $(2)/4_cts.odb: $(2)/3_place.odb $(call stamped,flow/clock_tree.tcl flow/post_ct
 $(2)/5_1_grt.odb: $(2)/4_cts.odb
 	$(3) do-5_1_grt
 
-$(2)/5_route.odb: $(2)/5_1_grt.odb $(call stamped,tools/eco.tcl)
+$(2)/5_route.odb: $(2)/5_1_grt.odb $(call stamped,tools/eco.tcl $(10))
 	$(3) do-5_2_route
+	$(if $(10),$(3) run RUN_SCRIPT=$(abspath $(10)) RUN_LOG_NAME_STEM=5_2_clock)
 	$(3) run RUN_SCRIPT=$(abspath tools/eco.tcl) RUN_LOG_NAME_STEM=5_2_eco
 	$(3) do-5_3_fillcell do-5_route do-5_route.sdc
 
@@ -108,9 +110,10 @@ TILE_VIEW_FILES := $(TILE_RESULTS)/ild_tile.lef $(foreach corner,slow typical fa
 TOP_VIEW_FILES := $(TOP_RESULTS)/ild_top.lef $(foreach corner,slow typical fast,$(TOP_RESULTS)/ild_top_$(corner).lib)
 
 $(eval $(call pnr_level,ild_tile,$(TILE_RESULTS),$(TILE_FLOW),$(TILE_NETLIST) $(TILE_SDC),flow/tile_outline.tcl flow/tile_pins.tcl,,flow/tile_pdn.tcl,,))
-$(eval $(call pnr_level,ild_top,$(TOP_RESULTS),$(TOP_FLOW),$(TOP_NETLIST) $(TOP_SDC),flow/top_outline.tcl flow/top_pins.tcl,flow/top_macros.tcl,flow/top_pdn.tcl,$(TILE_VIEW_FILES),$(TILE_RESULTS)/6_final.gds))
+$(eval $(call pnr_level,ild_top,$(TOP_RESULTS),$(TOP_FLOW),$(TOP_NETLIST) $(TOP_SDC),flow/top_outline.tcl flow/top_pins.tcl,flow/top_macros.tcl,flow/top_pdn.tcl flow/top_pdn_post.tcl,$(TILE_VIEW_FILES),$(TILE_RESULTS)/6_final.gds,tools/clock_eco.tcl))
 
 $(TOP_RESULTS)/3_4_place_resized.odb: $(call stamped,tools/long_nets.tcl)
+$(TOP_RESULTS)/4_cts.odb: $(call stamped,flow/clock_trunk.tcl)
 $(TOP_RESULTS)/5_1_grt.odb: $(call stamped,flow/top_routing.tcl)
 
 # Timing views, one corner a session, from the stage's constraints without driving cells: a
