@@ -5,12 +5,15 @@
 # make virus-toggles   toggle rates of each tile and the band, virus against workload (not in make checks)
 # make virus-activity  the virus run's activity as SAIF, a hand-off view (make views runs it)
 # make scan-shift-tile, power-tile, ir-maps-tile   the tile's part alone, before the top is laid out
+# make ir-maps-placed  the top's IR maps and via stack currents at placement, with the tile at its final stage
 #
-# The checks read stage CHECK_STAGE of both levels where the layout flow left it, and the top's sign-off
-# report where a whole run has been made. They never start the flow: a missing input stops a check with a
-# message. make -k runs every check past the first that fails.
+# The checks read stage CHECK_STAGE of both levels where the layout flow left it (CHECK_TOP_STAGE gives
+# the top another one), and the top's sign-off report where a whole run has been made. They never start
+# the flow: a missing input stops a check with a message. make -k runs every check past the first that
+# fails.
 
 CHECK_STAGE ?= 6_final
+CHECK_TOP_STAGE ?= $(CHECK_STAGE)
 CHECKS_OUT ?= $(BUILD)/checks
 CHECK_PERIOD_NS ?= 1.111
 FLOW_HOME ?= /opt/orfs/flow
@@ -23,9 +26,9 @@ CHECK_LEFS := $(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavour,L R SL,$(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 CHECK_TOP_LEFS = $(CHECK_LEFS) $(TILE_RESULTS)/ild_tile.lef
 CHECK_TILE_DEF = $(TILE_RESULTS)/$(CHECK_STAGE).odb.def
-CHECK_TOP_DEF = $(TOP_RESULTS)/$(CHECK_STAGE).odb.def
+CHECK_TOP_DEF = $(TOP_RESULTS)/$(CHECK_TOP_STAGE).odb.def
 CHECK_TILE_SPEF ?= $(TILE_RESULTS)/$(CHECK_STAGE).spef
-CHECK_TOP_SPEF ?= $(TOP_RESULTS)/$(CHECK_STAGE).spef
+CHECK_TOP_SPEF ?= $(TOP_RESULTS)/$(CHECK_TOP_STAGE).spef
 CHECK_SIGNOFF_REPORT ?= $(BUILD)/signoff/ild_top/report.json
 CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 CHECK_VOLTS := $(shell sed -n 's/^export TC_VOLTAGE *= *//p' $(ASAP7_PLATFORM)/config.mk)
@@ -46,18 +49,18 @@ expect_failure = status=0; $(1) > $(2) 2>&1 || status=$$?; \
 
 # DEF and netlist of each level
 # A DEF older than its database is written again by the flow's own target, which runs nothing else.
-stage_def = test -f $(1)/$(CHECK_STAGE).odb -o -f $(1)/$(CHECK_STAGE).odb.def \
-    || { echo "$@: $(1)/$(CHECK_STAGE).odb is missing: the layout has not reached $(CHECK_STAGE)"; exit 1; }; \
-  test ! $(1)/$(CHECK_STAGE).odb -nt $(1)/$(CHECK_STAGE).odb.def || $(2) NUM_CORES=$(CHECK_THREADS) $(CHECK_STAGE).odb.def
+stage_def = test -f $(1)/$(3).odb -o -f $(1)/$(3).odb.def \
+    || { echo "$@: $(1)/$(3).odb is missing: the layout has not reached $(3)"; exit 1; }; \
+  test ! $(1)/$(3).odb -nt $(1)/$(3).odb.def || $(2) NUM_CORES=$(CHECK_THREADS) $(3).odb.def
 stage_netlist = mkdir -p $(CHECK_NETLISTS) && NETLIST_LEFS="$(2)" NETLIST_DEF=$(3) NETLIST_FILE=$(CHECK_NETLISTS)/$(1).v \
   openroad -exit -no_splash scripts/def_netlist.tcl > $(CHECK_NETLISTS)/$(1).log 2>&1 \
   || { tail -n 5 $(CHECK_NETLISTS)/$(1).log; exit 1; }
 
 check-defs-tile:
-	@$(call stage_def,$(TILE_RESULTS),$(TILE_FLOW))
+	@$(call stage_def,$(TILE_RESULTS),$(TILE_FLOW),$(CHECK_STAGE))
 
 check-defs-top:
-	@$(call stage_def,$(TOP_RESULTS),$(TOP_FLOW))
+	@$(call stage_def,$(TOP_RESULTS),$(TOP_FLOW),$(CHECK_TOP_STAGE))
 
 check-netlists-tile: check-defs-tile
 	$(call stage_netlist,ild_tile,$(CHECK_LEFS),$(CHECK_TILE_DEF))
@@ -65,6 +68,26 @@ check-netlists-tile: check-defs-tile
 check-netlists-top: check-defs-top
 	@$(call check_need,$(TILE_RESULTS)/ild_tile.lef)
 	$(call stage_netlist,ild_top,$(CHECK_TOP_LEFS),$(CHECK_TOP_DEF))
+
+# Estimated parasitics of a placed top
+# A placement stage has no SPEF of its own, so its wires are estimated from the placement with the
+# platform's layer values. The SPEF is written again on every run, since the databases are no
+# prerequisites here: the checks never start the flow.
+CHECK_TOP_ESTIMATED = $(if $(filter 3_%,$(CHECK_TOP_STAGE)),$(CHECK_TOP_SPEF))
+ESTIMATE_LIBS = $(call corner_libs,TT) $(TILE_RESULTS)/ild_tile_typical.lib
+ESTIMATE_LOG = $(CHECK_NETLISTS)/ild_top.spef.log
+
+ifneq ($(CHECK_TOP_ESTIMATED),)
+$(CHECK_TOP_ESTIMATED): check-defs-top
+	@$(call check_need,$(CHECK_TOP_LEFS) $(CHECK_TOP_DEF) $(ESTIMATE_LIBS))
+	mkdir -p $(CHECK_NETLISTS)
+	rm -f $@
+	SPEF_LEFS="$(CHECK_TOP_LEFS)" SPEF_DEF=$(CHECK_TOP_DEF) SPEF_LIBS="$(ESTIMATE_LIBS)" SPEF_RC=$(ASAP7_PLATFORM)/setRC.tcl \
+	  SPEF_FILE=$@.partial openroad -exit -no_splash scripts/placed_spef.tcl > $(ESTIMATE_LOG) 2>&1 \
+	  || { tail -n 5 $(ESTIMATE_LOG); exit 1; }
+	@grep -q '^\*D_NET' $@.partial || { echo "$@: the estimate holds no net; see $(ESTIMATE_LOG)"; exit 1; }
+	mv $@.partial $@
+endif
 
 # Cell models for simulation
 # Liberty gives the clock gates as a state table, which the reader leaves out, so every drive and
@@ -232,7 +255,7 @@ power-tile: check-netlists-tile $(CHECK_MODELS)
 	@$(call check_need,$(CHECK_TILE_SPEF))
 	@$(call power_level,TILE,,ild_tile,$(CHECK_TILE_SPEF),ild_power_tb/bench/dut/u_tile0,-DPOWER_TILE)
 
-power-top: check-netlists-top $(CHECK_MODELS)
+power-top: check-netlists-top $(CHECK_MODELS) $(CHECK_TOP_ESTIMATED)
 	@$(check_tools)
 	@$(call check_need,$(CHECK_TOP_SPEF) $(TILE_RESULTS)/ild_tile_typical.lib)
 	@$(call power_level,TOP,$(TILE_RESULTS)/ild_tile_typical.lib,ild_top,$(CHECK_TOP_SPEF),ild_power_tb/bench/dut,)
@@ -305,8 +328,9 @@ virus-activity-fails: virus-activity
 IR = $(CHECKS_OUT)/ir
 IR_SCALE := 1.25
 ir_run = mkdir -p $(dir $(IR)/$(1)) && IR_LEFS="$(2)" IR_DEF=$(3) IR_POWER=$(POWER)/virus.$(4).instances IR_BLOCK=ild_tile \
-  IR_BLOCK_POWER=$(5) IR_SCALE=$(7) IR_VOLTS=$(CHECK_VOLTS) IR_SOURCES=$(6) IR_OUT=$(IR)/$(1) \
-  openroad -exit -no_splash scripts/ir_map.tcl > $(IR)/$(1).log 2>&1 || { tail -n 5 $(IR)/$(1).log; exit 1; }
+  IR_BLOCK_POWER=$(5) IR_SCALE=$(7) IR_VOLTS=$(CHECK_VOLTS) IR_SOURCES=$(6) \
+  IR_OUT=$(IR)/$(1)$(if $(IR_CURRENTS), IR_CURRENTS=$(IR_CURRENTS)) openroad -exit -no_splash scripts/ir_map.tcl \
+  > $(IR)/$(1).log 2>&1 || { tail -n 5 $(IR)/$(1).log; exit 1; }
 ir_judge = python3 scripts/ir_map.py --level $(2) --limits signoff/$(1).limits.toml --volts $(CHECK_VOLTS) --scale $(3) \
   $(IR)/$(4).VDD.csv $(IR)/$(4).VSS.csv
 
@@ -330,6 +354,27 @@ ir-maps-top: power-tile power-top
 	@$(call ir_run,ild_top,$(CHECK_TOP_LEFS),$(CHECK_TOP_DEF),TOP,$(POWER)/virus.TILE.instances,signoff/ild_top.toml,$(IR_SCALE))
 	@$(call ir_report,ild_top,top,$(call ir_picture,ild_top,$(CHECK_TOP_DEF),$(CHECK_TOP_LEFS),TOP,--sources signoff/ild_top.toml))
 
+# The placed top, with the current of every via stack from the M2 rails to the M5 straps
+# The limit is the worst stack of release 1.1's placed top at the same load (0.0904 mA, VSS, in the
+# band), measured with release 1.1's netlist and bench. A placed top reads high, since without a tree
+# each clock gate drives its whole net from one spot: release 1.1's routed top gives 0.0507 mA.
+IR_PLACED_STAGE ?= 3_place
+IR_PLACED_OUT = $(BUILD)/checks_placed
+VIA_LIMIT_MA ?= 0.0904
+VIA_CURRENT = python3 scripts/via_current.py --def $(TOP_RESULTS)/$(IR_PLACED_STAGE).odb.def \
+  --tile-lef $(TILE_RESULTS)/ild_tile.lef $(if $(VIA_LIMIT_MA),--limit-ma $(VIA_LIMIT_MA))
+
+# The stacks are reported even where the drop is over its limit, and the current files of an earlier run
+# are removed first, so that a run that stops early cannot be reported from them.
+ir-maps-placed:
+	mkdir -p $(IR_PLACED_OUT)/ir
+	rm -f $(IR_PLACED_OUT)/ir/ild_top.VDD.current.csv $(IR_PLACED_OUT)/ir/ild_top.VSS.current.csv
+	@status=0; $(MAKE) --no-print-directory ir-maps-top CHECK_TOP_STAGE=$(IR_PLACED_STAGE) CHECKS_OUT=$(IR_PLACED_OUT) \
+	  IR_CURRENTS=1 || status=$$?; \
+	$(VIA_CURRENT) $(IR_PLACED_OUT)/ir/ild_top.VDD.current.csv $(IR_PLACED_OUT)/ir/ild_top.VSS.current.csv \
+	  | tee $(IR_PLACED_OUT)/ir/ild_top.vias.txt; vias=$${PIPESTATUS[0]}; \
+	[ $$status -eq 0 ] || { echo "$@: the IR maps of the top at $(IR_PLACED_STAGE) fail"; exit 1; }; exit $$vias
+
 # The tile at ten times that load
 ir-maps-fails: power-tile
 	@$(call ir_run,fails/ild_tile,$(CHECK_LEFS),$(CHECK_TILE_DEF),TILE,,,12.5)
@@ -344,4 +389,4 @@ checks-fails: scan-shift-fails xcheck-fails flat-timing-fails slvt-share-fails p
 .PHONY: checks checks-fails check-defs-tile check-defs-top check-netlists-tile check-netlists-top scan-shift \
   scan-shift-tile scan-shift-top scan-shift-fails xcheck xcheck-fails flat-timing flat-timing-fails slvt-share \
   slvt-share-fails power-tile power-top power-compare power-compare-fails ir-maps ir-maps-tile ir-maps-top ir-maps-fails \
-  view-compare view-compare-fails
+  ir-maps-placed view-compare view-compare-fails

@@ -162,7 +162,11 @@ if {$::env(IR_SOURCES) ne ""} {
   }
 }
 
-# Drop
+# Drop, and with IR_CURRENTS set the current of each wire and via piece
 foreach name $supplies {
-  analyze_power_grid -net $name -voltage_file $::env(IR_OUT).$name.csv
+  if {[info exists ::env(IR_CURRENTS)] && $::env(IR_CURRENTS) ne ""} {
+    analyze_power_grid -net $name -voltage_file $::env(IR_OUT).$name.csv -enable_em -em_outfile $::env(IR_OUT).$name.current.csv
+  } else {
+    analyze_power_grid -net $name -voltage_file $::env(IR_OUT).$name.csv
+  }
 }
