@@ -3,8 +3,8 @@
 # a round kept only if the skew falls
 #
 # Run by the flow's 'run' target; 5_2_route.odb is kept as 5_2_route.unclocked.odb and written again.
-# On the new top it took the tree's own skew at SS from 51.9 to 41.2 ps. The hold margin that it spends
-# is restored by the timing ECO after it.
+# On revision 3's top it took the tree's own skew at SS from 45.8 to 35.7 ps. The hold margin that it
+# spends is restored by the timing ECO after it.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
