@@ -1,7 +1,7 @@
 # make checks          scan shift, four-state start, flat timing, SLVT share, power and IR maps of the layout,
 #                      and the proofs of the surviving mutants
 # make checks-fails    each of them on a broken input, which it must reject
-# make scan-shift, xcheck, flat-timing, slvt-share, power-compare, ir-maps, and each with -fails
+# make scan-shift, xcheck, flat-timing, slvt-share, power-compare, ir-maps, strap-widths, and each with -fails
 # make virus-toggles   toggle rates of each tile and the band, virus against workload (not in make checks)
 # make virus-activity  the virus run's activity as SAIF, a hand-off view (make views runs it)
 # make scan-shift-tile, power-tile, ir-maps-tile   the tile's part alone, before the top is laid out
@@ -375,18 +375,32 @@ ir-maps-placed:
 	  | tee $(IR_PLACED_OUT)/ir/ild_top.vias.txt; vias=$${PIPESTATUS[0]}; \
 	[ $$status -eq 0 ] || { echo "$@: the IR maps of the top at $(IR_PLACED_STAGE) fail"; exit 1; }; exit $$vias
 
+# Widths of the top's straps and non-default rules against the layers' width tables
+STRAPS = $(CHECKS_OUT)/straps
+STRAP_WIDTHS = python3 scripts/strap_widths.py --lef $(firstword $(CHECK_LEFS))
+
+strap-widths: check-defs-top
+	$(STRAP_WIDTHS) --def $(CHECK_TOP_DEF)
+
+# A copy of the top's DEF with its 0.216 um M5 straps drawn 0.24 um wide
+strap-widths-fails: check-defs-top
+	mkdir -p $(STRAPS)
+	sed 's/\(NEW M5\) 216 /\1 240 /' $(CHECK_TOP_DEF) > $(STRAPS)/m5_240.def
+	! cmp -s $(CHECK_TOP_DEF) $(STRAPS)/m5_240.def
+	@$(call expect_failure,$(STRAP_WIDTHS) --def $(STRAPS)/m5_240.def,$(STRAPS)/m5_240.log,^strap widths: FAIL)
+
 # The tile at ten times that load
 ir-maps-fails: power-tile
 	@$(call ir_run,fails/ild_tile,$(CHECK_LEFS),$(CHECK_TILE_DEF),TILE,,,12.5)
 	@$(call expect_failure,$(call ir_judge,ild_tile,tile,$(IR_SCALE),fails/ild_tile),$(IR)/fails/ild_tile.judge.log,^ir map tile: FAIL)
 
-checks: scan-shift xcheck flat-timing slvt-share power-compare ir-maps mutant-proofs view-compare
+checks: scan-shift xcheck flat-timing slvt-share power-compare ir-maps strap-widths mutant-proofs view-compare
 
-checks-fails: scan-shift-fails xcheck-fails flat-timing-fails slvt-share-fails power-compare-fails ir-maps-fails \
+checks-fails: scan-shift-fails xcheck-fails flat-timing-fails slvt-share-fails power-compare-fails ir-maps-fails strap-widths-fails \
   mutant-proofs-fails virus-toggles-fails virus-activity-fails view-compare-fails
 	@echo "checks-fails: every check rejected its broken input"
 
 .PHONY: checks checks-fails check-defs-tile check-defs-top check-netlists-tile check-netlists-top scan-shift \
   scan-shift-tile scan-shift-top scan-shift-fails xcheck xcheck-fails flat-timing flat-timing-fails slvt-share \
   slvt-share-fails power-tile power-top power-compare power-compare-fails ir-maps ir-maps-tile ir-maps-top ir-maps-fails \
-  ir-maps-placed view-compare view-compare-fails
+  ir-maps-placed strap-widths strap-widths-fails view-compare view-compare-fails
