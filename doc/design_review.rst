@@ -310,6 +310,71 @@ it. Figures are in the run record of the ECO.
      - The view comparison of revision 2's top view at every port (``make view-compare`` on
        revision 2)
 
+Findings on revision 3
+----------------------
+
+The plan for revision 3 (Shad-ILD specification, sections Power grid and IR drop, Clock tree and
+Revisions) was reviewed before the grid and trunk scripts were written. Figures are in the run record
+Revision 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR-20
+     - A clock rule of double width on M6 and M7 is 0.064 um, which is not in those layers' width table
+       (0.032, 0.16, 0.288, 0.416, 0.544 um). A piece shorter than 0.64 um, such as a jog or a stub at
+       one of the trunk's buffers, is a width error in the sign-off deck, and 0.064 um of spacing is
+       below the 0.072 um needed beside a wire wider than the minimum.
+     - high
+     - The trunk's nets take minimum width at twice the spacing on every layer, as the tree step's own
+       upper nets do. Where three trunk segments overlap (x = 274.6 to 301.7 um) they take six of the
+       band's 232 M6 tracks.
+     - Sign-off DRC of the routed top; ``make strap-widths`` (every rule width against the tables); the
+       track budget in the plan's section Clock tree
+   * - DR-21
+     - The example band strap of 0.24 um on M5 is not in the layer's width table (0.024, 0.12, 0.216,
+       0.312 um and up). The deck checks that rule only on pieces shorter than 0.48 um, so a long strap
+       passes sign-off while illegal. No legal width keeps the metal at a 5.4 um pitch.
+     - medium
+     - 0.216 um at 4.86 um in the band, the same 0.044 um of metal per um, with 44% fewer strap columns;
+       the strip, channels and ends keep 0.12 um pairs at 2.7 um beside them. 0.312 um at 7.02 um was
+       tried and left the placed top 2.43% of VSS at the wrap register's gate.
+     - ``make strap-widths`` on the routed top; ``make ir-maps-placed`` before any route; IR maps and
+       via stack currents of the routed top in the run record
+   * - DR-22
+     - The lock check needs every locked file to equal the project's copy. Once the lock holds revision
+       2's bench, ``make signoff`` at commits 1b50869 or abe5463 ends in SIGNOFF FAIL on lock, so
+       "signed off under the lock of their day" cannot be run again.
+     - medium
+     - Earlier releases rebuild at their commits and their recorded sign-off stands; the README says
+       that a re-run there now fails the lock check on the bench.
+     - README, section Releases
+   * - DR-23
+     - The eight columns carry unequal clock loads (the predictor's 1,024 flops behind 256 gates, the
+       register port and the counters in the west, the resolver and the wrap register in the east).
+       Subtrees built one by one differ by whole buffer levels of 37 to 79 ps at SS.
+     - medium
+     - Column drivers sized by their sinks, and the tree step left free to add delay on the trunk to the
+       lighter columns. Held trunk nets kept the columns but spread the band's registers over 107.5 ps.
+     - ``make column-latency`` (each column's latency after the tree step and on the routed top), flat
+       skew over all registers (``make flat-timing``)
+   * - DR-24
+     - The plan kept hold buffers near 343, but the only tree of this kind measured, the blind trial,
+       took 507, 124 of them on the fetch inputs into the tiles, placed in the north strip and the
+       congested band.
+     - medium
+     - The tile pins are balanced with each tile's insertion delay against the band, so the tiles'
+       registers lie at or before the reference arrival that the port budgets count from, and the fetch
+       inputs into the tiles need no padding.
+     - ``make hold-buffers`` (by class after the tree step, the global route and the ECOs); global-route
+       overflow and IR maps of the revision 3 top
+
 Departures from the plan
 ------------------------
 

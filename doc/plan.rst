@@ -582,10 +582,11 @@ Level        Grid
 ===========  ====================================================================================
 tile         M1 and M2 rails on every other row boundary (0.54 um pitch), M5 straps 0.12 um wide
              and M6 straps 0.288 um wide at a 5.4 um pitch, supply pins on M6
-top          the same rails, M5 pairs at a 2.7 um pitch and M6 straps where the top has rows (one
-             M6 pair in the middle of the strip), M7 straps 0.544 um wide at a 5.4 um pitch over
-             everything, M8 straps 2.0 um and M9 straps 1.6 um wide at an 8 um pitch, supply pins
-             on M9
+top          the same rails; in the band M5 straps 0.216 um wide at a 4.86 um pitch, in the strip,
+             the channels and the ends the same straps and M5 pairs 0.12 um wide at a 2.7 um pitch;
+             M6 pairs in the middle of the strip and of the band, M7 straps 0.544 um wide at a
+             5.4 um pitch over everything, M8 straps 2.0 um and M9 straps 1.6 um wide at an 8 um
+             pitch, supply pins on M9
 ===========  ====================================================================================
 
 The static IR limit is 3% at 1.25 times the power-virus load. The drop scales with the current, so that
@@ -599,19 +600,50 @@ power checks take both runs over their streams alone. The top's M5, M7 and M8 st
 than the tile's for the repeater banks of the wrap bus in the north strip and for that load (run
 records IR hot spots and Virus activity).
 
+Every strap takes a width from its layer's width table (M5: 0.024, 0.12, 0.216, 0.312 um and up; M6
+and M7: 0.032, 0.16, 0.288, 0.416, 0.544 um). The sign-off deck checks that rule only on short pieces,
+so a long strap of another width would pass while illegal. In the band, the via stacks from the M2 rails
+up to each M5 strap put a pad on an M4 track at every rail, so each strap column takes about two of the
+twelve M4 tracks of its gcell column from the band's east-west traffic. The band therefore carries its
+0.044 um of M5 per um for each net in 0.216 um straps every 18 rows instead of 0.12 um pairs every 10,
+which leaves 44% fewer columns to cross. The strip, the channels and the ends keep the 0.12 um pairs
+beside the wide straps for the repeater banks and the wrap register: with 0.312 um straps at 7.02 um
+everywhere the placed top's drop reached 2.43% of VSS at the wrap register's gate. The narrow pairs are
+a second grid pass, kept out of the band by an M5 obstruction that the grid step removes again.
+
 Clock tree
 ----------
 
-``clk`` enters at the middle of the south edge, so its trunk reaches both ends of the row evenly, and
-each tile's clock pin lies at the middle of the tile's south edge. The tile's own tree is built at tile
-level, and the top's tree balances the eight tile pins, counting each tile's insertion delay, against
-the band's registers. The trees are built from LVT buffers (x4 to x12).
+``clk`` enters at the middle of the south edge, and each tile's clock pin lies at the middle of the
+tile's south edge, so the tiles and the band under them are eight equal columns. The top's trunk is a
+balanced binary tree built by ``flow/clock_trunk.tcl`` before the tree step: a root buffer at the pin,
+two half drivers, four quarter drivers and eight column drivers, all in one row two rows above the
+band's south edge. Each branch point sits midway between its two children, so both see the same wire,
+and each column driver sits under its tile's clock pin. The column drivers are sized by the number of
+sinks under them (x12 over 48 sinks, else x8), the trunk's cells are kept from later repair, and its
+nets take minimum width at twice the spacing on every layer, a rule from the width and spacing tables.
+Clock nets that reach no register or tile pin are routed on M6 and M7, ahead of the signal nets. Where
+the trunk's segments overlap (x = 274.6 to 301.7 um, under tile 5), three wires at twice the spacing
+take six of the band's 232 M6 tracks.
+
+The tree step then builds the tree below the trunk from the tiles' clock pins, with each tile's
+insertion delay from its view, and the band's clock gates and registers, without looking at the data
+paths. The columns do not carry equal loads: the west ones hold the predictor's 1,024 flops behind 256
+gates, the register port and the counters, the east ones the resolver and the wrap register. The tree
+step balances them by adding delay on the trunk's nets to the lighter columns, and it regroups the
+band's sinks among the column drivers as it builds, so that a column driver's subtree is not the band
+under its own tile. With the trunk's nets held as built, the step kept each column's sinks but left the band's
+registers 107.5 ps apart at SS, against 26.7 ps for a tree from the pin alone, so the nets are left
+open to it (run record Revision 3). On the routed top a clock ECO evens the trees out again on extracted wires, ahead of the
+timing ECO. The trees are built from LVT buffers (x4 to x12).
 
 The skew limit is 100 ps over every register of every tile and the band, measured on flat timing at each
 corner. We budget 40 ps inside a tile's own tree and 60 ps for the top tree between the tile pins and
-the band's registers. The port budgets count from the mean clock arrival at the port registers, so the
-registers on port paths must also lie close to that mean. All skew figures are to be measured after
-the clock tree of each level.
+the band's registers, and the project aims at 45 ps over all registers at SS and at the eight tile pins
+within 10 ps of each other. The port budgets count from the mean clock arrival at the port registers
+(the reference arrival), so the registers on port paths must lie close to that mean, and the tiles'
+registers, which take the fetch inputs directly, must not be later than it, or those inputs need hold
+buffers.
 
 Threshold voltages
 ------------------
@@ -620,14 +652,14 @@ Synthesis maps to RVT and LVT cells. SLVT cells are allowed only in repair, wher
 and at most 32% of the cells may be SLVT. After placement, run 008 had 10.0% SLVT cells in the tile and
 11.1% at the top. The share is to be measured again on each routed level.
 
-Revision 2
-----------
+Revisions
+---------
 
-Revision 2 adds FETCH_BUBBLES, a fifth 48-bit event counter at 0x08/0x09, and reads 32'h494C_4402 at ID
-(Shad-ILD interface specification, sections Registers and Revisions). Nothing else changes at the ports,
-and latency and throughput are those of release 1.1. It is built as a functional ECO on the routed top of
-release 1.1, as a change after tape-in of the first revision would be, so the tile and every placed cell
-of the top stay where they are.
+Revision 2 added FETCH_BUBBLES, a fifth 48-bit event counter at 0x08/0x09, and reads 32'h494C_4402 at ID
+(Shad-ILD interface specification, sections Registers and Revisions). Nothing else changed at the ports,
+and latency and throughput are those of release 1.1. It was built as a functional ECO on the routed top
+of release 1.1, with patches to the RTL and testbench and a script that placed and routed the new logic
+beside the register port (run record Revision 2 ECO).
 
 The event is ``fetch_ready && !fetch_valid && stream_active``, taken from the nets behind the port
 buffers of ``fetch_valid`` and ``fetch_ready`` and from the input stage's STATUS bit. It is registered
@@ -637,25 +669,13 @@ same as the other four: a register of 48 flops behind its own ``ild_clock_gate``
 ``!rst_n || (counters_enable && event)``, incremented by one and cleared by ``rst_n``. Its low word
 joins the read multiplexer and HOLD's load at 0x08, and its high word reads HOLD at 0x09.
 
-The change is made in three steps:
-
-* The RTL and testbench changes are patches in ``eco/fetch_bubbles/``, which make applies to copies in
-  the build folder. The copy of the RTL is synthesized, and that netlist is the reference for
-  equivalence. Release 1.1's sources stay as they are and still rebuild its databases.
-* A netlist of the new and changed logic alone, synthesized from a small patch module, gives the cells
-  to add. Its registers take the names that synthesis of the patched RTL gives them.
-* A script on the routed top database of release 1.1 adds those cells in free sites beside the
-  register logic and the fetch inputs that they connect to, rewires the read-data and HOLD inputs,
-  hangs the new clock gate on the leaf that clocks the other counters' gates with a small tree of the
-  base flow's clock buffers below it (48 flop clock pins on the gate alone would give an edge of about
-  330 ps at SS), stitches the new scan flops into the band's chain beside the counters, and routes
-  incrementally. The routed database's timing ECO, fill and GDS follow as in the base flow.
-
-Revision 2 has its own sign-off configuration with the top's limits and a frozen table whose start is
-release 1.1's routed top: ports, pins, pin order, outline and placement are kept, so no start cell moves.
-Sign-off's bench in revision 2 takes ``+test=bubbles`` in place of the second seed of ``+test=random``,
-which keeps the list at twelve. The carry of FETCH_BUBBLES into bit 32 joins ``+test=carry``, since it
-needs the counter preset that only the project's own bench has.
+Revision 3 is the next base layout of ``ild_top``, built from RTL that holds revision 2's change, with
+the same ports, registers and ID, the same pins, pin order and outline, and the tile of release 1.1. It
+lays the band's grid out for its routing (section Power grid and IR drop) and builds the top's clock
+trunk by script (section Clock tree). Sign-off's bench runs are revision 2's, with ``+test=bubbles``
+in place of the second seed of ``+test=random``, which keeps the list at twelve. The carry of
+FETCH_BUBBLES into bit 32 is in ``+test=carry``, since it needs the counter preset that only the
+project's own bench has.
 
 Verification
 ------------
@@ -696,15 +716,15 @@ Run                       Content
                           built only into the project's own bench (``make bench``), not sign-off's
 ``+test=resets``          each reset alone, idle and in mid-handshake, under traffic, with an access
                           in the first cycle after it ends
-``+test=bubbles``         revision 2 only: FETCH_BUBBLES against the testbench's own count under
+``+test=bubbles``         FETCH_BUBBLES against the testbench's own count under
                           traffic with fetch gaps, ``dec_ready`` stalls, flushes and
                           ``counters_enable`` writes, each reset alone in mid-traffic with an access
                           in the first cycle after it, and ID
 ========================  ==========================================================================
 
 Sign-off's bench is limited to twelve runs and takes all of these but ``+test=straight``,
-``+test=carry`` and the third seed of ``+test=random``, which ``make bench`` and ``make mutant-proofs``
-run as well.
+``+test=carry`` and the second and third seeds of ``+test=random``, which ``make bench`` and ``make
+mutant-proofs`` run as well.
 
 The workload run prints ``latency_cycles`` (the longest latency of a block offered without
 backpressure and not behind a misprediction, those behind a crossing stop included; goal 7),
@@ -754,6 +774,6 @@ Mutant  Change                                              Why no output change
                                                             assertion that no stage-5 block has the flag set
 ======  ==================================================  ================================================
 
-Revision 2's draw, on the patched RTL, has these five survivors and no other, with mutant 105
+On the RTL of revisions 2 and 3 the draw has these five survivors and no other, with mutant 105
 numbered 106 since the numbers of the control draw moved by one. The draw takes one mutant of the new
 logic (94, ``stream_active`` held at 1 in the bubble event), which ``+test=flush`` catches.

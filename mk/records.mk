@@ -30,3 +30,25 @@ column-latency:
 	  echo "$(stage), late at SS (ps)"; cat $(RECORDS)/column_latency.$(stage).txt;)
 
 .PHONY: column-latency
+
+# make lef-pins LEF_PINS_OLD=FILE   the top's LEF view against an earlier release's (FILE): outline, supply
+#                                   pins, and every signal pin's shapes and order along its edge
+# make lef-pins-fails LEF_PINS_OLD=FILE   the same against a copy of FILE with one north pin moved
+LEF_PINS_OLD ?=
+LEF_PINS = python3 scripts/lef_pins.py --macro ild_top
+
+lef-pins:
+	@test -n "$(LEF_PINS_OLD)" || { echo "$@: give LEF_PINS_OLD, the earlier release's ild_top.lef"; exit 1; }
+	@$(call check_need,$(LEF_PINS_OLD) $(TOP_RESULTS)/ild_top.lef)
+	mkdir -p $(RECORDS)
+	$(LEF_PINS) $(LEF_PINS_OLD) $(TOP_RESULTS)/ild_top.lef | tee $(RECORDS)/lef_pins.txt; exit $${PIPESTATUS[0]}
+
+lef-pins-fails:
+	@$(call check_need,$(LEF_PINS_OLD))
+	mkdir -p $(RECORDS)/fails
+	awk '/^  PIN / && !done && $$2 !~ /^VDD|^VSS/ {pin = 1} pin && /^ *RECT / && !done {$$2 = $$2 + 0.048; $$4 = $$4 + 0.048; done = 1} {print}' \
+	  $(LEF_PINS_OLD) > $(RECORDS)/fails/moved.lef
+	! cmp -s $(LEF_PINS_OLD) $(RECORDS)/fails/moved.lef
+	@$(call expect_failure,$(LEF_PINS) $(LEF_PINS_OLD) $(RECORDS)/fails/moved.lef,$(RECORDS)/fails/moved.log,^lef pins: FAIL)
+
+.PHONY: lef-pins lef-pins-fails
