@@ -43,8 +43,10 @@ proc trunk_buffer {name master x y} {
   return $inst
 }
 
+# A net takes its driver's name after "clknet_": nets and cells that share a name are one in the SPEF's
+# name map, and sign-off then reads the trunk's nets without their parasitics.
 proc trunk_net {name driver} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] clknet_[string range $name 4 end]]
   $net setSigType CLOCK
   [$driver findITerm Y] connect $net
   return $net
