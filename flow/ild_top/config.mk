@@ -56,9 +56,10 @@ export POST_CTS_TCL = $(DESIGN_DIR)/../post_cts.tcl
 export HOLD_SLACK_MARGIN = 5
 # Setup in ps; flat timing through the tiles' pins is to keep 20 ps as well
 export SETUP_SLACK_MARGIN = 20
-# The routed database's repair aims further: sign-off read the hold of input ports 7 ps below the
-# flow's fast corner, and its typical corner, which the flow does not time, alike
-export ECO_HOLD_MARGIN = 12
+# The routed database's repair aims further: sign-off read the hold of input ports up to 7 ps below the
+# flow's fast corner (scan_in[39] at 7.6 ps where the repair had left 12.0 in revision 3), and its
+# typical corner, which the flow does not time, alike
+export ECO_HOLD_MARGIN = 17
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../top_routing.tcl
