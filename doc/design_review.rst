@@ -299,7 +299,7 @@ it. Figures are in the run record of the ECO.
      - medium
      - The carry case joins ``+test=carry``. Gaps, stalls, flushes, enable writes, resets and ID form
        ``+test=bubbles`` in revision 2's sign-off list.
-     - ``+test=bubbles`` in revision 2's sign-off, ``+test=carry`` in ``make rev2-bench``
+     - ``+test=bubbles`` in sign-off's bench, ``+test=carry`` in ``make bench``
    * - DR-19
      - Connected by net name, the event logic would load the ``fetch_valid`` pin net (the short kept net
        between the pin and its port buffer) from the band, over 40 um away, and sit beyond
@@ -370,8 +370,9 @@ Revision 3.
        congested band.
      - medium
      - The tile pins are balanced with each tile's insertion delay against the band, so the tiles'
-       registers lie at or before the reference arrival that the port budgets count from, and the fetch
-       inputs into the tiles need no padding.
+       registers lie within the band's spread around the reference arrival that the port budgets count
+       from. No fetch input into a tile is padded after the tree step or the global route; the routed
+       ECO, at its 17 ps hold margin, puts one buffer on two of them (800 hold buffers in all).
      - ``make hold-buffers`` (by class after the tree step, the global route and the ECOs); global-route
        overflow and IR maps of the revision 3 top
 

@@ -7,10 +7,10 @@ only ``ild_top``. Its function and ports are given in the Shad-ILD specification
 interface specification. These notes cover what the chip team needs to place, connect, time and power
 it.
 
-Figures name the run they come from (records in runs/). The layouts of release 1.1 are tile and top
-run 051; release 1.0's were tile run 033 and top run 039. Release 1.2 is revision 2 of ``ild_top``, an
-ECO on the routed top of release 1.1 (run 052), and is the current design. What changes for the chip is
-in section Taking revision 2; everything else in these notes holds for both revisions.
+Figures name the run they come from (records in runs/). Release 1.3 is revision 3 of ``ild_top``, top
+run 059 on the tile of release 1.1 (run 051), and is the current design. Release 1.2 was revision 2, an
+ECO on release 1.1's routed top (run 052), and release 1.0's layouts were tile run 033 and top run 039.
+What changes for the chip from revision 2 is in section Taking revision 3.
 
 Views
 -----
@@ -149,43 +149,45 @@ and the block's own tree balances every register behind it, so the chip delivers
 sink. ``reg_clk`` runs the register port at 10 ns and is asynchronous to ``clk``. Both clocks run at
 10 ns in scan shift.
 
-The top's tree drives the eight tiles' clock pins and the band's registers. It balances each tile pin
-plus the tile's own insertion delay against the band, so the tile pins themselves are not aligned:
-tile 2's pin is the earliest and tile 7's the latest. The table gives the arrival (ps) at each tile's
-``clk`` pin after the clock edge at the block's ``clk`` pin, early and late, in functional mode with
-sign-off's constraints, the clock propagated through the tree and the top's parasitics, on the layouts
-of release 1.1 (tile and top run 051, ``make clock-arrivals``). The tiles are timed with their Liberty
+The top's tree drives the eight tiles' clock pins and the band's registers from a trunk that runs
+along the band two rows above the south edge, with a driver under each tile's clock pin. It balances
+each tile pin plus the tile's own insertion delay against the band. The table gives the arrival (ps) at
+each tile's ``clk`` pin after the clock edge at the block's ``clk`` pin, early and late, in functional
+mode with sign-off's constraints, the clock propagated through the tree and the top's parasitics, on the
+layout of release 1.3 (top run 059, ``make clock-arrivals``). The tiles are timed with their Liberty
 views, as the chip's flow times the block.
 
 =====  ========  =======  ========  =======  ========  =======
 Tile   SS early  SS late  TT early  TT late  FF early  FF late
 =====  ========  =======  ========  =======  ========  =======
-0      139.5     158.5    105.6     119.8    86.5      98.1
-1      139.1     158.0    104.7     118.9    85.3      96.8
-2      127.8     144.7    93.6      105.9    74.1      83.8
-3      135.6     153.9    101.8     115.3    82.7      93.7
-4      141.6     160.1    106.4     120.1    86.7      97.8
-5      145.5     164.7    110.7     125.3    91.3      103.3
-6      145.1     164.2    110.4     124.8    90.9      102.8
-7      155.4     176.1    120.2     136.1    100.0     113.3
+0      226.0     255.5    168.4     190.3    135.4     152.8
+1      230.3     261.1    170.4     192.9    136.5     154.3
+2      230.1     260.5    171.9     194.4    138.7     156.8
+3      230.1     260.2    172.8     195.3    140.3     158.4
+4      226.8     255.6    168.2     189.4    134.6     151.5
+5      223.1     251.6    166.8     187.9    134.4     151.3
+6      228.3     257.3    171.4     192.8    138.5     155.6
+7      230.9     260.4    173.2     195.1    140.1     157.6
 =====  ========  =======  ========  =======  ========  =======
 
 Behind the pins, the late arrivals run as below (ps). For the tiles' registers each copy is linked as
 the tile's netlist with its own parasitics, and the spread inside one tile is the widest of the eight
-copies. The band's 4,370 registers are timed with the tiles as their views.
+copies. The band's 4,419 registers are timed with the tiles as their views.
 
 ======  ==================  ==============  =======================
 Corner  Tile pin to its     Spread inside   ``clk`` to the band's
         registers           one tile        registers
 ======  ==================  ==============  =======================
-SS      140.4 to 153.6      9.9             290.3 to 349.3
-TT      101.8 to 113.0      8.0             216.4 to 261.8
-FF      79.8 to 90.2        7.2             169.9 to 212.2
+SS      135.0 to 156.8      10.0            396.4 to 416.4
+TT      96.5 to 114.4       8.0             290.5 to 309.2
+FF      74.5 to 90.4        7.2             230.0 to 248.2
 ======  ==================  ==============  =======================
 
-``make clock-arrivals`` measures these on whatever layout the build holds. Flat timing of run 051 reads
-67.2 ps of skew over all 10,930 registers at SS, 57.1 ps at TT and 51.5 ps at FF, against the 100 ps
-limit (39.3, 29.7 and 25.5 ps in release 1.0, whose tile pins arrived 174.2 to 202.4 ps late at SS).
+``make clock-arrivals`` measures these on whatever layout the build holds. Flat timing of run 059 reads
+25.9 ps of skew over all 10,979 registers at SS, 21.7 ps at TT and 20.4 ps at FF, against the 100 ps
+limit (release 1.1: 67.2, 57.1 and 51.5 ps). The clock reaches the block's registers about 410
+ps after the ``clk`` pin at SS, against about 320 ps in release 1.1, and the port budgets count from the
+mean arrival, so the chip's budgets do not change.
 
 ``rst_n`` (with ``clk``) and ``reg_rst_n`` (with ``reg_clk``) are active low and synchronous. The chip's
 reset controller must assert and release each of them synchronously to its own clock. Either may be
@@ -198,7 +200,7 @@ Scan
 The block has 41 scan chains, each with its own port pair. Every flop is a scan flop. To shift, hold
 ``scan_en`` at 1, release both resets and run both clocks at 10 ns. ``scan_en`` also opens every clock
 gate. In functional mode ``scan_en`` must be 0. Chain lengths are those of ``make scan-shift`` on
-runs 033 and 039.
+the tile's run 051 and the top's run 059.
 
 ================  ===========  =================================  ==========  ======
 Ports             Clock        Chains                             Flops each  Edge
@@ -206,9 +208,9 @@ Ports             Clock        Chains                             Flops each  Ed
 ``[15:0]``        ``clk``      four in each of tiles 0 to 3,      205         west
                                tile k at [4k+3:4k]
 ``[31:16]``       ``clk``      four in each of tiles 4 to 7       205         east
-``[35:32]``       ``clk``      band, west part                    547         west
-``[39:36]``       ``clk``      band, east part                    547 (39:    east
-                                                                  541)
+``[35:32]``       ``clk``      band, west part                    553         west
+``[39:36]``       ``clk``      band, east part                    553 (39:    east
+                                                                  548)
 ``[40]``          ``reg_clk``  the register port's front end      45          west
 ================  ===========  =================================  ==========  ======
 
@@ -290,17 +292,61 @@ Everything is built from a clean checkout with the installed tools:
 
 The tool that each step uses is listed in tools/README.rst.
 
-Taking revision 2
+Taking revision 3
 -----------------
 
-Revision 2 adds the FETCH_BUBBLES counter and reads a new ID. The tile, the ports, the pins, the
-outline, the clocks, the budgets and every cell of release 1.1 stay where they are, so the chip's
-floorplan, pin routing and constraints of release 1.1 carry over unchanged.
+Revision 3 is a new layout of ``ild_top`` with revision 2's function. The ports, the registers and ID
+(32'h494C_4402), the clocks, the budgets and the tile are those of revision 2, so a chip that took
+revision 2 takes revision 3 with no change of software, constraints or floorplan.
 
-Registers. The register map differs at two places (interface specification, section Revisions):
+Pins and outline. The top's pins, their order and the outline are those of releases 1.1 and 1.2.
+``make lef-pins`` compares the top's LEF view with release 1.2's:
+
+======  ====  ===========  =====  =====
+Edge    Pins  Same shapes  Moved  Order
+======  ====  ===========  =====  =====
+north   579   579          0      same
+south   957   957          0      same
+west    120   120          0      same
+east    40    40           0      same
+======  ====  ===========  =====  =====
+
+The outline (440.91 x 62.91 um) and the 55 shapes of each supply pin are the same as well.
+
+Views. ``make views`` writes revision 3's hand-off views into ``build/views``, in the same layout as
+before: the top's GDS with the tile merged, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of
+each mode, the virus activity and the IR maps, with the tile's views beside them. The tile's views are
+those of release 1.1. The top's timing views are new, since the whole top was laid out again: the
+clock now reaches the registers about 90 ps later than in revision 2 at SS, inside the view, and
+``make view-compare`` times the top view against flat timing at every port.
+
+Scan. The chains keep their ports and their clocks. The stitch spreads the band's flops over the
+band's eight chains by place, so the 49 flops that revision 2 added to chain 32 are now shared among
+them, and the longest chain is 553 flops long (revision 2: 596, release 1.1: 547).
+
+=============  ===========  ==========  ==========
+Chains         Release 1.1  Revision 2  Revision 3
+=============  ===========  ==========  ==========
+``[31:0]``     205          205         205
+``[32]``       547          596         553
+``[38:33]``    547          547         553
+``[39]``       541          541         548
+``[40]``       45           45          45
+=============  ===========  ==========  ==========
+
+Power. The grid keeps its M9 straps and supply pins, so the bump connection is unchanged. The band's
+M5 straps are fewer and wider (0.216 um at 4.86 um against 0.12 um pairs at 2.7 um), and the strip,
+channels and ends keep the narrow pairs as well. The drop at 1.25 times the virus load is 1.63% on VDD
+and 1.90% on VSS at the top (run 059), within the top's 2.125%.
+
+Revision 2
+----------
+
+Revision 2 added the FETCH_BUBBLES counter and read a new ID, as an ECO on release 1.1's routed top.
+The register map differs from revision 1 at two places (interface specification, section Revisions):
 
 =========  ======================  ======================================
-Address    Revision 1              Revision 2
+Address    Revision 1              Revisions 2 and 3
 =========  ======================  ======================================
 0x00       ID 32'h494C_4401        ID 32'h494C_4402
 0x08/0x09  unmapped, read 0        FETCH_BUBBLES low/high
@@ -308,27 +354,5 @@ Address    Revision 1              Revision 2
 
 FETCH_BUBBLES counts the core cycles in which ``fetch_ready`` is 1, ``fetch_valid`` is 0 and a stream is
 active (STATUS bit 0). It follows the rules of the other counters: ``counters_enable``, cleared only by
-``rst_n``, and a read of 0x08 loads HOLD with bits 47:32. Software that must run on both revisions
+``rst_n``, and a read of 0x08 loads HOLD with bits 47:32. Software that must run on revision 1 as well
 reads ID first.
-
-Views. ``make views`` writes revision 2's hand-off views into ``build/views/rev2``, in the same layout
-as release 1.1's in ``build/views``: the top's GDS with the tile merged, LEF, Liberty at SS, TT and FF,
-netlist, SPEF, the SDC of each mode, the virus activity and the IR maps, with the tile's views beside
-them. The tile's views are those of release 1.1. The top's LEF and SDC files are the same as release
-1.1's, byte for byte in the release run, since no pin or obstruction moved.
-
-The event logic reads ``fetch_valid`` and ``fetch_ready`` behind their port buffers, so the load at
-these pins is the buffer's as in release 1.1, and ``make view-compare`` times revision 2's top view
-against flat timing at every port.
-
-Scan. The 49 new flops (the event register and the counter) are scan flops in chain 32, after the
-other counters' flops, and the new clock gate opens under ``scan_en`` as the others do. Chain 32 grows
-from 547 to 596 flops. Every other chain keeps its length, and the test program must shift 596 cycles
-to empty the longest chain (release 1.1: 547).
-
-=========  ===========  ==========  ====================================================
-Chain      Release 1.1  Revision 2  Content
-=========  ===========  ==========  ====================================================
-``[32]``   547          596         band, west part, with the counters and FETCH_BUBBLES
-others     unchanged    unchanged   as in the table of section Scan
-=========  ===========  ==========  ====================================================

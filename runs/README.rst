@@ -81,6 +81,13 @@ Run  Level  Stage   WNS     TNS       Hold   Overflow  DRC  Area         Record
 051  tile   signed  +25.7   0         +12.6  0         0    1,091 (58%)  `Release 1.1`_
 051  top    signed  +44.3   0         +11.1  861       0    3,764        `Release 1.1`_
 052  top    signed  +44.3   0         +11.1  \-        0    3,806        `Revision 2 ECO`_
+053  top    grt     \-      \-        \-     203       \-   \-           `Revision 3`_
+054  top    final   +37.2   0         +12.3  101       0    \-           `Revision 3`_
+055  top    grt     \-      \-        \-     178       \-   \-           `Revision 3`_
+056  top    final   +36.9   0         +10.1  98        0    \-           `Revision 3`_
+057  top    final   +36.8   0         +12.2  150       0    \-           `Revision 3`_
+058  top    grt     \-      \-        \-     107, 130  \-   \-           `Revision 3`_
+059  top    final   +36.8   0         +13.1  203       0    \-           `Revision 3`_
 ===  =====  ======  ======  ========  =====  ========  ===  ===========  =================================
 
 Release 1.0 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit a6799d6, which
@@ -102,7 +109,8 @@ From run 010 on the tile has the 15-byte window in every position decoder and no
 (8,390 cells at synthesis). Stage "tree" is after the clock tree and its repairs, "grt" after global
 routing and its repairs, "final" the extracted layout with fill and GDS, and "signed" a whole
 sign-off run, whose own figures then stand in the row. The sign-off reports' check lines are in
-``signoff-tile.txt`` and ``signoff-top.txt``.
+``signoff-tile.txt`` and ``signoff-top.txt``. Runs 054 to 059 give flat timing's setup at SS and hold
+at FF (``make flat-timing``), and run 058 two placements of the clock trunk.
 
 .. _First placement: 001-first-placement.rst
 .. _Setup repair at placement: 002-placement-repair.rst
@@ -120,6 +128,7 @@ sign-off run, whose own figures then stand in the row. The sign-off reports' che
 .. _Crossing resolver: 032-crossing-resolver.rst
 .. _Release 1.1: 040-release-1.1.rst
 .. _Revision 2 ECO: 052-rev2-eco.rst
+.. _Revision 3: 053-revision-3.rst
 .. _Clock skew of release 1.1: skew-cause.rst
 .. _IR hot spots: ir-hot-spots.rst
 .. _Virus activity: virus-activity.rst
