@@ -176,8 +176,9 @@ The routed database's timing ECO aims at 17 ps of hold: at 12 ps, as in release 
 buffers and sign-off then read 7.6 ps at FF on ``scan_in[39]`` into the east band's first scan flop, so
 the margin was raised and the ECO added 275 (flat timing's hold at FF went from +10.9 to +13.1 ps, its
 setup stayed at +36.8 ps). Two of them stand in the strip on fetch inputs into the tiles, and three in
-the channels or ends; the rest stand in the band, and the band's figures above were read before that
-ECO. The fetch inputs into the tiles took no buffer before the ECO.
+the channels or ends; the rest stand in the band. The routed IR drop and via stack currents above were
+read again after that ECO and did not change (1.632% and 1.896%, 0.063 mA). The fetch inputs into the
+tiles took no buffer before the ECO.
 
 What failed on the way
 ----------------------
