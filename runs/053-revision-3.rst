@@ -97,6 +97,11 @@ mA at output lane 5's gate in run 059, against 0.090 mA in release 1.1's placed 
 Overflow after the change
 -------------------------
 
+Release 1.1 (run 051) before, run 059 after:
+
+.. image:: 051-top-congestion.png
+   :width: 100%
+
 .. image:: 059-top-congestion.png
    :width: 100%
 
@@ -107,7 +112,9 @@ routing added 125 chains (202 buffers), 117 of them east of x = 378 um and 103 o
 ``head4`` registers beside the wrap register's fence. That
 repair times the clock by the global route's estimate, which read the band's registers over 102.5 ps
 in run 056 where the routed tree spread them over 43.5 ps. Leaving hold to the ECO on the routed
-database, which repairs it on extracted wires, is the next step and was not run. The target of no
+database, which repairs it on extracted wires, is the next step and was not run. The wrap register's
+fence and the bus's descent into it were not changed: the east end's first route fell from 363 tracks
+in run 051 to 18 with the new grid and tree, and what the stage adds there comes from that hold repair. The target of no
 overflow is missed. The best figure, 3 tracks, came from run 054's grid, which fails the IR drop.
 
 The clock structure
