@@ -201,3 +201,29 @@ What failed on the way
   base settings (runs 055 and 057's global-route logs), so trial databases are read by script only.
 * The trunk rule of 0.16 um at 0.072 um spacing (run 056) and of minimum width (057) gave similar skew,
   and minimum width is the rule the tree step gives its own upper nets.
+
+Sign-off of release 1.3
+-----------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit 45e81c1 rebuilt the tile and run
+059's top, gave SIGNOFF PASS for both under the release bars (tile 28 checks, top 30, the recorded
+figures within 2%), and every one of the project's own checks passed. Sign-off's figures against release
+1.2:
+
+===============================  ===========================  ===========================
+Figure (top)                     Release 1.2 (run 052)        Release 1.3 (run 059)
+===============================  ===========================  ===========================
+setup, hold (worst corner)       +44.3 ps, +11.1 ps           +46.0 ps, +13.4 ps
+static drop at the virus load    1.37%                        1.36%
+clock skew, top's registers      54.3 ps                      26.7 ps
+flat skew, all registers (SS)    67.2 ps                      25.9 ps
+power on the virus run (TT)      53.16 mW                     53.42 mW
+placed cells at the top          26,578                       26,892
+wire length                      324,525 um                   316,528 um
+DRC, router violations           0, 0                         0, 0
+===============================  ===========================  ===========================
+
+The tile's figures are release 1.1's: setup +25.7 ps, hold +12.6 ps, drop 0.32%. Sign-off's own
+survivor proofs were again killed for memory (exit -9), so the five survivors stand as survivors there,
+and ``make mutant-proofs`` proves them. The check lines are in ``signoff-tile.txt`` and
+``signoff-top.txt``.

@@ -87,7 +87,7 @@ Run  Level  Stage   WNS     TNS       Hold   Overflow  DRC  Area         Record
 056  top    final   +36.9   0         +10.1  98        0    \-           `Revision 3`_
 057  top    final   +36.8   0         +12.2  150       0    \-           `Revision 3`_
 058  top    grt     \-      \-        \-     107, 130  \-   \-           `Revision 3`_
-059  top    final   +36.8   0         +13.1  203       0    \-           `Revision 3`_
+059  top    signed  +46.0   0         +13.4  203       0    3,829        `Revision 3`_
 ===  =====  ======  ======  ========  =====  ========  ===  ===========  =================================
 
 Release 1.0 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit a6799d6, which
@@ -109,7 +109,7 @@ From run 010 on the tile has the 15-byte window in every position decoder and no
 (8,390 cells at synthesis). Stage "tree" is after the clock tree and its repairs, "grt" after global
 routing and its repairs, "final" the extracted layout with fill and GDS, and "signed" a whole
 sign-off run, whose own figures then stand in the row. The sign-off reports' check lines are in
-``signoff-tile.txt`` and ``signoff-top.txt``. Runs 054 to 059 give flat timing's setup at SS and hold
+``signoff-tile.txt`` and ``signoff-top.txt``. Runs 054 to 058 give flat timing's setup at SS and hold
 at FF (``make flat-timing``), and run 058 two placements of the clock trunk.
 
 .. _First placement: 001-first-placement.rst
