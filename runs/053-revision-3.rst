@@ -1,5 +1,5 @@
 Revision 3: the band's grid and a designed clock trunk
-=====================================================
+======================================================
 
 Revision 3 is the next base layout of ``ild_top``, built from RTL that holds revision 2's change. The
 tile is release 1.1's, rebuilt by its unchanged scripts. Release 1.1's top (run 051) left two things to
@@ -143,9 +143,9 @@ Clock latency of each tile column, late at SS (ps), band registers by the neares
 column-latency``). After the tree step the clock wires are estimated as M5; ``trunk in`` is the arrival
 at the column driver's input.
 
-====  ========================================  ========================================
-      After the tree step                       Routed (run 059)
-----  ----------------------------------------  ----------------------------------------
+The first three columns are after the tree step, the last three on the routed top of run 059.
+
+====  ========  ================  ============  ========  ================  ============
 Tile  tile pin  band registers    trunk in      tile pin  band registers    trunk in
 ====  ========  ================  ============  ========  ================  ============
 0     283.4     436.2 to 450.7    207.7         255.5     396.4 to 415.8    177.2
