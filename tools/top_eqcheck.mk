@@ -5,7 +5,7 @@
 #                          are listed, so crossings and glitches are left to sign-off.
 # make eqcheck-top-fails   the same netlist against a copy of the RTL whose ID reads 32'h494C_4401
 #                          (release 1.1's), which must be rejected
-# make equiv-top           the same as make eqcheck-top
+# make equiv-top           the same as make eqcheck-top, and make equiv-top-fails as make eqcheck-top-fails
 
 TOP_EQ_NETLIST ?= $(BUILD)/ild_top/synth/ild_top.v
 TOP_EQ_FOLDER = $(realpath $(BUILD))/ild_top/eqcheck
@@ -40,5 +40,6 @@ eqcheck-top-fails: $(TOP_EQ_NETLIST)
 	  else echo "eqcheck-top-fails: not rejected (exit $$status); see $(TOP_EQ_FOLDER)_fails/eqcheck.out"; exit 1; fi
 
 equiv-top: eqcheck-top
+equiv-top-fails: eqcheck-top-fails
 
-.PHONY: eqcheck-top eqcheck-top-fails equiv-top
+.PHONY: eqcheck-top eqcheck-top-fails equiv-top equiv-top-fails
