@@ -54,12 +54,12 @@ lef-pins-fails:
 .PHONY: lef-pins lef-pins-fails
 
 # make clock-picture   the top's clock trunk and tree on the routed top, build/records/clock.png
-CELL_LEFS = $(foreach flavour,L R SL,$(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+RECORD_CELL_LEFS = $(foreach flavour,L R SL,$(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 
 clock-picture: check-defs-top
 	@$(call check_need,$(TILE_RESULTS)/ild_tile.lef)
 	mkdir -p $(RECORDS)
-	python3 scripts/clock_picture.py --def $(CHECK_TOP_DEF) $(addprefix --lef ,$(CELL_LEFS) $(TILE_RESULTS)/ild_tile.lef) \
+	python3 scripts/clock_picture.py --def $(CHECK_TOP_DEF) $(addprefix --lef ,$(RECORD_CELL_LEFS) $(TILE_RESULTS)/ild_tile.lef) \
 	  --png $(RECORDS)/clock.png --scale 3.5 --title "ild_top $(CHECK_TOP_STAGE): clock trunk (red), the tree step's buffers (blue), tile clock pins (black)"
 
 .PHONY: clock-picture
