@@ -18,6 +18,9 @@ namespace eval outline {
   # measured at placement and written back here
   variable tile_growth 1.165
 
+  # Tile core in um, frozen at release 1.1 so that later RTL changes keep the chip's floorplan
+  variable tile_core {45.036 41.850}
+
   # Horizontal wires at the busiest point of the band, and in the north strip (the wrap bus
   # plus the tracks of one strap pair). The band's 600 of the first plan overflowed the global
   # routes by about 1,000 tracks under tiles 1 and 6, with repair and hold buffers in place.

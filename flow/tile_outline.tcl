@@ -1,4 +1,5 @@
-# Tile outline from its expected placed area, shaped so that the top comes out near 7:1
+# Tile outline from its expected placed area, shaped so that the top comes out near 7:1, then the
+# frozen core
 
 source [file join [file dirname [info script]] outline.tcl]
 
@@ -37,6 +38,14 @@ for {set sites $low} {$sites <= $high} {incr sites} {
   }
 }
 lassign $best core_width core_height tile_width tile_height top_width top_height
+puts [format "Tile core from the cell area: %.3f x %.3f um" $core_width $core_height]
+
+# Frozen core
+lassign $outline::tile_core core_width core_height
+set tile_width [expr {$core_width + 2 * $margin}]
+set tile_height [expr {$core_height + 2 * $margin}]
+set top_width [expr {2 * $outline::end_margin + $count * $tile_width + ($count - 1) * $outline::channel_width}]
+set top_height [expr {$tile_height + $top_extra}]
 
 set ::env(DIE_AREA) [list 0 0 $tile_width $tile_height]
 set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
