@@ -113,7 +113,9 @@ Encodings and maps
 ModRM, SIB and displacement
    With mod = 3 nothing follows the ModRM. With mod != 3 and rm = 4 a SIB follows. The displacement is 1
    byte for mod = 1, 4 bytes for mod = 2, and 4 bytes for mod = 0 with rm = 5 (RIP-relative) or with rm
-   = 4 and SIB base = 5. An address size prefix does not change these sizes in 64-bit mode.
+   = 4 and SIB base = 5. An address size prefix does not change these sizes in 64-bit mode. For 0F 20 to
+   0F 23 (MOV to and from control and debug registers) the mod field is ignored, so nothing follows the
+   ModRM.
 
 ModRM presence:
 

@@ -147,6 +147,9 @@ def instruction_shape(byte):
         index += 1
         mod = modrm >> 6
         rm = modrm & 7
+        # MOV to and from control and debug registers ignores mod
+        if not vex and space == 1 and 0x20 <= opcode <= 0x23:
+            mod = 3
         if mod != 3 and rm == 4:
             base = byte(index) & 7
             index += 1

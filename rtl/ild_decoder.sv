@@ -53,6 +53,7 @@ module ild_decoder #(
     logic two_modrm;
     logic two_imm8;
     logic two_rel32;
+    logic two_control_move;
     logic vector_modrm;
     logic vector_imm8;
     logic modrm_sib;
@@ -206,6 +207,13 @@ module ild_decoder #(
       disp32_at[m] = modrm_at[m] && (code[m].modrm_disp32 || (code[m].modrm_sib_disp32 && code[m+1].sib_base5));
     end
 
+    // MOV to and from control and debug registers ignores mod, so nothing follows the ModRM
+    if (code[1].two_control_move) begin
+      sib_at[2] = 1'b0;
+      disp8_at[2] = 1'b0;
+      disp32_at[2] = 1'b0;
+    end
+
     result.need = '0;
     for (int m = 1; m <= 5; m++) begin
       result.need[m] = result.need[m] || (modrm_place[m] && !modrm_at[m]);
@@ -335,6 +343,7 @@ module ild_decoder #(
       byte_class[i].two_modrm = two_byte_modrm(bytes[i]);
       byte_class[i].two_imm8 = two_byte_imm8(bytes[i]);
       byte_class[i].two_rel32 = bytes[i][7:4] == 4'h8;
+      byte_class[i].two_control_move = bytes[i][7:2] == 6'b001000;
 
       byte_class[i].vector_modrm = bytes[i] != 8'h77;
       byte_class[i].vector_imm8 = vector_imm8(bytes[i]);

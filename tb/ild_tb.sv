@@ -264,6 +264,12 @@ module ild_tb;
   int case_mispredicts [int];
   int case_latencies_checked = 0;
 
+  // Directed cases whose marks and predecode are given as literals
+  logic [63:0] case_starts [int];
+  logic [63:0] case_ends [int];
+  logic [255:0] case_predecodes [int];
+  int case_marks_checked = 0;
+
   // Model
 
   function automatic void count_event(counter_t counter, int amount);
@@ -646,6 +652,21 @@ module ild_tb;
         fail($sformatf("case %0d (%s): block %0d sent %0d cycles after its handshake, the specification gives %0d",
                        record.tag, name, record.serial, latency, case_latencies[record.tag]));
       case_latencies_checked++;
+    end
+    if (case_starts.exists(record.tag)) begin
+      if (dec_start !== case_starts[record.tag] || dec_end !== case_ends[record.tag]
+          || dec_predecode !== case_predecodes[record.tag])
+        fail($sformatf("case %0d (%s): block %0d dec_start %h dec_end %h, the case gives %h %h%s", record.tag, name,
+                       record.serial, dec_start, dec_end, case_starts[record.tag], case_ends[record.tag],
+                       note(dec_predecode !== case_predecodes[record.tag],
+                            {", predecode:", byte_differences(case_predecodes[record.tag], dec_predecode, 4)})));
+      if (record.start !== case_starts[record.tag] || record.end_mark !== case_ends[record.tag]
+          || record.predecode !== case_predecodes[record.tag])
+        fail($sformatf("case %0d (%s): the bench model gives dec_start %h dec_end %h, the case %h %h%s", record.tag,
+                       name, record.start, record.end_mark, case_starts[record.tag], case_ends[record.tag],
+                       note(record.predecode !== case_predecodes[record.tag],
+                            {", predecode:", byte_differences(case_predecodes[record.tag], record.predecode, 4)})));
+      case_marks_checked++;
     end
   endfunction
 
@@ -1469,8 +1490,75 @@ module ild_tb;
     check_counters("workload");
   endtask
 
+  // MOV to and from control and debug registers ignores mod, so nothing follows the ModRM. Each form
+  // starts a stream at byte 0 of a block of NOPs and must leave in cycle 7 with these marks.
+  task automatic control_move_blocks();
+    logic [7:0] bytes [$];
+    logic [511:0] data;
+    string name;
+    int tag;
+    int first;
+    first = case_marks_checked;
+    for (int form = 0; form < 5; form++) begin
+      case (form)
+        0: bytes = '{8'h0F, 8'h20, 8'h05, 8'h00, 8'h00, 8'h00, 8'h00};
+        1: bytes = '{8'h0F, 8'h22, 8'h44, 8'h24, 8'h08};
+        2: bytes = '{8'h0F, 8'h21, 8'h80, 8'h48, 8'h89, 8'hC3};
+        3: bytes = '{8'h0F, 8'h23, 8'h04, 8'h25, 8'h11, 8'h22, 8'h33, 8'h44};
+        default: bytes = '{8'h41, 8'h0F, 8'h22, 8'h58, 8'h10};
+      endcase
+      data = {64{8'h90}};
+      name = "";
+      foreach (bytes[k]) begin
+        data[8 * k +: 8] = bytes[k];
+        name = {name, $sformatf("%h ", bytes[k])};
+      end
+      tag = case_tag({name, "and NOPs"}, LATENCY, -1);
+      case (form)
+        // 0F 20 05, ADD at 3 and 5
+        0: begin
+          case_starts[tag] = 64'hFFFF_FFFF_FFFF_FFA9;
+          case_ends[tag] = 64'hFFFF_FFFF_FFFF_FFD4;
+          case_predecodes[tag] = 256'h40_4005;
+        end
+        // 0F 22 44, AND AL, imm8 at 3
+        1: begin
+          case_starts[tag] = 64'hFFFF_FFFF_FFFF_FFE9;
+          case_ends[tag] = 64'hFFFF_FFFF_FFFF_FFF4;
+          case_predecodes[tag] = 256'h5;
+        end
+        // 0F 21 80, REX.W MOV at 3
+        2: begin
+          case_starts[tag] = 64'hFFFF_FFFF_FFFF_FFC9;
+          case_ends[tag] = 64'hFFFF_FFFF_FFFF_FFE4;
+          case_predecodes[tag] = 256'h4005;
+        end
+        // 0F 23 04, AND EAX, imm32 at 3
+        3: begin
+          case_starts[tag] = 64'hFFFF_FFFF_FFFF_FF09;
+          case_ends[tag] = 64'hFFFF_FFFF_FFFF_FF84;
+          case_predecodes[tag] = 256'h5;
+        end
+        // REX 0F 22 58, ADC with ModRM 90 and disp32 at 4
+        default: begin
+          case_starts[tag] = 64'hFFFF_FFFF_FFFF_FC11;
+          case_ends[tag] = 64'hFFFF_FFFF_FFFF_FE08;
+          case_predecodes[tag] = 256'h4_0005;
+        end
+      endcase
+      push_drain();
+      push_tagged(data, 58'h80, 0, 1'b1, tag);
+    end
+    push_drain();
+    wait_items();
+    if (case_marks_checked != first + 5)
+      fail($sformatf("straight: %0d of the 5 MOV to and from control and debug register blocks checked",
+                     case_marks_checked - first));
+  endtask
+
   task automatic test_straight();
     run_stream_file("straight", "tests/cases/workload.hex", "tests/cases/workload.expect", 1'b0);
+    control_move_blocks();
     check_counters("straight");
   endtask
 

@@ -119,6 +119,7 @@ package ild_tb_pkg;
     logic [7:0] opcode;
     logic [7:0] modrm;
     logic [7:0] sib;
+    logic [1:0] mod;
 
     index = 0;
     operand_size = 0;
@@ -206,16 +207,19 @@ package ild_tb_pkg;
       if (need != NEED_READY) return undecided(need);
       modrm = bytes[index];
       index++;
-      if (modrm[7:6] != 2'd3 && modrm[2:0] == 3'd4) begin
+      // MOV to and from control and debug registers ignores mod
+      mod = modrm[7:6];
+      if (!vector && map == 2'd1 && opcode inside {[8'h20:8'h23]}) mod = 2'd3;
+      if (mod != 2'd3 && modrm[2:0] == 3'd4) begin
         need = need_byte(index, valid_count, window);
         if (need != NEED_READY) return undecided(need);
         sib = bytes[index];
         index++;
-        if (modrm[7:6] == 2'd0 && sib[2:0] == 3'd5) displacement = 4;
+        if (mod == 2'd0 && sib[2:0] == 3'd5) displacement = 4;
       end
-      if (modrm[7:6] == 2'd1) displacement = 1;
-      if (modrm[7:6] == 2'd2) displacement = 4;
-      if (modrm[7:6] == 2'd0 && modrm[2:0] == 3'd5) displacement = 4;
+      if (mod == 2'd1) displacement = 1;
+      if (mod == 2'd2) displacement = 4;
+      if (mod == 2'd0 && modrm[2:0] == 3'd5) displacement = 4;
     end
 
     // one-byte map immediates

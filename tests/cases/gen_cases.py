@@ -193,6 +193,29 @@ def prefix_effects(rng):
     return lines
 
 
+# MOV to and from control and debug registers ignores mod, so the bytes that a memory form would take
+# as SIB and displacement start the next instruction
+CONTROL_MOVES = [
+    [0x0F, 0x20, 0x05, 0x00, 0x00, 0x00, 0x00],
+    [0x0F, 0x22, 0x44, 0x24, 0x08],
+    [0x0F, 0x21, 0x80, 0x48, 0x89, 0xC3, 0x90],
+    [0x0F, 0x23, 0x04, 0x25, 0x11, 0x22, 0x33, 0x44],
+    [0x41, 0x0F, 0x22, 0x58, 0x10],
+]
+
+
+def control_moves():
+    lines = [("MOV to and from control and debug registers", None)]
+    for instruction in CONTROL_MOVES:
+        window = instruction + [NOP] * (ild_model.WINDOW - len(instruction))
+        lines.append((window, None))
+        # valid up to the ModRM, and one byte short of it
+        need = ild_model.decode_instruction(window).need
+        lines.append((window, (1 << need) - 1))
+        lines.append((window, (1 << (need - 1)) - 1))
+    return lines
+
+
 def random_prefixes(rng, count):
     prefixes = sorted(ild_model.PREFIXES)
     return [rng.choice(prefixes) for _ in range(count)]
@@ -267,6 +290,7 @@ def write_vectors(path, rng):
     for make in (one_byte_map, escape_maps, vex_evex, prefix_effects, prefix_runs):
         groups += make(rng)
     groups += partial_validity(groups, rng)
+    groups += control_moves()
 
     body = []
     count = 0

@@ -216,6 +216,9 @@ static int instruction_shape(const struct window *window, struct shape *shape)
 		index++;
 		mod = shape->modrm >> 6;
 		rm = shape->modrm & 7;
+		/* MOV to and from control and debug registers ignores mod */
+		if (!shape->vex && shape->map == 1 && shape->opcode >= 0x20 && shape->opcode <= 0x23)
+			mod = 3;
 		if (mod != 3 && rm == 4) {
 			TAKE(sib, index);
 			index++;
