@@ -89,7 +89,9 @@ set_output_delay {*}$register -min 0 [get_ports scan_out[40]]
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
-# The read data and the acknowledge level go back the same way: the data is held still while the
-# acknowledge is raised, so one core period bounds the skew and no hold check applies.
+# The read data and the acknowledge level go back the same way. The data is held still from the
+# acknowledge's rise until the core sees the request level fall, also through a core reset, and the
+# front end takes it only on its synchronized acknowledge, so one core period bounds the skew and no
+# hold check applies.
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

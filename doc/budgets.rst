@@ -33,8 +33,9 @@ functional mode too, where ``scan_en`` is held at 0. In shift mode every other p
 
 The register port crossings (``reg_clk`` to ``clk`` and back) are bounded at 1111 ps with the clock
 latencies ignored, and have no hold check. The request fields are held still from before the request
-level reaches the core until the acknowledge returns, and the read data likewise until the request
-falls, so the bound only keeps their skew well inside the two synchronizer cycles.
+level reaches the core until the acknowledge returns, and the read data from the acknowledge's rise
+until the core sees the request fall, a core reset included, so the bound only keeps their skew well
+inside the two synchronizer cycles.
 
 Tile
 ----

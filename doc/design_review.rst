@@ -51,10 +51,14 @@ Findings of the first review
      - With toggle synchronizers, ``reg_rst_n`` alone after an odd number of accesses made the core see a
        new request, and ``rst_n`` alone replayed the last access.
      - medium
-     - Request and acknowledge cross as levels through ``ild_sync``, each reset by its own domain, and
-       a new request waits for the acknowledge level at 0.
-     - ``+test=resets`` (each reset alone, idle and in mid-handshake, then an access in the first cycle
-       after it), ``+test=regs``
+     - Request and acknowledge cross as levels through ``ild_sync``, and a new request waits for the
+       acknowledge level at 0. The core's request synchronizer and acknowledge run through a core reset,
+       so an access performed before it is acknowledged once with its own data and not performed again,
+       and the front end loads nothing at an edge where ``reg_rst_n`` is low.
+     - ``+test=resets`` (each reset alone, idle and in mid-handshake, a write and a read of CONTROL with
+       ``rst_n`` low for 1 to 14 cycles from every core cycle between the start edge and the
+       acknowledge, ``reg_rst_n`` low at each edge of a read, then an access in the first cycle after
+       each reset), ``+test=regs``
    * - DR-6
      - At ``FAST_LIMIT`` 11 a decoder needs 10 bytes of lookahead but got one neighbour's 8, so a 15-byte
        NOP at byte 31 was decoded as 10 bytes.

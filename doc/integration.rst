@@ -192,6 +192,8 @@ mean arrival, so the chip's budgets do not change.
 ``rst_n`` (with ``clk``) and ``reg_rst_n`` (with ``reg_clk``) are active low and synchronous. The chip's
 reset controller must assert and release each of them synchronously to its own clock. Either may be
 asserted alone, and the outcome at the ports is given in the interface specification, section Resets.
+At power-up both are asserted, and ``rst_n`` is held for at least three ``clk`` cycles after
+``reg_rst_n`` has been sampled low, so that the core sees the register port idle when it leaves reset.
 In shift mode both resets are held released.
 
 Scan

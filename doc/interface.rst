@@ -255,11 +255,11 @@ reset. ``reg_rst_n`` returns the register port's front end to idle.
   ``rst_n`` is sampled low, ``fetch_ready`` and ``dec_valid`` are 0.
 * A register access that the front end has started but the core has not yet performed waits, with
   ``reg_ack`` low, until the core leaves reset. It is then performed once, on the reset state.
-* If the core had performed the access before e but the acknowledge had not yet reached ``reg_ack``, the
-  reset drops the acknowledge level. Either the front end had already caught it, and ``reg_ack`` rises
-  with the data of that access (whose write, if it was one, the reset then undoes), or it had not, and
-  the access is performed once more after the reset and acknowledged with that result. ``reg_ack`` rises
-  once for the access in both cases. Software that writes CONTROL around a core reset reads it back.
+* If the core had performed the access before e but ``reg_ack`` had not yet risen, the core keeps its
+  acknowledge level through the reset until it sees the request level fall. ``reg_ack`` then rises once,
+  with the data of that access, and a write is undone by the reset. Software that writes CONTROL around
+  a core reset reads it back.
+* An access whose ``reg_ack`` has risen is complete, and a core reset does not perform it again.
 * A request raised in the first ``reg_clk`` cycle after the reset ends, or still pending then, is
   performed once and acknowledged as usual.
 

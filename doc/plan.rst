@@ -462,14 +462,19 @@ Clocks and resets
 
 ``clk`` is the core clock (1.111 ns). ``reg_clk`` clocks the register port's front end (10 ns) and is
 asynchronous to ``clk``. The request and acknowledge cross between the two as levels through
-``ild_sync`` (two flops, reset by the receiving domain's reset). The register fields are held still
-from before the request level reaches the core until the acknowledge returns, and the read data while
-the acknowledge is high, so no other signal needs a synchronizer.
+``ild_sync`` (two flops). The register fields are held still from before the request level reaches the
+core until the acknowledge returns, and the read data from the acknowledge's rise until the core sees
+the request level fall, so no other signal needs a synchronizer. The front end's acknowledge
+synchronizer is reset by ``reg_rst_n``. The core's request synchronizer and its acknowledge level have
+no reset, so that an access performed before a core reset keeps its acknowledge through it and is not
+performed again. The acknowledge falls when the request level is seen low, which ``reg_rst_n`` ensures
+at power-up. No access is performed while ``rst_n`` is low.
 
 ``rst_n`` and ``reg_rst_n`` are active low and synchronous to their own clocks, because no ASAP7 scan
 flop has an asynchronous reset. ``rst_n`` clears every valid bit, ``fetch_ready``, the flush register,
 the predictor, the counters, HOLD and CONTROL. Data registers have no reset. ``reg_rst_n`` clears the
-front end's request level, ``reg_ack`` and its acknowledge synchronizer. The behaviour at the ports of
+front end's request level, ``reg_ack`` and its acknowledge synchronizer, and the front end loads neither
+the register fields nor ``reg_rdata`` at an edge where ``reg_rst_n`` is low. The behaviour at the ports of
 each reset alone is given in the Shad-ILD interface specification, section Resets.
 
 In ``func`` mode ``clk`` runs at 1.111 ns and ``reg_clk`` at 10 ns. In ``shift`` mode both run at 10 ns,

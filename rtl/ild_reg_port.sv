@@ -31,8 +31,9 @@ module ild_reg_port (
     .sync_out(acknowledge_seen)
   );
 
-  assign begin_access = reg_req && !request && !reg_ack && !acknowledge_seen;
-  assign end_access = request && acknowledge_seen;
+  // no load of the fields or of the read data at an edge in reset
+  assign begin_access = reg_rst_n && reg_req && !request && !reg_ack && !acknowledge_seen;
+  assign end_access = reg_rst_n && request && acknowledge_seen;
 
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin

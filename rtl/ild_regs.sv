@@ -1,7 +1,7 @@
 // Core side of the register port. The request level from the register clock domain is synchronized
-// here; on its rising edge seen with the acknowledge low, the access is performed once and the
-// acknowledge level rises with the read data held still. The acknowledge falls when the request level
-// is seen low. The five event counters are 48 bits wide, and a low-word read copies bits 47:32 to HOLD.
+// here; seen high with the acknowledge low and the core out of reset, the access is performed once and
+// the acknowledge level rises with the read data held still. The acknowledge falls when the request
+// level is seen low. The five event counters are 48 bits wide, and a low-word read copies bits 47:32 to HOLD.
 module ild_regs (
   input  logic        clk,
   input  logic        rst_n,
@@ -56,20 +56,20 @@ module ild_regs (
   logic [31:0]         read_value;
   logic                read_clk;
 
-  // request level from the register clock domain
+  // Request level from the register clock domain. The synchronizer and the acknowledge run through a
+  // core reset: an access performed before the reset keeps its acknowledge until the request level
+  // falls, so it is not performed a second time and its read data stays still for the front end.
   ild_sync u_request_sync (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .async_in(request),
     .sync_out(request_seen)
   );
 
-  assign perform = request_seen && !acknowledge;
+  assign perform = rst_n && request_seen && !acknowledge;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      acknowledge <= 1'b0;
-    end else if (perform) begin
+    if (perform) begin
       acknowledge <= 1'b1;
     end else if (!request_seen) begin
       acknowledge <= 1'b0;

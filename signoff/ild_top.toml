@@ -61,7 +61,7 @@ reason = "request fields from the reg_* inputs, held from before the request lev
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.read_data*"]
-reason = "read data, held while the acknowledge is high, and taken by the register port only on its synchronized acknowledge"
+reason = "read data, held from the acknowledge's rise until the core sees the request level fall, also through a core reset, and taken by the register port only on its synchronized acknowledge"
 
 # Resets
 # Both resets are synchronous to their own clock and timed as ports, and every register takes them

@@ -865,7 +865,6 @@ module ild_tb;
   // Register port: master and monitor in reg_clk
 
   int register_reset_cycles = 0;
-  int core_reset_register_cycles = 0;
   int reset_quiet_cycles = 100;
   bit register_reset_acted = 1'b0;
   bit ack_seen = 1'b0;
@@ -873,18 +872,55 @@ module ild_tb;
   logic previous_req = 1'b0;
   logic [31:0] previous_rdata = '0;
 
+  // $realtime goes through a variable, because Verilator truncates it to whole nanoseconds when it is
+  // scaled in place
+  function automatic longint now_ps();
+    real now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
+  endfunction
+
+  longint core_edge_ps = 0;
+  longint register_edge_ps = 0;
+
+  // The open access runs from the first edge at which the front end can start it. Its core reset is
+  // the core clock edge, counted from that start, at which rst_n is first sampled low (0 if it already
+  // was), and the first edge after it with rst_n high again. The core cannot perform an access before
+  // its third edge, so a reset by then leaves the access to be performed after it.
+  bit access_open = 1'b0;
+  longint access_start_ps = 0;
+  int access_edges = 0;
+  int access_reset_edge = -1;
+  longint access_reset_end_ps = -1;
+  int edges_after_core_reset = 0;
+  longint acknowledged_start_ps = 0;
+  int acknowledged_reset_edge = -1;
+
+  localparam int EARLIEST_PERFORM = 3;
+
+  bit core_in_reset = 1'b0;
+
+  always @(posedge clk) begin
+    core_edge_ps = now_ps();
+    core_in_reset = rst_n === 1'b0;
+    if (access_open && core_edge_ps > access_start_ps) access_edges++;
+    if (access_open && rst_n === 1'b0 && access_reset_edge < 0) access_reset_edge = access_edges;
+    if (access_open && rst_n === 1'b1 && access_reset_edge >= 0 && access_reset_end_ps < 0)
+      access_reset_end_ps = core_edge_ps;
+  end
+
   always @(posedge reg_clk) begin
+    register_edge_ps = now_ps();
     if (reg_rst_n === 1'b0) register_reset_cycles++;
     else register_reset_cycles = 0;
-    if (rst_n === 1'b0) core_reset_register_cycles++;
-    else core_reset_register_cycles = 0;
-    if (reg_rst_n === 1'b0 || rst_n === 1'b0) begin
+    if (reg_rst_n === 1'b0 || rst_n === 1'b0) control_request_reset = 1'b1;
+    if (reg_rst_n === 1'b0) begin
       reset_quiet_cycles = 0;
       ack_seen = 1'b0;
-      control_request_reset = 1'b1;
     end else begin
       reset_quiet_cycles++;
     end
+    if (access_reset_end_ps >= 0 && register_edge_ps > access_reset_end_ps) edges_after_core_reset++;
     if (register_reset_cycles >= 2) begin
       register_reset_acted = 1'b1;
       assert (reg_ack === 1'b0) else fail($sformatf("%0t: reg_ack high during reg_rst_n", $realtime));
@@ -898,13 +934,25 @@ module ild_tb;
         control_acknowledged = 1'b0;
         control_request_reset = 1'b0;
       end
+      // reg_ack rose at the edge before this one; after a core reset that the access could not have
+      // been performed before, it needs the core out of reset and its acknowledge through both
+      // synchronizers, so it rises no earlier than the third register edge after the reset
       if (reg_ack === 1'b1 && previous_ack === 1'b0) begin
         assert (reg_req === 1'b1) else fail($sformatf("%0t: reg_ack rose with no request", $realtime));
         assert (!ack_seen) else fail($sformatf("%0t: a second reg_ack for one request", $realtime));
-        assert (core_reset_register_cycles < 4)
-          else fail($sformatf("%0t: reg_ack rose while the core was in reset", $realtime));
+        if (access_open && access_reset_edge >= 0 && access_reset_edge <= EARLIEST_PERFORM) begin
+          if (access_reset_end_ps < 0)
+            fail($sformatf("%0t: reg_ack rose while the core was in reset, for an access it could not have performed before rst_n",
+                           $realtime));
+          else if (edges_after_core_reset < 4)
+            fail($sformatf("%0t: reg_ack rose %0d register edges after the core left reset, for an access it could not have performed before rst_n",
+                           $realtime, edges_after_core_reset - 1));
+        end
         ack_seen = 1'b1;
         control_acknowledged = control_pending && !control_request_reset;
+        acknowledged_start_ps = access_start_ps;
+        acknowledged_reset_edge = access_reset_edge;
+        access_open = 1'b0;
       end
       if (reg_ack === 1'b1) assert (!$isunknown(reg_rdata)) else fail($sformatf("%0t: reg_rdata unknown", $realtime));
       if (reg_ack === 1'b1 && previous_ack === 1'b1)
@@ -912,6 +960,17 @@ module ild_tb;
           else fail($sformatf("%0t: reg_rdata changed while reg_ack was high", $realtime));
       if (reg_ack === 1'b0 && previous_ack === 1'b1 && reset_quiet_cycles > 4)
         assert (reg_req === 1'b0) else fail($sformatf("%0t: reg_ack fell before reg_req", $realtime));
+    end
+
+    // the access ends with its acknowledge, a register reset or the request's fall
+    if (reg_rst_n !== 1'b1 || reg_req !== 1'b1) access_open = 1'b0;
+    if (!access_open && reg_rst_n === 1'b1 && reg_req === 1'b1 && reg_ack === 1'b0) begin
+      access_open = 1'b1;
+      access_start_ps = register_edge_ps;
+      access_edges = 0;
+      access_reset_edge = core_in_reset ? 0 : -1;
+      access_reset_end_ps = -1;
+      edges_after_core_reset = 0;
     end
     previous_ack = reg_ack;
     previous_req = reg_req;
@@ -2712,6 +2771,183 @@ module ild_tb;
     check_counters("carry");
   endtask
 
+  // An access driven by hand from a falling edge of reg_clk, so that it starts at the next rising edge.
+  // As with the master thread, reg_req is held for one edge after reg_ack is seen and stays low for one
+  // edge after reg_ack falls. The task returns at a falling edge from which the next access can start
+  // at once.
+  task automatic port_access(input bit write, input logic [5:0] address, input logic [31:0] data,
+                             output logic [31:0] read_data);
+    int waited;
+    reg_req <= 1'b1;
+    reg_write <= write;
+    reg_addr <= address;
+    reg_wdata <= data;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < REGISTER_TIMEOUT);
+    read_data = reg_rdata;
+    if (reg_ack !== 1'b1) begin
+      fail($sformatf("%0t: no reg_ack for the %s of address %h", $realtime,
+                     write ? string'("write") : string'("read"), address));
+      read_data = 'x;
+    end
+    @(negedge reg_clk);
+    reg_req <= 1'b0;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b0 && waited < REGISTER_TIMEOUT);
+    if (reg_ack !== 1'b0) fail($sformatf("%0t: reg_ack stayed high after reg_req fell", $realtime));
+    @(negedge reg_clk);
+  endtask
+
+  // rst_n sampled low at a number of core clock edges in a row, from the given edge after a time on
+  // (1 is the first edge after it). Drives on falling edges of clk.
+  task automatic core_reset_at(input longint after_ps, input int first_edge, input int cycles,
+                               output longint release_ps);
+    int count;
+    longint next_ps;
+    count = 0;
+    do begin
+      @(negedge clk);
+      next_ps = 2 * now_ps() - core_edge_ps;
+      if (next_ps > after_ps) count++;
+    end while (count < first_edge);
+    rst_n <= 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n <= 1'b1;
+    release_ps = now_ps();
+  endtask
+
+  // An access of CONTROL with rst_n sampled low for a number of core cycles from the given core clock
+  // edge after its start edge on, checked against the monitor's view of it
+  task automatic access_across_reset(input bit write, input int first_edge, input int cycles, input string name,
+                                     output logic [31:0] read_data);
+    longint start_ps;
+    longint access_end_ps;
+    longint release_ps;
+    start_ps = 2 * now_ps() - register_edge_ps;
+    fork
+      begin
+        port_access(write, ADDRESS_CONTROL, 32'd2, read_data);
+        access_end_ps = now_ps();
+      end
+      core_reset_at(start_ps, first_edge, cycles, release_ps);
+    join
+    if (acknowledged_start_ps != start_ps || acknowledged_reset_edge != first_edge || release_ps > access_end_ps) begin
+      fail({"resets: case not built: ", name});
+      @(negedge reg_clk);
+    end
+  endtask
+
+  // rst_n low for 1 to 14 core cycles, from each core clock edge after the start edge of a read or a
+  // write of CONTROL up to the acknowledge's edge (27 edges with the nominal clocks). The read finds
+  // CONTROL at 1 and the write is of 2, against the reset value 3, so the outcome tells whether the core
+  // performed the access before the reset. It cannot have when rst_n is first sampled low at one of the
+  // first three core edges, and it must have when that is the fifth or a later one. The fourth allows
+  // either, as one cycle of slack for the request synchronizer.
+  localparam int ACCESS_EDGES = 27;
+  localparam int LONGEST_CORE_RESET = 14;
+
+  task automatic resets_in_access();
+    logic [31:0] data;
+    logic [31:0] before_value;
+    logic [31:0] after_value;
+    bit may_before;
+    bit may_after;
+    string name;
+    int performed_before;
+    int performed_after;
+    performed_before = 0;
+    performed_after = 0;
+    @(negedge reg_clk);
+    for (int first_edge = 1; first_edge <= ACCESS_EDGES; first_edge++) begin
+      may_after = first_edge <= EARLIEST_PERFORM + 1;
+      may_before = first_edge > EARLIEST_PERFORM;
+      for (int cycles = 1; cycles <= LONGEST_CORE_RESET; cycles++) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          bit write;
+          write = kind == 1;
+          name = $sformatf("%s of CONTROL with rst_n low from core edge %0d of the access for %0d cycles",
+                           write ? string'("write") : string'("read"), first_edge, cycles);
+
+          // The write comes straight after the read's reset, with CONTROL at 3. It leaves 3 when the reset
+          // undid it and 2 when the core performed it after the reset, whatever CONTROL held before.
+          if (write) begin
+            access_across_reset(1'b1, first_edge, cycles, name, data);
+            port_access(1'b0, ADDRESS_CONTROL, '0, data);
+            before_value = 32'd3;
+            after_value = 32'd2;
+          end else begin
+            port_access(1'b1, ADDRESS_CONTROL, 32'd1, data);
+            set_control(2'd1);
+            access_across_reset(1'b0, first_edge, cycles, name, data);
+            before_value = 32'd1;
+            after_value = 32'd3;
+          end
+          if (may_before && data === before_value) performed_before++;
+          else if (may_after && data === after_value) performed_after++;
+          else
+            fail($sformatf("resets: %s: %s %h, expected %s", name, write ? string'("CONTROL then read") : string'("read"),
+                           data, (may_before && may_after) ? $sformatf("%h or %h", before_value, after_value)
+                           : $sformatf("%h (access performed %s the reset)", may_before ? before_value : after_value,
+                                       may_before ? string'("before") : string'("after"))));
+          set_control(write ? data[1:0] : 2'd3);
+        end
+      end
+    end
+    $display("resets: %0d accesses with rst_n in them, %0d performed before the reset, %0d after it",
+             2 * ACCESS_EDGES * LONGEST_CORE_RESET, performed_before, performed_after);
+  endtask
+
+  // reg_rst_n sampled low at one edge of a read of CONTROL, from its start edge to its acknowledge's,
+  // with the request held through the reset so that it starts a new access. reg_rdata keeps the ID
+  // read before it until that new access is acknowledged.
+  task automatic register_reset_in_read();
+    logic [31:0] data;
+    int edges;
+    bit changed;
+    @(negedge reg_clk);
+    port_access(1'b1, ADDRESS_CONTROL, 32'd1, data);
+    set_control(2'd1);
+    for (int offset = 0; offset < 4; offset++) begin
+      port_access(1'b0, ADDRESS_ID, '0, data);
+      if (data !== ID_VALUE) fail($sformatf("resets: ID read %h before reg_rst_n", data));
+      repeat (4) @(negedge reg_clk);
+      reg_req <= 1'b1;
+      reg_write <= 1'b0;
+      reg_addr <= ADDRESS_CONTROL;
+      edges = 0;
+      changed = 1'b0;
+      forever begin
+        if (edges == offset) reg_rst_n <= 1'b0;
+        if (edges == offset + 1) reg_rst_n <= 1'b1;
+        @(negedge reg_clk);
+        if (edges == offset && reg_ack !== 1'b0)
+          fail($sformatf("resets: reg_ack high after reg_rst_n at edge %0d of a read", offset));
+        if (reg_ack === 1'b1 || edges > REGISTER_TIMEOUT) break;
+        if (reg_rdata !== ID_VALUE && !changed) begin
+          fail($sformatf("resets: reg_rst_n at edge %0d of a read of CONTROL: reg_rdata is %h after edge %0d with reg_ack low, expected %h",
+                         offset, reg_rdata, edges, ID_VALUE));
+          changed = 1'b1;
+        end
+        edges++;
+      end
+      if (reg_ack !== 1'b1)
+        fail($sformatf("resets: no reg_ack for a read held through reg_rst_n at edge %0d", offset));
+      else if (reg_rdata !== {30'd0, control})
+        fail($sformatf("resets: a read of CONTROL held through reg_rst_n at edge %0d returned %h, expected %h", offset,
+                       reg_rdata, {30'd0, control}));
+      @(negedge reg_clk);
+      reg_req <= 1'b0;
+      do @(negedge reg_clk); while (reg_ack !== 1'b0);
+      @(negedge reg_clk);
+    end
+  endtask
+
   // Register reset: the master is reset with the port, so it drops its request
   task automatic register_reset_pulse(int cycles);
     @(negedge reg_clk);
@@ -2873,6 +3109,9 @@ module ild_tb;
         traffic_stop = 1'b1;
       end
     join
+    resets_in_access();
+    register_reset_in_read();
+    register_check(ADDRESS_CONTROL, {30'd0, control}, "CONTROL after the resets in accesses");
     check_counters("resets");
   endtask
 
