@@ -65,14 +65,10 @@ Tile pins                                         Dir  Derivation               
 ================================================  ===  =========================  =====
 ``fetch_data``                                    in   500 + N                    600
 ``load_*``, ``a_from_spare``                      in   B                          700
-``la_in[63:0]``, ``la_valid_in[7:0]``,            in   X + c                      190
-``np_in[103:0]``
-``la_in[111:64]``, ``la_valid_in[13:8]``,         in   X + c + F + c              320
-``np_in[181:104]``
-``la_out[63:0]``, ``la_valid_out[7:0]``,          out  1078 - X                   898
-``np_out[103:0]``
-``la_out[111:64]``, ``la_valid_out[13:8]``,       out  1078 - (X + c + F)         768
-``np_out[181:104]``
+``la_in[63:0]``, ``la_valid_in[7:0]``             in   X + c                      190
+``la_in[111:64]``, ``la_valid_in[13:8]``          in   X + c + F + c              320
+``la_out[63:0]``, ``la_valid_out[7:0]``           out  1078 - X                   898
+``la_out[111:64]``, ``la_valid_out[13:8]``        out  1078 - (X + c + F)         768
 ``res4_*``, ``res5_*``, ``res6_*``                out  1078 - X                   898
 ``scan_in``, ``scan_out``                         any  half of the period         556
 ================================================  ===  =========================  =====
@@ -88,4 +84,4 @@ for the prefix run) takes them at 320 ps, where its own bytes come from register
 tile's synthesis is timed against these budgets, so the sizing runs show their cost.
 
 Tile 7's ``la_in`` comes from the wrap register at the east end of the band, which is placed next to the
-tile, so the same 190 and 320 ps hold there. Its ``np_in`` is tied off.
+tile, so the same 190 and 320 ps hold there.

@@ -55,7 +55,7 @@ Port                  Dir   Clock        Meaning
 ``reg_addr[5:0]``     in    ``reg_clk``  word address
 ``reg_wdata[31:0]``   in    ``reg_clk``  write data
 ``reg_ack``           out   ``reg_clk``  access done (level)
-``reg_rdata[31:0]``   out   ``reg_clk``  read data, valid while ``reg_ack`` is high
+``reg_rdata[31:0]``   out   ``reg_clk``  read data, valid while ``reg_ack`` is high. After a write its value is free
 ``scan_en``           in                 scan enable, 0 in functional mode
 ``scan_in[40:0]``     in                 scan chain inputs
 ``scan_out[40:0]``    out                scan chain outputs
@@ -165,13 +165,15 @@ Register port
 The register port is a four-phase handshake on levels, in the ``reg_clk`` domain:
 
 1. The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable.
-2. The block performs the access in the core domain and raises ``reg_ack``. ``reg_rdata`` is valid and
-   stable from then on, until the next access raises ``reg_ack``.
+2. The block performs the access in the core domain and raises ``reg_ack``. After a read ``reg_rdata``
+   is valid and stable from then on, until the next access raises ``reg_ack``.
 3. The master drops ``reg_req``.
 4. The block drops ``reg_ack`` at the next ``reg_clk`` edge. A new request may then be raised.
 
 The master must hold ``reg_write``, ``reg_addr`` and ``reg_wdata`` still from the rise of ``reg_req``
-until it sees ``reg_ack``, and must not drop ``reg_req`` before that. The block starts an access only
+until it sees ``reg_ack``, and must not drop ``reg_req`` before that. The fields of an access that
+``reg_rst_n`` cuts need be held only until the reset, since the core performs it with the fields of the
+edge that started it. The block starts an access only
 when ``reg_ack`` is low and it has seen the core's acknowledge level fall from the previous access, so a
 request raised early simply waits. With the nominal clocks ``reg_ack`` rises three ``reg_clk`` cycles
 after the edge that starts the access, but the master must wait for it rather than count.
@@ -272,6 +274,8 @@ reset. ``reg_rst_n`` returns the register port's front end to idle.
   least one ``reg_clk`` period, which is long enough for the core to see it, and the core drops its
   acknowledge when it sees the level fall.
 * An access whose request the front end had not yet raised is not performed.
+* If ``rst_n`` is asserted as well, the cut access is performed once after the core reset or not at all:
+  the outcome is free.
 * A ``reg_req`` that is high at the first edge at which ``reg_rst_n`` is sampled high starts a new access
   at that edge. A master that keeps its request through the reset therefore has the access performed a
   second time, and this time acknowledged. A request raised in the first cycle after the reset is

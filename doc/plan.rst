@@ -171,7 +171,7 @@ Deciding bytes and INCOMPLETE
 Predecode
    Four bits, ``{relative_branch, modrm_present, map[1:0]}``, where map 0 is the one-byte map and 1, 2 and
    3 are 0F, 0F38 and 0F3A (VEX and EVEX give their own map). ``relative_branch`` is set for 70-7F, E0-E3,
-   E8, E9, EB, 0F 80-8F and C7 F8 (XBEGIN). The predecode is 0 for INCOMPLETE and over-long results.
+   E8, E9, EB, 0F 80-8F and C7 F8 (XBEGIN), in their legacy forms only, never VEX or EVEX. The predecode is 0 for INCOMPLETE and over-long results.
 
 Examples:
 
@@ -382,9 +382,9 @@ block in the cycle in which it arises:
 
 The resolver never stalls the pipeline.
 
-``dec_ready`` drives the output register's load enable straight from its pin. A block taken in a cycle
-with ``dec_ready`` low goes into the one-entry skid, and the skid's full bit stalls the pipeline from
-the next cycle. One entry is enough because that stall also holds stage 6, so at most one block is in
+The output register loads in every cycle in which ``dec_ready`` is high or ``dec_valid`` is low. A block
+goes into the one-entry skid only when it arrives while ``dec_valid`` is 1 and ``dec_ready`` is 0, and
+the skid's full bit stalls the pipeline from the next cycle. One entry is enough because that stall also holds stage 6, so at most one block is in
 flight when ``dec_ready`` falls.
 
 On the fetch side ``fetch_ready`` is a register. The block handshaken in the first cycle of a stall,

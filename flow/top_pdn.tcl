@@ -27,7 +27,7 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 # 0.103 mA, against 0.090 mA in release 1.1's placed top.
 add_pdn_stripe -grid top -layer M5 -width 0.216 -spacing 0.072 -pitch 4.86 -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
-# M7 at half the tile's pitch carries the bump current along the row at the virus stream's full load
+# M7 at the tile's 5.4 um strap pitch carries the bump current along the row at the virus stream's full load
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
 # M8 carries no signals, so its straps take the layer's widest metal. The M9 straps stay as they are,
 # since the bump feed points in the sign-off configuration lie on them.

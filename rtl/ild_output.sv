@@ -1,7 +1,7 @@
 // Output stage under the tiles. Stage 6 turns the block's start marks into end marks and predecode
-// fields, and loads them into the output register or, while the decode link is not ready, into the
-// one-entry skid buffer. dec_ready drives these load enables directly, and the pipeline stalls on the
-// skid's full bit, a register, never on the pin. The last instruction of a block that crosses into the
+// fields, and loads them into the output register or, while a block is held on the link and dec_ready is
+// low, into the one-entry skid buffer. The output register loads whenever dec_ready is high or
+// dec_valid is 0, and the pipeline stalls on the skid's full bit, a register, never on the pin. The last instruction of a block that crosses into the
 // next block loses its predecode here, which then goes out with the next block at its end byte. After a
 // crossing stop the resolver's own register gives that predecode instead.
 module ild_output (
