@@ -7,10 +7,12 @@ only ``ild_top``. Its function and ports are given in the Shad-ILD specification
 interface specification. These notes cover what the chip team needs to place, connect, time and power
 it.
 
-Figures name the run they come from (records in runs/). Release 1.3 is revision 3 of ``ild_top``, top
-run 059 on the tile of release 1.1 (run 051), and is the current design. Release 1.2 was revision 2, an
-ECO on release 1.1's routed top (run 052), and release 1.0's layouts were tile run 033 and top run 039.
-What changes for the chip from revision 2 is in section Taking revision 3.
+Figures name the run they come from (records in runs/). Release 1.4 is revision 3 of ``ild_top`` with
+three function repairs, tile and top run 061, and is the current design. Release 1.3 was revision 3 as
+first laid out (top run 059 on release 1.1's tile, run 051), release 1.2 was revision 2, an ECO on
+release 1.1's routed top (run 052), and release 1.0's layouts were tile run 033 and top run 039. What
+changes for the chip from revision 2 is in section Taking revision 3, and from release 1.3 in section
+Taking release 1.4.
 
 Views
 -----
@@ -72,15 +74,16 @@ Two measures keep the views true:
 ============  ============================================  ============================================
 View          Inputs                                        Outputs
 ============  ============================================  ============================================
-``ild_tile``  within 5 ps over the transitions of run 051   within 5 ps over loads of 0.1 to 38 fF (run
-              (up to 226 ps at SS, 153 ps at FF), and for   051); the view limits each output to 92 fF
-              one pin swept from 35 to 360 ps at SS and 18  or more
-              to 168 ps at FF (release 1.0 layout, present
+``ild_tile``  within 5 ps at FF over the transitions of    within 5 ps over loads of 0.1 to 41 fF (run
+              run 061 (up to 150 ps), and at SS but for 11  061); the view limits each output to 92 fF
+              setup checks of lookahead pins (below); for   or more
+              one pin swept from 35 to 360 ps at SS and 18
+              to 168 ps at FF (release 1.0 layout and
               view); the view limits each input to 287 to
               320 ps
-``ild_top``   within 5 ps over 13 to 82 ps at SS and 6 to   within 5 ps at the 10 fF of the sign-off
-              36 ps at FF with a ``BUFx4_ASAP7_75t_R``      constraints; outputs of the release 1.0
-              driver (run 051); the view limits each input  layout agreed within 0.9 ps from 0 to 80 fF
+``ild_top``   within 5 ps over 13 to 88 ps at SS and 6 to   within 5 ps at the 10 fF of the sign-off
+              39 ps at FF with a ``BUFx4_ASAP7_75t_R``      constraints; outputs of the release 1.0
+              driver (run 061); the view limits each input  layout agreed within 0.9 ps from 0 to 80 fF
               to 266 to 320 ps
 ============  ============================================  ============================================
 
@@ -89,6 +92,13 @@ each edge within them. Between the ranges checked and those limits the views wer
 flow that drives a pin of ``ild_top`` with an edge over 82 ps at SS, or loads an output with more than
 80 fF, should time that port flat, as it should any paths from inputs of ``ild_top`` that it drives
 from one net.
+
+Run 061's tile view misses the bound at SS. Its setup constraints on the lookahead inputs for a rising
+edge lie about 5 ps below the tile's own timing of the same netlist, parasitics and constraints, so
+``make view-compare`` reads 11 checks on ``la_in`` and ``la_out`` pins kinder than flat timing by 5.1 to
+6.7 ps, all with 63.8 ps or more of flat slack. Those pins join tiles to each other and to the band,
+inside ``ild_top``, so the top's own view, which the chip uses, is not affected (within 1.4 ps), and
+flat timing across both levels passes.
 
 The block is signed off from its own routed databases. Its results and open items are listed in
 runs/, and the README says whether it is signed off.
@@ -154,20 +164,20 @@ along the band two rows above the south edge, with a driver under each tile's cl
 each tile pin plus the tile's own insertion delay against the band. The table gives the arrival (ps) at
 each tile's ``clk`` pin after the clock edge at the block's ``clk`` pin, early and late, in functional
 mode with sign-off's constraints, the clock propagated through the tree and the top's parasitics, on the
-layout of release 1.3 (top run 059, ``make clock-arrivals``). The tiles are timed with their Liberty
+layout of release 1.4 (run 061, ``make clock-arrivals``). The tiles are timed with their Liberty
 views, as the chip's flow times the block.
 
 =====  ========  =======  ========  =======  ========  =======
 Tile   SS early  SS late  TT early  TT late  FF early  FF late
 =====  ========  =======  ========  =======  ========  =======
-0      226.0     255.5    168.4     190.3    135.4     152.8
-1      230.3     261.1    170.4     192.9    136.5     154.3
-2      230.1     260.5    171.9     194.4    138.7     156.8
-3      230.1     260.2    172.8     195.3    140.3     158.4
-4      226.8     255.6    168.2     189.4    134.6     151.5
-5      223.1     251.6    166.8     187.9    134.4     151.3
-6      228.3     257.3    171.4     192.8    138.5     155.6
-7      230.9     260.4    173.2     195.1    140.1     157.6
+0      241.2     272.1    182.3     205.6    148.9     167.7
+1      251.7     283.9    187.8     211.7    151.6     170.8
+2      241.8     273.1    182.1     205.7    148.4     167.6
+3      255.6     288.4    191.0     215.3    154.0     173.5
+4      254.5     287.0    189.4     213.4    152.4     171.7
+5      237.0     267.3    176.8     199.2    142.4     160.4
+6      243.1     274.2    183.1     206.3    148.9     167.7
+7      243.5     274.6    183.6     206.9    149.7     168.6
 =====  ========  =======  ========  =======  ========  =======
 
 Behind the pins, the late arrivals run as below (ps). For the tiles' registers each copy is linked as
@@ -178,16 +188,17 @@ copies. The band's 4,419 registers are timed with the tiles as their views.
 Corner  Tile pin to its     Spread inside   ``clk`` to the band's
         registers           one tile        registers
 ======  ==================  ==============  =======================
-SS      135.0 to 156.8      10.0            396.4 to 416.4
-TT      96.5 to 114.4       8.0             290.5 to 309.2
-FF      74.5 to 90.4        7.2             230.0 to 248.2
+SS      135.0 to 159.0      16.0            419.3 to 452.9
+TT      95.9 to 116.7       12.7            309.0 to 334.9
+FF      73.7 to 92.7        10.7            245.1 to 270.4
 ======  ==================  ==============  =======================
 
-``make clock-arrivals`` measures these on whatever layout the build holds. Flat timing of run 059 reads
-25.9 ps of skew over all 10,979 registers at SS, 21.7 ps at TT and 20.4 ps at FF, against the 100 ps
-limit (release 1.1: 67.2, 57.1 and 51.5 ps). The clock reaches the block's registers about 410
-ps after the ``clk`` pin at SS, against about 320 ps in release 1.1, and the port budgets count from the
-mean arrival, so the chip's budgets do not change.
+``make clock-arrivals`` measures these on whatever layout the build holds. Flat timing of run 061 reads
+47.2 ps of skew over all 10,979 registers at SS, 36.6 ps at TT and 32.9 ps at FF, against the 100 ps
+limit (release 1.3: 25.9, 21.7 and 20.4 ps; release 1.1: 67.2, 57.1 and 51.5 ps). The clock reaches the
+block's registers about 430 ps after the ``clk`` pin at SS, against about 410 ps in release 1.3 and 320
+ps in release 1.1, and the port budgets count from the mean arrival, so the chip's budgets do not
+change.
 
 ``rst_n`` (with ``clk``) and ``reg_rst_n`` (with ``reg_clk``) are active low and synchronous. The chip's
 reset controller must assert and release each of them synchronously to its own clock. Either may be
@@ -340,6 +351,28 @@ Power. The grid keeps its M9 straps and supply pins, so the bump connection is u
 M5 straps are fewer and wider (0.216 um at 4.86 um against 0.12 um pairs at 2.7 um), and the strip,
 channels and ends keep the narrow pairs as well. The drop at 1.25 times the virus load is 1.63% on VDD
 and 1.90% on VSS at the top (run 059), within the top's 2.125%.
+
+Taking release 1.4
+------------------
+
+Release 1.4 is revision 3 with three repairs at the ports. The ports, the registers and ID, the clocks,
+the budgets, the pins, their order and the outline are release 1.3's (``make lef-pins`` finds the top's
+LEF view equal to it), and software that ran on release 1.3 runs unchanged.
+
+* MOV to and from control and debug registers (0F 20 to 0F 23) takes no SIB or displacement whatever
+  its mod field says. Release 1.3 marked ``0F 20 05`` as 7 bytes, and every boundary after it.
+* A register access that the core performed before a core reset is acknowledged once with its own data,
+  and a write is undone by the reset. Release 1.3 could perform it a second time after the reset, and a
+  read could return a word that changed as the front end sampled it. At power-up ``rst_n`` must be held
+  three ``clk`` cycles after ``reg_rst_n`` is sampled low (section Clocks and resets).
+* ``reg_rdata`` keeps its value at an edge where ``reg_rst_n`` is sampled low.
+
+The decoder sits in the tiles, so both levels were laid out again and every view is new, the tile's
+too. Its core keeps release 1.1's size. The tile's view at SS reads the setup of lookahead pins whose
+late edge rises up to 6.7 ps kinder than flat timing (section Timing views). Flat timing across both
+levels passes (run 061: +26.4 ps setup at SS, +11.6 ps hold at FF). The clock skew over all registers
+rose to 47.2 ps at SS (release 1.3: 25.9 ps), and the budgets, which count from the mean arrival, do
+not change.
 
 Revision 2
 ----------

@@ -547,7 +547,9 @@ Outline
    one that brings the top nearest 7:1. Run 008, on a tile with a window of 11 and the long
    resolution, placed a tile die of 49.57 x 48.33 um at 57.4% utilization and a top die of
    468.56 x 66.96 um (7.00:1). The smaller tile of the 15-byte window will give a somewhat smaller
-   outline.
+   outline. Since release 1.1 the tile's core is frozen at 45.036 x 41.850 um (die 46.116 x 42.930 um,
+   top 440.91 x 62.91 um), so that an RTL change whose cell area moves the derived core keeps the
+   chip's floorplan.
 
 Channels
    The 8 um channels carry only the lookahead wires between facing pins, so their rows are removed. The

@@ -88,6 +88,10 @@ Run  Level  Stage   WNS     TNS       Hold   Overflow  DRC  Area         Record
 057  top    final   +36.8   0         +12.2  150       0    \-           `Revision 3`_
 058  top    grt     \-      \-        \-     107, 130  \-   \-           `Revision 3`_
 059  top    signed  +46.0   0         +13.4  203       0    3,829        `Revision 3`_
+060  tile   final   +30.6   0         +11.9  0         0    1,080 (57%)  `Function repairs`_
+060  top    final   +26.1   0         +12.4  240       0    3,832        `Function repairs`_
+061  tile   signed  +27.3   0         +11.1  0         0    1,088 (58%)  `Function repairs`_
+061  top    signed  +30.1   0         +13.3  84        0    3,846        `Function repairs`_
 ===  =====  ======  ======  ========  =====  ========  ===  ===========  =================================
 
 Release 1.0 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit a6799d6, which
@@ -129,6 +133,7 @@ at FF (``make flat-timing``), and run 058 two placements of the clock trunk.
 .. _Release 1.1: 040-release-1.1.rst
 .. _Revision 2 ECO: 052-rev2-eco.rst
 .. _Revision 3: 053-revision-3.rst
+.. _Function repairs: 060-function-repairs.rst
 .. _Clock skew of release 1.1: skew-cause.rst
 .. _IR hot spots: ir-hot-spots.rst
 .. _Virus activity: virus-activity.rst

@@ -1,37 +1,37 @@
 name,figure,value
-ild_tile,bench_cycles,3044
+ild_tile,bench_cycles,3077
 ild_tile,bench_latency_cycles,7
 ild_tile,bench_max_latency_cycles,12
 ild_tile,bench_workload_excess_cycles,0
-ild_tile,cell_area_um2,1091.34
+ild_tile,cell_area_um2,1088.09
 ild_tile,core_area_um2,1884.76
 ild_tile,die_area_um2,1979.76
 ild_tile,excepted_endpoints,0
 ild_tile,exceptions,2
-ild_tile,hold_slack_ns,0.012564
+ild_tile,hold_slack_ns,0.011102
 ild_tile,period_ns,1.111
-ild_tile,power_mw,4.88396
-ild_tile,setup_slack_ns,0.025663
-ild_tile,synth_cells,8398
+ild_tile,power_mw,4.84311
+ild_tile,setup_slack_ns,0.027304
+ild_tile,synth_cells,8371
 ild_tile,timed_endpoints,4082
-ild_tile,wire_length_um,47011
-ild_top,bench_cycles,3044
+ild_tile,wire_length_um,46170.6
+ild_top,bench_cycles,3077
 ild_top,bench_latency_cycles,7
 ild_top,bench_max_latency_cycles,12
 ild_top,bench_workload_excess_cycles,0
-ild_top,cell_area_um2,3828.77
+ild_top,cell_area_um2,3845.75
 ild_top,core_area_um2,27194.7
 ild_top,die_area_um2,27737.6
 ild_top,excepted_endpoints,336
 ild_top,exceptions,15
-ild_top,hold_slack_ns,0.013395
+ild_top,hold_slack_ns,0.013324
 ild_top,max_delays_ns,1.111
 ild_top,period_ns,1.111
-ild_top,power_mw,53.4222
-ild_top,setup_slack_ns,0.045953
-ild_top,synth_cells,21596
+ild_top,power_mw,52.7838
+ild_top,setup_slack_ns,0.030138
+ild_top,synth_cells,21688
 ild_top,timed_endpoints,23556
-ild_top,wire_length_um,316528
+ild_top,wire_length_um,318899
 ild_top-rev2,bench_cycles,3044
 ild_top-rev2,bench_latency_cycles,7
 ild_top-rev2,bench_max_latency_cycles,12
