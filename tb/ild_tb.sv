@@ -1549,70 +1549,116 @@ module ild_tb;
     check_counters("workload");
   endtask
 
-  // MOV to and from control and debug registers ignores mod, so nothing follows the ModRM. Each form
-  // starts a stream at byte 0 of a block of NOPs and must leave in cycle 7 with these marks.
+  // MOV to and from control and debug registers ignores mod, so nothing follows the ModRM. The marks
+  // and predecode of each form are those of a stream from byte 0 of a block of NOPs.
+  function automatic void control_move_form(int form, ref logic [7:0] bytes [$], output logic [63:0] starts,
+                                            output logic [63:0] ends, output logic [255:0] predecodes);
+    case (form)
+      // 0F 20 05, ADD at 3 and 5
+      0: begin
+        bytes = '{8'h0F, 8'h20, 8'h05, 8'h00, 8'h00, 8'h00, 8'h00};
+        starts = 64'hFFFF_FFFF_FFFF_FFA9;
+        ends = 64'hFFFF_FFFF_FFFF_FFD4;
+        predecodes = 256'h40_4005;
+      end
+      // 0F 22 44, AND AL, imm8 at 3
+      1: begin
+        bytes = '{8'h0F, 8'h22, 8'h44, 8'h24, 8'h08};
+        starts = 64'hFFFF_FFFF_FFFF_FFE9;
+        ends = 64'hFFFF_FFFF_FFFF_FFF4;
+        predecodes = 256'h5;
+      end
+      // 0F 21 80, REX.W MOV at 3
+      2: begin
+        bytes = '{8'h0F, 8'h21, 8'h80, 8'h48, 8'h89, 8'hC3};
+        starts = 64'hFFFF_FFFF_FFFF_FFC9;
+        ends = 64'hFFFF_FFFF_FFFF_FFE4;
+        predecodes = 256'h4005;
+      end
+      // 0F 23 04, AND EAX, imm32 at 3
+      3: begin
+        bytes = '{8'h0F, 8'h23, 8'h04, 8'h25, 8'h11, 8'h22, 8'h33, 8'h44};
+        starts = 64'hFFFF_FFFF_FFFF_FF09;
+        ends = 64'hFFFF_FFFF_FFFF_FF84;
+        predecodes = 256'h5;
+      end
+      // REX 0F 22 58, ADC with ModRM 90 and disp32 at 4
+      default: begin
+        bytes = '{8'h41, 8'h0F, 8'h22, 8'h58, 8'h10};
+        starts = 64'hFFFF_FFFF_FFFF_FC11;
+        ends = 64'hFFFF_FFFF_FFFF_FE08;
+        predecodes = 256'h4_0005;
+      end
+    endcase
+  endfunction
+
+  // Every byte of a block starts one of the first four forms and also the REX form, each behind NOPs.
+  // The stream runs on into a continuing block of NOPs, so the forms near byte 63 cross into it.
+  // Marks at a later byte are those from byte 0 moved up behind NOP marks.
   task automatic control_move_blocks();
     logic [7:0] bytes [$];
-    logic [511:0] data;
+    logic [63:0] form_starts;
+    logic [63:0] form_ends;
+    logic [255:0] form_predecodes;
+    logic [1023:0] data;
+    logic [127:0] starts;
+    logic [127:0] ends;
+    logic [511:0] predecodes;
+    logic [63:6] address;
     string name;
     int tag;
     int first;
+    int blocks;
+    int last;
+    int crossing_end;
     first = case_marks_checked;
-    for (int form = 0; form < 5; form++) begin
-      case (form)
-        0: bytes = '{8'h0F, 8'h20, 8'h05, 8'h00, 8'h00, 8'h00, 8'h00};
-        1: bytes = '{8'h0F, 8'h22, 8'h44, 8'h24, 8'h08};
-        2: bytes = '{8'h0F, 8'h21, 8'h80, 8'h48, 8'h89, 8'hC3};
-        3: bytes = '{8'h0F, 8'h23, 8'h04, 8'h25, 8'h11, 8'h22, 8'h33, 8'h44};
-        default: bytes = '{8'h41, 8'h0F, 8'h22, 8'h58, 8'h10};
-      endcase
-      data = {64{8'h90}};
-      name = "";
-      foreach (bytes[k]) begin
-        data[8 * k +: 8] = bytes[k];
-        name = {name, $sformatf("%h ", bytes[k])};
+    blocks = 0;
+    address = 58'h400;
+    for (int position = 0; position < BLOCK_BYTES; position++) begin
+      for (int pass = 0; pass < 2; pass++) begin
+        control_move_form((pass == 0) ? position % 4 : 4, bytes, form_starts, form_ends, form_predecodes);
+
+        // NOPs, the form at the position, NOPs to the end of the next block
+        data = {128{8'h90}};
+        name = "";
+        foreach (bytes[k]) begin
+          data[8 * (position + k) +: 8] = bytes[k];
+          name = {name, $sformatf("%h ", bytes[k])};
+        end
+        starts = ({{64{1'b1}}, form_starts} << position) | ((128'd1 << position) - 128'd1);
+        ends = ({{64{1'b1}}, form_ends} << position) | ((128'd1 << position) - 128'd1);
+        predecodes = {256'd0, form_predecodes} << (4 * position);
+
+        // an instruction that crosses into the next block has its predecode at its last byte
+        if (!ends[63]) begin
+          last = 63;
+          while (!starts[last]) last--;
+          crossing_end = 64;
+          while (!ends[crossing_end]) crossing_end++;
+          predecodes[4 * crossing_end +: 4] = predecodes[4 * last +: 4];
+          predecodes[4 * last +: 4] = 4'd0;
+        end
+
+        push_drain();
+        tag = case_tag($sformatf("%sat byte %0d", name, position), LATENCY, -1);
+        case_starts[tag] = starts[63:0];
+        case_ends[tag] = ends[63:0];
+        case_predecodes[tag] = predecodes[255:0];
+        push_tagged(data[511:0], address, 0, 1'b1, tag);
+        tag = case_tag($sformatf("%sat byte %0d, next block", name, position), -1, -1);
+        case_starts[tag] = starts[127:64];
+        case_ends[tag] = ends[127:64];
+        case_predecodes[tag] = predecodes[511:256];
+        push_tagged(data[1023:512], address + 58'd1, 0, 1'b0, tag);
+        address += 58'd2;
+        blocks += 2;
       end
-      tag = case_tag({name, "and NOPs"}, LATENCY, -1);
-      case (form)
-        // 0F 20 05, ADD at 3 and 5
-        0: begin
-          case_starts[tag] = 64'hFFFF_FFFF_FFFF_FFA9;
-          case_ends[tag] = 64'hFFFF_FFFF_FFFF_FFD4;
-          case_predecodes[tag] = 256'h40_4005;
-        end
-        // 0F 22 44, AND AL, imm8 at 3
-        1: begin
-          case_starts[tag] = 64'hFFFF_FFFF_FFFF_FFE9;
-          case_ends[tag] = 64'hFFFF_FFFF_FFFF_FFF4;
-          case_predecodes[tag] = 256'h5;
-        end
-        // 0F 21 80, REX.W MOV at 3
-        2: begin
-          case_starts[tag] = 64'hFFFF_FFFF_FFFF_FFC9;
-          case_ends[tag] = 64'hFFFF_FFFF_FFFF_FFE4;
-          case_predecodes[tag] = 256'h4005;
-        end
-        // 0F 23 04, AND EAX, imm32 at 3
-        3: begin
-          case_starts[tag] = 64'hFFFF_FFFF_FFFF_FF09;
-          case_ends[tag] = 64'hFFFF_FFFF_FFFF_FF84;
-          case_predecodes[tag] = 256'h5;
-        end
-        // REX 0F 22 58, ADC with ModRM 90 and disp32 at 4
-        default: begin
-          case_starts[tag] = 64'hFFFF_FFFF_FFFF_FC11;
-          case_ends[tag] = 64'hFFFF_FFFF_FFFF_FE08;
-          case_predecodes[tag] = 256'h4_0005;
-        end
-      endcase
-      push_drain();
-      push_tagged(data, 58'h80, 0, 1'b1, tag);
     end
     push_drain();
     wait_items();
-    if (case_marks_checked != first + 5)
-      fail($sformatf("straight: %0d of the 5 MOV to and from control and debug register blocks checked",
-                     case_marks_checked - first));
+    if (case_marks_checked != first + blocks)
+      fail($sformatf("straight: %0d of the %0d MOV to and from control and debug register blocks checked",
+                     case_marks_checked - first, blocks));
   endtask
 
   task automatic test_straight();
