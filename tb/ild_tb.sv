@@ -1659,6 +1659,48 @@ module ild_tb;
     if (case_marks_checked != first + blocks)
       fail($sformatf("straight: %0d of the %0d MOV to and from control and debug register blocks checked",
                      case_marks_checked - first, blocks));
+    control_move_prefixed();
+  endtask
+
+  localparam logic [7:0] LEGACY_PREFIXES [11] = '{8'h66, 8'hF3, 8'h2E, 8'h67, 8'hF2, 8'h3E, 8'h26, 8'h64,
+                                                  8'h36, 8'h65, 8'hF0};
+
+  // Each decoder decodes every byte of its window as the first after the prefixes, so a MOV to or
+  // from a control or debug register must also start at every byte behind runs of 2 to 12 prefixes
+  // (legacy ones, then a REX) to reach every candidate. The forms rotate over the runs and starts.
+  // The marks come from the bench model.
+  task automatic control_move_prefixed();
+    logic [7:0] bytes [$];
+    logic [63:0] form_starts;
+    logic [63:0] form_ends;
+    logic [255:0] form_predecodes;
+    logic [1023:0] data;
+    logic [63:6] address;
+    longint first;
+    int blocks;
+    first = stat_outputs;
+    blocks = 0;
+    address = 58'h800;
+    for (int run = 2; run + 3 <= MAX_LENGTH; run++) begin
+      for (int position = 0; position < BLOCK_BYTES; position++) begin
+        control_move_form((position + run) % 4, bytes, form_starts, form_ends, form_predecodes);
+        bytes.push_front(8'h40 | 8'((position + 3 * run) % 16));
+        for (int k = 0; k < run - 1; k++) bytes.push_front(LEGACY_PREFIXES[(position + run + 2 * k) % 11]);
+
+        data = {128{8'h90}};
+        foreach (bytes[k]) data[8 * (position + k) +: 8] = bytes[k];
+        push_block(data[511:0], address, 0, 1'b1);
+        push_block(data[1023:512], address + 58'd1, 0, 1'b0);
+        address += 58'd2;
+        blocks += 2;
+        while (items.size() > 64) @(negedge clk);
+      end
+    end
+    push_drain();
+    wait_items();
+    if (stat_outputs != first + blocks)
+      fail($sformatf("straight: %0d of the %0d blocks with prefixed MOV to and from control and debug registers checked",
+                     stat_outputs - first, blocks));
   endtask
 
   task automatic test_straight();
