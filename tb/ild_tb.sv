@@ -1717,7 +1717,7 @@ module ild_tb;
 
   // Decoder sweep: each instruction form behind every prefix run that keeps it within 15 bytes,
   // repeated through continuing streams whose entries put it at every byte of a block
-  localparam int SWEEP_FORMS = 44;
+  localparam int SWEEP_FORMS = 48;
   localparam logic [7:0] SWEEP_PREFIXES [14] = '{8'h2E, 8'h66, 8'hF3, 8'h3E, 8'h67, 8'h48, 8'hF2, 8'h26,
                                                  8'h40, 8'h64, 8'h4F, 8'h65, 8'h36, 8'hF0};
 
@@ -1767,7 +1767,12 @@ module ild_tb;
       40: body = '{8'h0F, 8'h0F, 8'hC0, 8'h11};
       41: body = '{8'hA8, 8'h11};
       42: body = '{8'h70, 8'h11};
-      default: body = '{8'hD8, 8'hC0};
+      43: body = '{8'hD8, 8'hC0};
+      // MOV to and from control and debug registers: mod is ignored, so nothing follows the ModRM
+      44: body = '{8'h0F, 8'h20, 8'h05, 8'h11, 8'h22, 8'h33, 8'h44};
+      45: body = '{8'h0F, 8'h22, 8'h44, 8'h24, 8'h11};
+      46: body = '{8'h0F, 8'h21, 8'h80, 8'h11, 8'h22, 8'h33, 8'h44};
+      default: body = '{8'h0F, 8'h23, 8'h04, 8'h25, 8'h11, 8'h22, 8'h33, 8'h44};
     endcase
   endfunction
 
