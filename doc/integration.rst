@@ -74,7 +74,7 @@ Two measures keep the views true:
 ============  ============================================  ============================================
 View          Inputs                                        Outputs
 ============  ============================================  ============================================
-``ild_tile``  within 5 ps at FF over the transitions of    within 5 ps over loads of 0.1 to 41 fF (run
+``ild_tile``  within 5 ps at FF over the transitions of     within 5 ps over loads of 0.1 to 41 fF (run
               run 061 (up to 150 ps), and at SS but for 11  061); the view limits each output to 92 fF
               setup checks of lookahead pins (below); for   or more
               one pin swept from 35 to 360 ps at SS and 18
