@@ -87,4 +87,43 @@ SS), and the flagged pins have 63.8 ps or more of flat slack. Release 1.3's tile
 Sign-off of release 1.4
 -----------------------
 
-See the run table's rows 060 and 061; the release run's figures follow.
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit b36ad56 rebuilt run 061 exactly
+(the recorded figures compared, 18 of 18 at the tile and 19 of 19 at the top) in 61 minutes. The tile
+gave SIGNOFF PASS (28 checks). The top failed the mutants check alone (29 of 30 checks passed):
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1324 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+         note: survivor 28 (all): rtl/ild_decoder.sv:211: bit 0 of a constant inverted in
+         'if (code[1].two_control_move) begin', in the logic of u_tile3.g_position[7].u_decoder.start
+
+Survivor 28 is new with the repair. It inverts one constant of the new rule in one candidate of the
+decoder at byte 31, the candidate for one length of prefix run. The bench's MOV blocks had first held
+the instruction at byte 0 only; before the release run they were given every byte of a block, but
+with prefix runs of 0 and 1 byte only, so the mutated candidate was still never chosen. The other
+five survivors are release 1.3's. The directed blocks stood in ``+test=straight``, which is not among sign-off's twelve runs. With the four MOV forms added to the decoder sweep of ``+test=long``, ``make test`` at commit 814fd89 still caught 25 of the 30, and survivor 28 stands.
+
+Of the project's own checks, all passed but the views against flat timing (above). Sign-off's figures
+against release 1.3:
+
+===============================  ===========================  ===========================
+Figure (top)                     Release 1.3 (run 059)        Release 1.4 (run 061)
+===============================  ===========================  ===========================
+setup, hold (worst corner)       +46.0 ps, +13.4 ps           +30.1 ps, +13.3 ps
+static drop at the virus load    1.36%                        1.36%
+clock skew, top's registers      26.7 ps                      37.8 ps
+flat skew, all registers (SS)    25.9 ps                      47.2 ps
+power on the virus run (TT)      53.42 mW                     52.78 mW
+placed cells at the top          26,892                       27,215
+wire length                      316,528 um                   318,899 um
+DRC, router violations           0, 0                         0, 0
+===============================  ===========================  ===========================
+
+The tile: setup +27.3 ps, hold +11.1 ps, drop 0.39% (release 1.3's tile: +25.7, +12.6 ps, 0.32%).
+At 1.25 times the virus load ``make ir-maps`` reads 0.537% in the tile and 1.887% at the top, and the
+routed top's worst via stacks carry 0.057 mA in the band and 0.062 mA in the strip (release 1.3: 0.063
+and 0.056 mA). The check lines are in ``signoff-tile.txt`` and ``signoff-top.txt``.
+
+.. image:: ir-top-061.png
+   :width: 100%
