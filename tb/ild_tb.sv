@@ -1717,7 +1717,7 @@ module ild_tb;
 
   // Decoder sweep: each instruction form behind every prefix run that keeps it within 15 bytes,
   // repeated through continuing streams whose entries put it at every byte of a block
-  localparam int SWEEP_FORMS = 48;
+  localparam int SWEEP_FORMS = 52;
   localparam logic [7:0] SWEEP_PREFIXES [14] = '{8'h2E, 8'h66, 8'hF3, 8'h3E, 8'h67, 8'h48, 8'hF2, 8'h26,
                                                  8'h40, 8'h64, 8'h4F, 8'h65, 8'h36, 8'hF0};
 
@@ -1772,7 +1772,12 @@ module ild_tb;
       44: body = '{8'h0F, 8'h20, 8'h05, 8'h11, 8'h22, 8'h33, 8'h44};
       45: body = '{8'h0F, 8'h22, 8'h44, 8'h24, 8'h11};
       46: body = '{8'h0F, 8'h21, 8'h80, 8'h11, 8'h22, 8'h33, 8'h44};
-      default: body = '{8'h0F, 8'h23, 8'h04, 8'h25, 8'h11, 8'h22, 8'h33, 8'h44};
+      47: body = '{8'h0F, 8'h23, 8'h04, 8'h25, 8'h11, 8'h22, 8'h33, 8'h44};
+      // the byte after the first one in 20 to 23 in every other form
+      48: body = '{8'h01, 8'h20};
+      49: body = '{8'hC5, 8'h20, 8'h58, 8'hC0};
+      50: body = '{8'hC4, 8'h21, 8'h78, 8'h58, 8'hC0};
+      default: body = '{8'h62, 8'h21, 8'h7C, 8'h48, 8'h58, 8'hC0};
     endcase
   endfunction
 
