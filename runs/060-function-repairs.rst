@@ -102,7 +102,7 @@ Survivor 28 is new with the repair. It inverts one constant of the new rule in o
 decoder at byte 31, the candidate for one length of prefix run. The bench's MOV blocks had first held
 the instruction at byte 0 only; before the release run they were given every byte of a block, but
 with prefix runs of 0 and 1 byte only, so the mutated candidate was still never chosen. The other
-five survivors are release 1.3's. The directed blocks stood in ``+test=straight``, which is not among sign-off's twelve runs. With the four MOV forms added to the decoder sweep of ``+test=long``, ``make test`` at commit 814fd89 still caught 25 of the 30, and survivor 28 stands.
+five survivors are release 1.3's. The directed blocks stood in ``+test=straight``, which is not among sign-off's twelve runs. With the four MOV forms added to the decoder sweep of ``+test=long``, ``make test`` at commit 814fd89 still caught 25 of the 30, and so did commit 2bc2e87, which adds forms whose second byte is 20 to 23 outside map 0F. Survivor 28 stands; whether it can reach an output was not decided, since sign-off's proofs were killed for memory.
 
 Of the project's own checks, all passed but the views against flat timing (above). Sign-off's figures
 against release 1.3:
