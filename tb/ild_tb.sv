@@ -1717,7 +1717,7 @@ module ild_tb;
 
   // Decoder sweep: each instruction form behind every prefix run that keeps it within 15 bytes,
   // repeated through continuing streams whose entries put it at every byte of a block
-  localparam int SWEEP_FORMS = 52;
+  localparam int SWEEP_FORMS = 56;
   localparam logic [7:0] SWEEP_PREFIXES [14] = '{8'h2E, 8'h66, 8'hF3, 8'h3E, 8'h67, 8'h48, 8'hF2, 8'h26,
                                                  8'h40, 8'h64, 8'h4F, 8'h65, 8'h36, 8'hF0};
 
@@ -1777,7 +1777,13 @@ module ild_tb;
       48: body = '{8'h01, 8'h20};
       49: body = '{8'hC5, 8'h20, 8'h58, 8'hC0};
       50: body = '{8'hC4, 8'h21, 8'h78, 8'h58, 8'hC0};
-      default: body = '{8'h62, 8'h21, 8'h7C, 8'h48, 8'h58, 8'hC0};
+      51: body = '{8'h62, 8'h21, 8'h7C, 8'h48, 8'h58, 8'hC0};
+      // the MOV forms alone, so that their prefix runs reach 12 and the instruction 15 bytes: a wrong
+      // displacement then makes it over-long, which only the candidate after the twelfth prefix decides
+      52: body = '{8'h0F, 8'h20, 8'h05};
+      53: body = '{8'h0F, 8'h22, 8'h44};
+      54: body = '{8'h0F, 8'h21, 8'h80};
+      default: body = '{8'h0F, 8'h23, 8'hC4};
     endcase
   endfunction
 
