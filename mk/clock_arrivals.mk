@@ -60,7 +60,7 @@ clock-arrivals:
 	@failed=0; \
 	$(foreach pass,view flat,$(foreach corner,$(FLAT_CORNERS),$(call clock_step,$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))),$(pass)))) \
 	[ $$failed -eq 0 ] || { echo "clock arrivals: FAIL"; exit 1; }
-	@$(clock_table) | tee $(CLOCK_ARRIVALS)/table.txt; exit $${PIPESTATUS[0]}
+	@$(clock_table) | tee $(abspath $(CLOCK_ARRIVALS))/table.txt; exit $$(( $${PIPESTATUS[0]} || $${PIPESTATUS[1]} ))
 
 # Tile 3's clock pin left open in a copy of the top's netlist
 clock-arrivals-fails:
