@@ -82,7 +82,7 @@ ps. The fall constraint (670.5 ps in the view, 669.8 ps timed) agrees. The view 
 about 5 ps from the rise constraints of these pins, and the top's sign-off, which times the tiles by
 their views, reads those paths that much kinder. Flat timing across both levels passes (+26.4 ps at
 SS), and the flagged pins have 63.8 ps or more of flat slack. Release 1.3's tile view agreed within
-2.1 ps. The miss stands in ``tb/pending``.
+2.1 ps. Run 062 mends it (below).
 
 Sign-off of release 1.4
 -----------------------
@@ -126,4 +126,67 @@ routed top's worst via stacks carry 0.057 mA in the band and 0.062 mA in the str
 and 0.056 mA). The check lines are in ``signoff-tile.txt`` and ``signoff-top.txt``.
 
 .. image:: ir-top-061.png
+   :width: 100%
+
+Survivor 28 and the tile's view: run 062
+----------------------------------------
+
+Survivor 28 sits in the candidate that decodes byte 12 of the window of tile 3's position 7, that is
+block byte 43 as the first byte after the prefixes of an instruction that starts at byte 31. That
+candidate is chosen only behind a run of exactly 12 prefixes, and the mutated constant adds a
+displacement byte to 0F 20 to 0F 23 there. With 12 prefixes the instruction is 15 bytes long, so the
+extra byte makes it over-long: the length stays 15, but the predecode bits of byte 31 drop to 0. The
+decoder sweep of ``+test=long`` bounds each form's prefix run by the bytes drawn for the form, and the
+MOV forms were drawn with four or five bytes after the ModRM, so their runs stopped at 7 to 10
+prefixes and the candidate was never chosen. The sweep now also holds the four forms alone (``0F 20
+05``, ``0F 22 44``, ``0F 21 80``, ``0F 23 C4``), whose runs reach 12 (commit 4bac70a). The bench of
+sign-off's mutant check, built against its mutated netlist of release 1.4, passes ``+test=long`` with
+no mutant on and fails it with mutant 28 on (``dec_predecode: byte 31 expected 5 got 0``).
+
+The view writer's misses were found pin by pin. Timing each input of the routed tile in the view's own
+session, to the registers alone, with zero slews, no uncertainty and the clock at the pin, six of the
+slow view's setup tables lie below the timer: ``la_in[2]`` falling by 9.8 ps, ``la_in[41]``,
+``la_in[61]`` and ``la_in[59]`` rising by 6.0, 5.6 and 5.2 ps, ``la_in[1]`` and ``la_in[60]`` rising
+by 4.0 and 2.5 ps; three tables of the typical view and one of the fast view lie up to 2.8 ps below,
+and every hold table agrees. ``flow/views.tcl`` now does that timing after the writer and raises each
+such table by its difference, never lowering one (commit f52cde3); it does so at a level with one
+clock, so the top's view, within 1.4 ps of flat timing, is left as written. Against run 061's routed
+top the raised tile view is within 3.8 ps of flat timing at SS and 2.7 ps at FF.
+
+The top is timed by the tile's views in its own flow, so the top was laid out again with them (run
+062, the same scripts; the tile is run 061's). Both levels pass a whole sign-off with their figures
+recorded, and every own check passes:
+
+===============================  ===========================  ===========================
+Figure (top)                     Run 061                      Run 062 (release 1.4)
+===============================  ===========================  ===========================
+setup, hold (sign-off, worst)    +30.1 ps, +13.3 ps           +26.0 ps, +14.7 ps
+flat setup SS, hold FF           +26.4 ps, +11.6 ps           +15.8 ps, +11.6 ps
+tile view, worst kindness SS     +6.7 ps                      +4.2 ps
+flat skew, all registers (SS)    47.2 ps                      53.2 ps
+tile clock pins, spread (SS)     21.1 ps                      28.4 ps
+global route, first and end      84, 84                       221, 478
+hold buffers (chains)            885 (751)                    1,326 (982)
+static drop at the virus load    1.36%                        1.38%
+drop at 1.25 times (ir-maps)     1.887%                       1.921%
+power on the virus run (TT)      52.78 mW                     53.34 mW
+placed cells at the top          27,215                       27,755
+mutants caught                   25 of 30                     26 of 30
+===============================  ===========================  ===========================
+
+The worst flat path at SS runs from tile 3's ``d_bytes[40]`` through its ``scan_out[13]`` to the top's
+``scan_out[13]`` port in the functional mode, +15.8 ps against the +20 ps aimed at. The top's setup
+repair and its sign-off time the tiles by their views, and sign-off reads +26.0 ps at worst; why flat
+timing reads that path lower was not traced. Run 062's
+overflow at the end of global routing lies mostly in the channel east of tile 7 below the north edge
+(353 of 478 tracks, x = 433 to 440 um, y = 49 to 52 um), over the wrap register and its spare copies,
+which stand there in both runs; the rest is in the band under tiles 5 and 6 as before. The detailed
+router leaves no violation. The top holds 542 hold buffers after the tree step, 787 after global
+routing and 1,326 when routed (``make hold-buffers``), none on a fetch input into the tiles. The flat
+margin, the skew and the overflow are listed in ``tb/pending``.
+
+.. image:: 062-top-routed.png
+   :width: 100%
+
+.. image:: 062-top-congestion.png
    :width: 100%

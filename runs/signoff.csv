@@ -19,19 +19,19 @@ ild_top,bench_cycles,3077
 ild_top,bench_latency_cycles,7
 ild_top,bench_max_latency_cycles,12
 ild_top,bench_workload_excess_cycles,0
-ild_top,cell_area_um2,3845.75
+ild_top,cell_area_um2,3880.15
 ild_top,core_area_um2,27194.7
 ild_top,die_area_um2,27737.6
 ild_top,excepted_endpoints,336
 ild_top,exceptions,15
-ild_top,hold_slack_ns,0.013324
+ild_top,hold_slack_ns,0.014693
 ild_top,max_delays_ns,1.111
 ild_top,period_ns,1.111
-ild_top,power_mw,52.7838
-ild_top,setup_slack_ns,0.030138
-ild_top,synth_cells,21688
+ild_top,power_mw,53.3405
+ild_top,setup_slack_ns,0.026046
+ild_top,synth_cells,21678
 ild_top,timed_endpoints,23556
-ild_top,wire_length_um,318899
+ild_top,wire_length_um,321128
 ild_top-rev2,bench_cycles,3044
 ild_top-rev2,bench_latency_cycles,7
 ild_top-rev2,bench_max_latency_cycles,12
