@@ -8,9 +8,10 @@ interface specification. These notes cover what the chip team needs to place, co
 it.
 
 Figures name the run they come from (records in runs/). Release 1.4 is revision 3 of ``ild_top`` with
-three function repairs, tile and top run 061, and is the current design. Release 1.3 was revision 3 as
-first laid out (top run 059 on release 1.1's tile, run 051), release 1.2 was revision 2, an ECO on
-release 1.1's routed top (run 052), and release 1.0's layouts were tile run 033 and top run 039. What
+three function repairs, tile run 061 and top run 062, and is the current design. Release 1.3 was
+revision 3 as first laid out (top run 059 on release 1.1's tile, run 051), release 1.2 was revision 2,
+an ECO on release 1.1's routed top (run 052), and release 1.0's layouts were tile run 033 and top run
+039. What
 changes for the chip from revision 2 is in section Taking revision 3, and from release 1.3 in section
 Taking release 1.4.
 
@@ -74,16 +75,14 @@ Two measures keep the views true:
 ============  ============================================  ============================================
 View          Inputs                                        Outputs
 ============  ============================================  ============================================
-``ild_tile``  within 5 ps at FF over the transitions of     within 5 ps over loads of 0.1 to 41 fF (run
-              run 061 (up to 150 ps), and at SS but for 11  061); the view limits each output to 92 fF
-              setup checks of lookahead pins (below); for   or more
-              one pin swept from 35 to 360 ps at SS and 18
-              to 168 ps at FF (release 1.0 layout and
-              view); the view limits each input to 287 to
-              320 ps
-``ild_top``   within 5 ps over 13 to 88 ps at SS and 6 to   within 5 ps at the 10 fF of the sign-off
+``ild_tile``  within 5 ps over the transitions of run 062   within 5 ps over loads of 0.1 to 32 fF (run
+              (up to 212 ps at SS, 143 ps at FF); for one   062); the view limits each output to 92 fF
+              pin swept from 35 to 360 ps at SS and 18 to   or more
+              168 ps at FF (release 1.0 layout and view);
+              the view limits each input to 287 to 320 ps
+``ild_top``   within 5 ps over 13 to 89 ps at SS and 6 to   within 5 ps at the 10 fF of the sign-off
               39 ps at FF with a ``BUFx4_ASAP7_75t_R``      constraints; outputs of the release 1.0
-              driver (run 061); the view limits each input  layout agreed within 0.9 ps from 0 to 80 fF
+              driver (run 062); the view limits each input  layout agreed within 0.9 ps from 0 to 80 fF
               to 266 to 320 ps
 ============  ============================================  ============================================
 
@@ -93,12 +92,12 @@ flow that drives a pin of ``ild_top`` with an edge over 82 ps at SS, or loads an
 80 fF, should time that port flat, as it should any paths from inputs of ``ild_top`` that it drives
 from one net.
 
-Run 061's tile view misses the bound at SS. Its setup constraints on the lookahead inputs for a rising
-edge lie about 5 ps below the tile's own timing of the same netlist, parasitics and constraints, so
-``make view-compare`` reads 11 checks on ``la_in`` and ``la_out`` pins kinder than flat timing by 5.1 to
-6.7 ps, all with 63.8 ps or more of flat slack. Those pins join tiles to each other and to the band,
-inside ``ild_top``, so the top's own view, which the chip uses, is not affected (within 1.4 ps), and
-flat timing across both levels passes.
+The view writer leaves some of the tile's setup constraints a few picoseconds below the timer's own
+figure for the same netlist, parasitics and constraints (run 061: six tables at SS, up to 9.8 ps, all
+on lookahead inputs). So after the writer every tile input is timed again, to the registers, with zero
+slews and no uncertainty, and each setup or hold table that lies below that is raised by the
+difference over the whole table. The top's view is left as written; it agrees with flat timing within
+1.4 ps (run 062).
 
 The block is signed off from its own routed databases. Its results and open items are listed in
 runs/, and the README says whether it is signed off.
@@ -164,20 +163,20 @@ along the band two rows above the south edge, with a driver under each tile's cl
 each tile pin plus the tile's own insertion delay against the band. The table gives the arrival (ps) at
 each tile's ``clk`` pin after the clock edge at the block's ``clk`` pin, early and late, in functional
 mode with sign-off's constraints, the clock propagated through the tree and the top's parasitics, on the
-layout of release 1.4 (run 061, ``make clock-arrivals``). The tiles are timed with their Liberty
+layout of release 1.4 (run 062, ``make clock-arrivals``). The tiles are timed with their Liberty
 views, as the chip's flow times the block.
 
 =====  ========  =======  ========  =======  ========  =======
 Tile   SS early  SS late  TT early  TT late  FF early  FF late
 =====  ========  =======  ========  =======  ========  =======
-0      241.2     272.1    182.3     205.6    148.9     167.7
-1      251.7     283.9    187.8     211.7    151.6     170.8
-2      241.8     273.1    182.1     205.7    148.4     167.6
-3      255.6     288.4    191.0     215.3    154.0     173.5
-4      254.5     287.0    189.4     213.4    152.4     171.7
-5      237.0     267.3    176.8     199.2    142.4     160.4
-6      243.1     274.2    183.1     206.3    148.9     167.7
-7      243.5     274.6    183.6     206.9    149.7     168.6
+0      247.8     279.5    184.3     207.7    147.6     166.2
+1      242.8     274.5    180.6     204.2    145.1     163.9
+2      240.2     271.6    179.3     202.6    144.4     163.0
+3      253.7     286.8    188.8     213.3    151.3     170.8
+4      259.3     292.4    193.4     217.9    156.1     175.6
+5      258.1     290.6    193.3     217.5    156.4     175.8
+6      266.3     300.0    199.7     224.6    161.6     181.6
+7      246.8     278.2    185.1     208.3    149.9     168.5
 =====  ========  =======  ========  =======  ========  =======
 
 Behind the pins, the late arrivals run as below (ps). For the tiles' registers each copy is linked as
@@ -188,15 +187,15 @@ copies. The band's 4,419 registers are timed with the tiles as their views.
 Corner  Tile pin to its     Spread inside   ``clk`` to the band's
         registers           one tile        registers
 ======  ==================  ==============  =======================
-SS      135.0 to 159.0      16.0            419.3 to 452.9
-TT      95.9 to 116.7       12.7            309.0 to 334.9
-FF      73.7 to 92.7        10.7            245.1 to 270.4
+SS      134.8 to 160.3      16.0            430.9 to 465.7
+TT      95.8 to 116.2       12.6            317.1 to 354.0
+FF      73.6 to 91.3        10.6            251.7 to 290.7
 ======  ==================  ==============  =======================
 
-``make clock-arrivals`` measures these on whatever layout the build holds. Flat timing of run 061 reads
-47.2 ps of skew over all 10,979 registers at SS, 36.6 ps at TT and 32.9 ps at FF, against the 100 ps
+``make clock-arrivals`` measures these on whatever layout the build holds. Flat timing of run 062 reads
+53.2 ps of skew over all 10,979 registers at SS, 52.0 ps at TT and 51.0 ps at FF, against the 100 ps
 limit (release 1.3: 25.9, 21.7 and 20.4 ps; release 1.1: 67.2, 57.1 and 51.5 ps). The clock reaches the
-block's registers about 430 ps after the ``clk`` pin at SS, against about 410 ps in release 1.3 and 320
+block's registers about 450 ps after the ``clk`` pin at SS, against about 410 ps in release 1.3 and 320
 ps in release 1.1, and the port budgets count from the mean arrival, so the chip's budgets do not
 change.
 
@@ -368,11 +367,9 @@ LEF view equal to it), and software that ran on release 1.3 runs unchanged.
 * ``reg_rdata`` keeps its value at an edge where ``reg_rst_n`` is sampled low.
 
 The decoder sits in the tiles, so both levels were laid out again and every view is new, the tile's
-too. Its core keeps release 1.1's size. The tile's view at SS reads the setup of lookahead pins whose
-late edge rises up to 6.7 ps kinder than flat timing (section Timing views). Flat timing across both
-levels passes (run 061: +26.4 ps setup at SS, +11.6 ps hold at FF). The clock skew over all registers
-rose to 47.2 ps at SS (release 1.3: 25.9 ps), and the budgets, which count from the mean arrival, do
-not change.
+too. Its core keeps release 1.1's size. Flat timing across both levels passes (run 062: +15.8 ps setup
+at SS, +11.6 ps hold at FF). The clock skew over all registers rose to 53.2 ps at SS (release 1.3:
+25.9 ps), and the budgets, which count from the mean arrival, do not change.
 
 Revision 2
 ----------

@@ -785,4 +785,7 @@ Mutant  Change                                              Why no output change
 
 On the RTL of revisions 2 and 3 the draw has these five survivors and no other, with mutant 105
 numbered 106 since the numbers of the control draw moved by one. The draw takes one mutant of the new
-logic (94, ``stream_active`` held at 1 in the bubble event), which ``+test=flush`` catches.
+logic (94, ``stream_active`` held at 1 in the bubble event), which ``+test=flush`` catches. On release
+1.4's RTL it also takes mutant 28, a constant of the rule for 0F 20 to 0F 23 inverted in the
+candidate after a run of 12 prefixes in tile 3's position 7, which the decoder sweep of
+``+test=long`` catches with the MOV forms behind 12 prefixes (15 bytes, over-long under the mutant).

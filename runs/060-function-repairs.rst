@@ -175,9 +175,13 @@ mutants caught                   25 of 30                     26 of 30
 ===============================  ===========================  ===========================
 
 The worst flat path at SS runs from tile 3's ``d_bytes[40]`` through its ``scan_out[13]`` to the top's
-``scan_out[13]`` port in the functional mode, +15.8 ps against the +20 ps aimed at. The top's setup
-repair and its sign-off time the tiles by their views, and sign-off reads +26.0 ps at worst; why flat
-timing reads that path lower was not traced. Run 062's
+``scan_out[13]`` port in the functional mode, +15.8 ps against the +20 ps aimed at. The port's budget
+counts from the register nearest the mean clock arrival. Flat timing picks it among all registers
+(``u_tile4``'s ``d_lengths[18]``, 381.0 ps at SS), whose clock path leaves tile 3's at the root, so
+the path gets 4.1 ps of reconvergence credit. Timing with the tile views picks it among the band's
+(lane 3's ``out_lane[44]`` in the output stage, 390.7 ps), which shares more of tile 3's clock path
+and gets 32.2 ps, so the views read the same path at +51.3 ps. The top's repair and
+its sign-off (+26.0 ps at worst) time by the views. Run 062's
 overflow at the end of global routing lies mostly in the channel east of tile 7 below the north edge
 (353 of 478 tracks, x = 433 to 440 um, y = 49 to 52 um), over the wrap register and its spare copies,
 which stand there in both runs; the rest is in the band under tiles 5 and 6 as before. The detailed
@@ -189,4 +193,26 @@ margin, the skew and the overflow are listed in ``tb/pending``.
    :width: 100%
 
 .. image:: 062-top-congestion.png
+   :width: 100%
+
+Sign-off of release 1.4 at commit 4820a2a
+-----------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit 4820a2a rebuilt tile run 061
+and top run 062 from their sources in 56 minutes at 8 threads, with every figure of both sign-off
+reports equal to the working build's. Both levels gave SIGNOFF PASS, the recorded figures compared
+(18 of 18 at the tile, 19 of 19 at the top):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1216 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ild_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every own check passed, the views against flat timing among them (tile +4.2 ps at SS and +2.8 ps at
+FF, top +1.4 ps at worst). ``make views`` then wrote the hand-off views in the same checkout. The
+check lines are in ``signoff-tile.txt`` and ``signoff-top.txt``; the routed top's IR map at 1.25
+times the virus load:
+
+.. image:: ir-top-062.png
    :width: 100%

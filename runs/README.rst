@@ -92,6 +92,7 @@ Run  Level  Stage   WNS     TNS       Hold   Overflow  DRC  Area         Record
 060  top    final   +26.1   0         +12.4  240       0    3,832        `Function repairs`_
 061  tile   signed  +27.3   0         +11.1  0         0    1,088 (58%)  `Function repairs`_
 061  top    signed  +30.1   0         +13.3  84        0    3,846        `Function repairs`_
+062  top    signed  +26.0   0         +14.7  221       0    3,880        `Function repairs`_
 ===  =====  ======  ======  ========  =====  ========  ===  ===========  =================================
 
 Release 1.0 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit a6799d6, which
