@@ -164,6 +164,7 @@ setup, hold (sign-off, worst)    +30.1 ps, +13.3 ps           +26.0 ps, +14.7 ps
 flat setup SS, hold FF           +26.4 ps, +11.6 ps           +15.8 ps, +11.6 ps
 tile view, worst kindness SS     +6.7 ps                      +4.2 ps
 flat skew, all registers (SS)    47.2 ps                      53.2 ps
+clock ECO, tree skew             57.2 ps, no round kept       71.0 to 64.3 ps
 tile clock pins, spread (SS)     21.1 ps                      28.4 ps
 global route, first and end      84, 84                       221, 478
 hold buffers (chains)            885 (751)                    1,326 (982)
@@ -177,17 +178,16 @@ mutants caught                   25 of 30                     26 of 30
 The worst flat path at SS runs from tile 3's ``d_bytes[40]`` through its ``scan_out[13]`` to the top's
 ``scan_out[13]`` port in the functional mode, +15.8 ps against the +20 ps aimed at. The port's budget
 counts from the register nearest the mean clock arrival. Flat timing picks it among all registers
-(``u_tile4``'s ``d_lengths[18]``, 381.0 ps at SS), whose clock path leaves tile 3's at the root, so
-the path gets 4.1 ps of reconvergence credit. Timing with the tile views picks it among the band's
-(lane 3's ``out_lane[44]`` in the output stage, 390.7 ps), which shares more of tile 3's clock path
-and gets 32.2 ps, so the views read the same path at +51.3 ps. The top's repair and
-its sign-off (+26.0 ps at worst) time by the views. Run 062's
-overflow at the end of global routing lies mostly in the channel east of tile 7 below the north edge
-(353 of 478 tracks, x = 433 to 440 um, y = 49 to 52 um), over the wrap register and its spare copies,
-which stand there in both runs; the rest is in the band under tiles 5 and 6 as before. The detailed
-router leaves no violation. The top holds 542 hold buffers after the tree step, 787 after global
-routing and 1,326 when routed (``make hold-buffers``), none on a fetch input into the tiles. The flat
-margin, the skew and the overflow are listed in ``tb/pending``.
+(``u_tile4``'s ``d_lengths[18]``, 381.0 ps at SS), whose clock path leaves tile 3's at the root, so the
+path gets 4.1 ps of reconvergence credit. Timing with the tile views picks it among the band's (lane 3's
+``out_lane[44]`` in the output stage, 390.7 ps), which shares more of tile 3's clock path and gets 32.2
+ps, so the views read the same path at +51.3 ps. The top's repair and its sign-off (+26.0 ps at worst)
+time by the views. Run 062's overflow at the end of global routing lies mostly in the channel east of
+tile 7 below the north edge (353 of 478 tracks, x = 433 to 440 um, y = 49 to 52 um), over the wrap
+register and its spare copies, which stand there in both runs; the rest is in the band under tiles 5 and
+6 as before. The detailed router leaves no violation. The top holds 542 hold buffers after the tree
+step, 787 after global routing and 1,326 when routed (``make hold-buffers``), none on a fetch input into
+the tiles. The flat margin, the skew and the overflow are listed in ``tb/pending``.
 
 .. image:: 062-top-routed.png
    :width: 100%
